@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began. Each finding was shown with a concrete failing case, and the plan was changed for every one. A second review of the plan added cases S1 to S5. The test or run named last covers the finding: runs are the testbench's (``+test=NAME``), and flow runs are recorded under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With ``evt_ready`` registered behind its pin, a record loaded while the consumer drops ready for one cycle is lost, and the reverse order sends a record twice. The same holds on ``rpl_*``.
+     - serious
+     - ``evt_ready`` and ``rpl_ready`` drive the load enable of a two-entry output stage directly, within the 50% input budget.
+     - ``test=workload``: ready toggles at random every cycle, every record and word is checked exactly once and in order
+   * - R2
+     - Request registers behind the replay gate never capture a request made while the gate is closed, so the demodulator waits forever.
+     - serious
+     - The request registers and a two-entry request queue are always clocked and open the replay gate; ``rpl_req_ready`` is low while the gate is closed.
+     - ``test=idle``: requests in idle and between two ring writes
+   * - R3
+     - A stream of the oldest samples under long back-pressure returns samples 2,048 newer than asked, and a stream that overtakes the writer returns samples 2,048 older, without notice.
+     - serious
+     - Absolute 32-bit sample count, refusal of a start that is not held, ``rpl_valid`` low until a sample is written, ``rpl_err`` beside ``rpl_last`` when the writer laps the stream.
+     - ``test=replay``
+   * - R4
+     - With the FFT holding the table, the SF9 load at D = 4 started too late and 10 samples of its window had been overwritten.
+     - serious
+     - D is 1, 2 or 4; window jobs run earliest deadline first; window loads take the table before the FFT, which stalls.
+     - ``test=workload``: SF7, SF8 and SF9 at D = 4 with windows closing together, bit-exact against the model, and ``STATUS.chirp_missed`` clear
+   * - R5
+     - Picking every D-th sample loses 10·log10(D) dB and aliases an FSK signal at +400 kHz into the chirp band.
+     - serious
+     - All N·D samples are read (four banks give four consecutive samples a cycle) and each group of D is summed.
+     - ``test=workload``: low-SNR chirp beside an FSK signal at +400 kHz, bit-exact against the model
+   * - R6
+     - With only ``apb_presetn`` pulsed, the core half later acknowledges an old access and the host takes it for the next one. With only ``rst_n`` held, ``apb_pready`` stays low and the host hangs.
+     - serious
+     - Four-phase handshake whose halves see both resets, each synchronized. A core reset ends every access at once with ``apb_pslverr``, and ``STATUS.core_reset`` tells the host.
+     - ``test=core_reset`` and ``test=apb_reset``
+   * - R7
+     - A path left at +0.02 ns by repair at 115.2 MHz is at -0.327 ns at 120 MHz, and every path in that band must be fixed within 2% of the instances.
+     - serious
+     - Revision A's flow constraints and the RTL acceptance use 8.333 ns with the percentage budgets. Only the sign-off SDC keeps 8.68 ns.
+     - flow runs under ``runs/``: placed and routed slack at 8.333 ns
+   * - R8
+     - The two-port data pins need 1.03 ns of hold at the slow corner. With the SRAM clock 0.4 ns early, ``B_DIN`` of F0 misses hold by 0.17 ns.
+     - serious
+     - The SRAM clock pins lead their registers by about 0.8 ns (slow) and 0.4 ns (fast), reported at both corners, with delay cells only where the offset is not reached.
+     - clock-tree run and the SRAM clock offset report (not yet run)
+   * - R9
+     - An asynchronous reset 0.3 ns after a table write edge clears the address and enable registers inside the macro's hold window.
+     - minor
+     - Registers that drive SRAM enables take the reset as a synchronous clear. The table is loaded again after a core reset, which ``STATUS.core_reset`` reports.
+     - ``test=core_reset``: reset in the middle of a table load, then a reload and a check of every word
+   * - R10
+     - The plan's core of 2,100 x 1,310 um is 52.4% utilization, not 52%.
+     - minor
+     - The outline is derived from the measured cell area after the first synthesis.
+     - floorplan check (``make check-floorplan``)
+   * - R11
+     - The AGC pipeline takes exactly the seven cycles allowed, so no stage can be added, for example for a wake-up.
+     - minor
+     - The count is stated, and the front-end gate opens at the capturing edge.
+     - ``test=idle`` (first sample after idle) and ``test=workload``: ``FIGURE agc_latency_cycles``
+   * - S1
+     - A reset of one domain alone clears crossing flops asynchronously while the other, running domain samples them, so a register may load a mix of old and new bits.
+     - serious
+     - Only a domain's own reset acts asynchronously. The other domain's reset is synchronized and applied as a synchronous clear.
+     - ``test=core_reset`` and ``test=apb_reset``
+   * - S2
+     - A replay request accepted in the cycle in which the replay gate closes is lost, because the controller's first clock comes after the request has left the pin register.
+     - serious
+     - Accepted requests wait in an always-clocked two-entry queue, which keeps the gate open.
+     - ``test=replay``: back-to-back requests right after idle
+   * - S3
+     - A start index near 2^32 while the count is small, or one from before a core reset, waits for an hour or forever.
+     - serious
+     - Comparisons modulo 2^32. A start that is not held and more than 2,048 ahead is answered with one word carrying ``rpl_last`` and ``rpl_err``.
+     - ``test=replay``
+   * - S4
+     - Replay traffic and a D = 4 load both need the banks, and the plan gives no priority.
+     - serious
+     - Priority is sample write, then dechirper, then replay port. The longest replay stall (under 9 channel samples) and the margin it needs are stated in the interface.
+     - ``test=workload``: replay stream during chirp loads, bit-exact
+   * - S5
+     - The outcome of a detection while the event FIFO is full is undefined and invisible to the host.
+     - serious
+     - An 8-entry FIFO. The newest record of a detector is dropped, and a sticky ``STATUS.evt_overflow`` with ``EVT_DROPS`` counts the loss.
+     - ``test=overflow``

@@ -1,0 +1,44 @@
+source $::env(FLOW_DIR)/setup.tcl
+
+# Flops become scan flops before the power grid is built, because
+# OpenROAD's own scan_replace crashes on IHP once it is. Each keeps its name
+# and connections, so equivalence still matches registers by name. SCD loops
+# back to Q until the chains are stitched after global placement.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  set twin [scan_twin [[$inst getMaster] getName]]
+  if {$twin eq ""} continue
+  set name [$inst getName]
+  set links {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm isSignal]} {
+      dict set links [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  if {![dict exists $links Q]} {
+    dict set links Q [odb::dbNet_create $block "${name}_q"]
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+  dict for {pin net} $links {
+    [$flop findITerm $pin] connect $net
+  }
+  [$flop findITerm SCE] connect $scan_enable
+  [$flop findITerm SCD] connect [dict get $links Q]
+  incr swapped
+}
+utl::info FLW 910 "swapped $swapped flip-flops for scan flip-flops"
+
+# clock gates and srams stay as the rtl has them
+set kept 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match sg13g2_slgcp_* [$master getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+utl::info FLW 911 "dont_touch on $kept clock gates and srams"
