@@ -296,6 +296,11 @@ All registers are 32 bits wide. Bits not listed read as 0 and are ignored on wri
 
 Lane registers exist for lanes 0 to ``LANES - 1``. Addresses of lanes beyond that hold no register.
 
+DSSS code
+---------
+
+For the preamble of the O-QPSK PHY, ``DSSS_CODE`` is 0xE077AE6C. The preamble repeats the chip sequence ``c0`` to ``c31`` = 11011001110000110101001000101110, ``c0`` first. Even chips are sent on I and odd chips on Q, each as a half-sine pulse two chip periods long, with Q one chip period behind I. In chip period ``k`` the carrier therefore turns a quarter circle, from the previous chip's axis to chip ``k``'s. The frequency in period ``k`` is positive when ``c(k)`` differs from ``c(k-1)`` for even ``k``, and when ``c(k)`` equals ``c(k-1)`` for odd ``k``, where ``c(-1)`` is ``c31`` of the preceding symbol. The result does not depend on which chip value is taken as positive.
+
 Requests that meet
 ------------------
 

@@ -81,6 +81,8 @@ The gain control follows "802.15.4 Low Intermediate Receiver", section 5.5 (soft
 * Samples 16 to 60 update ``peak = max(peak, p)``.
 * Sample 60 selects the state from ``max(peak, p)`` with the table below.
 
+Sample 0 of every frame therefore sets ``agc_gain`` to 0 until sample 60 decides. An idle gap restarts only the AGC frame. The NCO accumulator and the filter delay line keep their state and are cleared only by reset.
+
 .. list-table:: Gain-step table
    :header-rows: 1
 
@@ -125,7 +127,7 @@ The gain control follows "802.15.4 Low Intermediate Receiver", section 5.5 (soft
      - 6.00
      - 62
 
-The reference's thresholds in volts are scaled so that 2 Vpp is the ADC's full scale, and each gain is given in steps of 0.25 dB (``round(80 * log10(gain))``). With ``AGC_CFG.manual`` set, ``agc_gain`` follows ``AGC_CFG.manual_gain`` instead, and the state machine keeps running.
+The reference's thresholds in volts are scaled so that 2 Vpp is the ADC's full scale, and each gain is given in steps of 0.25 dB (``round(80 * log10(gain))``). With ``AGC_CFG.manual`` set, ``agc_gain`` follows ``AGC_CFG.manual_gain`` from the cycle after the core performs the write, and the state machine keeps running unseen.
 
 The pipeline is capture (edge 0), two squaring stages, sum, compare, state update and the output register (edge 6). A new code is therefore on ``agc_gain`` in the seventh cycle after the cycle in which its sample was on the pins. This is the limit set by the analog loop model, so no stage can be added. The front-end clock gate is opened by ``adc_strobe`` at edge 0 itself, so the first sample after idle costs no cycle.
 
@@ -190,7 +192,7 @@ FSK lanes
 Each lane is set to one 2-FSK or 4-FSK rate by its registers (``LANEk_RATE``, ``LANEk_LEVEL``, ``LANEk_SYNC``, ``LANEk_SYNC_MAG``, ``LANEk_MAXERR``). A lane that is disabled in ``CTRL`` holds its state at reset values and is cleared again when it is enabled.
 
 Resampler
-  A 16-bit accumulator adds ``step`` for every channel sample. When the sum carries out of 16 bits, the current ``freq`` is passed on as resampled value ``r[k]``. ``step`` is ``round(8 * symbol_rate / 1.2 MHz * 65536)``, so there are eight resampled values a symbol for symbol rates up to 150 kBd.
+  A 16-bit accumulator adds ``step`` for every channel sample. When the sum carries out of 16 bits, the current ``freq`` is passed on as resampled value ``r[k]``. ``step`` is ``round(8 * symbol_rate / 1.2 MHz * 65536)``, so there are eight resampled values a symbol. Symbol rates up to 149.99 kBd (``step`` at most 65,535) can be set.
 
 Matched filter
   ``m[k] = r[k] + r[k-1] + ... + r[k-7]``, a 19-bit sum over one symbol, with zeros before the first value.
@@ -198,18 +200,18 @@ Matched filter
 Timing recovery
   This is the sign-based mid-symbol method of "Réalisation d'un système de communications sans-fil sur une plateforme de prototypage rapide", section 3.7.2. A decision is taken on the filter value ``s`` every ``L`` resampled values, where ``L`` is 8 unless the last decision changed it. The middle value ``mid`` is the filter value four resampled values after the previous decision. At each decision, with ``prev`` the previous decision value (positive at the start):
 
-  * if ``s`` and ``prev`` have the same sign (a value of zero counts as positive), ``L = 8``;
-  * otherwise, if ``mid`` is non-zero and has the sign of ``s``, sampling is early and ``L = 9``;
-  * otherwise, if ``mid`` is non-zero and has the sign of ``prev``, sampling is late and ``L = 7``;
+  * if ``s`` and ``prev`` have the same sign, ``L = 8``;
+  * otherwise, if ``mid`` is non-zero and has the sign of ``s``, the transition was already past at the middle value, so sampling is late and ``L = 7``;
+  * otherwise, if ``mid`` is non-zero and has the sign of ``prev``, sampling is early and ``L = 9``;
   * otherwise (``mid`` is zero) ``L = 8``.
 
-  The first decision after reset or enable is taken on the eighth resampled value.
+  The sign of ``s`` and of ``prev`` is positive for a value of zero. The first decision after reset or enable is taken on the eighth resampled value, and its ``mid`` is the filter value on the fourth.
 
 Slicer
   The sign bit is 1 when ``s >= 0``. In 4-FSK the magnitude bit is 1 when ``|s| >= level``. The symbols +3, +1, -1 and -3 therefore read as sign/magnitude 11, 10, 00 and 01.
 
 Sync correlator
-  The last 32 sign bits and magnitude bits are kept with the newest in bit 0. The error count is ``popcount(signs ^ LANEk_SYNC)`` plus, in 4-FSK, ``popcount(mags ^ LANEk_SYNC_MAG)``. The first transmitted symbol of the sync word is bit 31. A detection is made when at least 32 decisions have been taken since reset or enable, no detection was made in the last 32 decisions, and the error count is at most ``LANEk_MAXERR``.
+  The last 32 sign bits and magnitude bits are kept with the newest in bit 0. The error count is ``popcount(signs ^ LANEk_SYNC)`` plus, in 4-FSK, ``popcount(mags ^ LANEk_SYNC_MAG)``. The first transmitted symbol of the sync word is bit 31. A detection is made when at least 32 decisions have been taken since reset or enable, and the error count is at most ``LANEk_MAXERR``. After a detection the lane can detect again from the 32nd decision after it on (both counts include the current decision).
 
 The record of a detection carries the lane number, the error count and the index of the channel sample that produced the deciding resampled value.
 
@@ -218,7 +220,7 @@ DSSS correlator
 
 The correlator searches for 32 periods of the preamble's chip pattern. The O-QPSK chip stream is seen by the discriminator as a frequency of plus or minus a quarter of the chip rate in each chip period, and ``DSSS_CODE`` holds the expected signs over 32 chip periods, first period in bit 31. The value for the preamble symbol of the O-QPSK PHY, and how it follows from the chip sequence, is given in :doc:`interface`.
 
-A chip lasts ``4 * S`` channel samples, where ``S = DSSS_CFG.rate + 1``, so the chip rate is 300, 150, 100 or 75 kchip/s. A counter runs over the ``4 * S`` samples of a chip period from reset or enable. Phase ``p`` (0 to 3) takes the sign of ``freq`` (1 for ``freq >= 0``) at counter value ``p * S`` and shifts it into its own 32-bit history, newest in bit 0. After the shift the match count of that phase is ``32 - popcount(history ^ DSSS_CODE)``. A detection is made when the phase has shifted at least 32 signs since reset or enable, no detection of any phase was made in the last ``32 * 4 * S`` channel samples, and the match count is at least ``DSSS_CFG.threshold``. The record carries the phase, the match count and the index of the channel sample.
+A chip lasts ``4 * S`` channel samples, where ``S = DSSS_CFG.rate + 1``, so the chip rate is 300, 150, 100 or 75 kchip/s. A counter runs over the ``4 * S`` samples of a chip period from reset or enable. Phase ``p`` (0 to 3) takes the sign of ``freq`` (1 for ``freq >= 0``) at counter value ``p * S`` and shifts it into its own 32-bit history, newest in bit 0. After the shift the match count of that phase is ``32 - popcount(history ^ DSSS_CODE)``. A detection is made when the phase has shifted at least 32 signs since reset or enable, no phase made a detection in the ``32 * 4 * S - 1`` channel samples before this one, and the match count is at least ``DSSS_CFG.threshold``. The record carries the phase, the match count and the index of the channel sample.
 
 Replay buffer
 -------------
@@ -283,7 +285,7 @@ Peak finder
   For every bin the magnitude is ``|re| + |im|`` (17 bits). The strongest bin is the first one with the largest magnitude, in the output order above. The noise floor is the sum of all magnitudes ``>> SF``. The window is a candidate when ``4 * peak >= floor * CHIRP_CFG.threshold``.
 
 Repeated upchirp test
-  A preamble gives the same bin one symbol apart, which is four windows. The bin history keeps, for each SF, the last 64 windows at address ``64*(SF-7) + (w mod 64)``. For window ``w``, the run length is 0 if it is not a candidate, and otherwise 1 plus the run length of window ``w-4`` if that window was processed since the SF was enabled, was a candidate, and its bin is within one bin of this one (circularly modulo N), else 1. It saturates at 15. A detection is made when the run length equals ``CHIRP_CFG.repeats`` and the SF made no detection in its previous three windows. The record carries the SF, the bin, the peak magnitude and the index of the window's last sample.
+  A preamble gives the same bin one symbol apart, which is four windows. The bin history keeps, for each SF, the last 64 windows at address ``64*(SF-7) + (w mod 64)``. For window ``w``, the run length is 0 if it is not a candidate, and otherwise 1 plus the run length of window ``w-4`` if that window was processed since the SF was enabled, was a candidate, and its bin is within one bin of this one (circularly modulo N), else 1. It saturates at 15. A detection is made when the run length equals ``CHIRP_CFG.repeats`` (1 to 15) and the SF made no detection in its previous three windows. The record carries the SF, the bin, the peak magnitude and the index of the window's last sample.
 
 .. list-table:: Bin history words
    :header-rows: 1

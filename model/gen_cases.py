@@ -1,0 +1,341 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases under tests/cases/ from synthetic signals."""
+
+import argparse
+import os
+import shutil
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pdet_model as model
+
+ADC_RATE = 9.6e6
+CHAN_RATE = 1.2e6
+NCO_INC = 6827
+IF_FREQ = NCO_INC * ADC_RATE / 65536
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+
+SYNC_WORDS = [0x9E3779B9, 0x5A0FC3A6, 0xB4D2C96E, 0x3C71E58D]
+SYNC_MAGS = [0, 0xC3A55A3C, 0, 0x6B1D92E4]
+
+
+# baseband waveforms at the adc rate
+
+def fsk_symbols(sync, sync_mag, four_level, preamble):
+    symbols = [3 if four_level else 1, -3 if four_level else -1] * (preamble // 2)
+    for bit in range(31, -1, -1):
+        sign = (sync >> bit) & 1
+        value = 3 if four_level and (sync_mag >> bit) & 1 else 1
+        symbols.append(value if sign else -value)
+    return symbols
+
+
+def fsk_wave(symbols, rate, deviation, offset=0.0):
+    per_symbol = int(round(ADC_RATE / rate))
+    freq = np.repeat(np.array(symbols, dtype=float) * deviation, per_symbol) + offset
+    return np.exp(2j * np.pi * np.cumsum(freq) / ADC_RATE)
+
+
+def dsss_wave(symbols, chip_rate=300e3):
+    chips = [1.0 if c == "1" else -1.0 for c in model.DSSS_CHIPS] * symbols
+    per_chip = int(round(ADC_RATE / chip_rate))
+    length = (len(chips) + 1) * per_chip
+    pulse = np.sin(np.pi * np.arange(2 * per_chip) / (2 * per_chip))
+    real = np.zeros(length)
+    imag = np.zeros(length)
+    for k, chip in enumerate(chips):
+        start = k * per_chip
+        if k % 2 == 0:
+            real[start:start + 2 * per_chip] += chip * pulse
+        else:
+            imag[start:start + 2 * per_chip] += chip * pulse
+    return real + 1j * imag
+
+
+def dsss_wave_at(symbols, spread):
+    return dsss_wave(symbols, chip_rate=300e3 / spread)
+
+
+def chirp_wave(sf, dsel, symbols, start_bin=0):
+    # upchirp across the decimated band, one symbol is N*D channel samples
+    per_symbol = (1 << sf) * dsel * 8
+    band = CHAN_RATE / dsel
+    t = np.arange(per_symbol)
+    sweep = -band / 2 + band * ((t / per_symbol + start_bin / (1 << sf)) % 1.0)
+    freq = np.tile(sweep, symbols)
+    return np.exp(2j * np.pi * np.cumsum(freq) / ADC_RATE)
+
+
+# case assembly
+
+class Case:
+    def __init__(self, name, seed, noise, spacing=12):
+        self.name = name
+        self.random = np.random.RandomState(seed)
+        self.noise = noise
+        self.spacing = spacing
+        self.parts = []
+        self.resume = []
+        self.length = 0
+        self.regs = []
+
+    def gap(self, samples):
+        self.add(np.zeros(samples, dtype=complex), 0.0)
+
+    def add(self, wave, amplitude, resume=False, at=None):
+        start = self.length if at is None else at
+        if resume:
+            self.resume.append(start)
+        self.parts.append((start, amplitude * wave))
+        self.length = max(self.length, start + len(wave))
+        return start
+
+    def adc(self):
+        total = (self.length + 7) // 8 * 8
+        signal = np.zeros(total, dtype=complex)
+        for start, wave in self.parts:
+            signal[start:start + len(wave)] += wave
+        carrier = np.exp(2j * np.pi * IF_FREQ * np.arange(total) / ADC_RATE)
+        noise = self.random.normal(0.0, self.noise, (2, total))
+        i = np.clip(np.round((signal * carrier).real + noise[0]), -2048, 2047).astype(int)
+        q = np.clip(np.round((signal * carrier).imag + noise[1]), -2048, 2047).astype(int)
+        flags = np.zeros(total, dtype=int)
+        for start in self.resume:
+            if 0 < start < total:
+                flags[start] = 1
+        return [(int(f), int(a), int(b)) for f, a, b in zip(flags, i, q)]
+
+
+def lane_regs(lane, rate, four_level=False, level=0, sync=0, sync_mag=0, maxerr=0):
+    base = model.lane_base(lane)
+    return [
+        (base, model.fsk_step(rate) | (int(four_level) << 16)),
+        (base + 0x4, level),
+        (base + 0x8, sync),
+        (base + 0xC, sync_mag),
+        (base + 0x10, maxerr),
+    ]
+
+
+def fsk_level(deviation):
+    # halfway between the inner and outer symbol of a filter sum over 8 values
+    return int(round(8 * 2 * deviation / CHAN_RATE * 65536))
+
+
+def common_regs(agc_period, dsss_threshold=28, chirp_threshold=32, repeats=4, dsss_rate=0):
+    return [
+        (model.ADDR_NCO_INC, NCO_INC),
+        (model.ADDR_AGC_CFG, agc_period),
+        (model.ADDR_DSSS_CFG, (dsss_threshold << 8) | dsss_rate),
+        (model.ADDR_DSSS_CODE, model.dsss_code()),
+        (model.ADDR_CHIRP_CFG, (repeats << 8) | chirp_threshold),
+    ]
+
+
+def table_regs():
+    return [(model.ADDR_TABLE + 4 * k, word) for k, word in enumerate(model.table_words())]
+
+
+# cases
+
+LANE_SETTINGS = [
+    # rate, four_level, deviation, amplitude
+    (100e3, False, 50e3, 1500),
+    (100e3, True, 25e3, 1300),
+    (50e3, False, 25e3, 900),
+    (25e3, True, 6.25e3, 500),
+]
+
+
+def add_lane_burst(case, lane, preamble, resume=True):
+    rate, four_level, deviation, amplitude = LANE_SETTINGS[lane]
+    symbols = fsk_symbols(SYNC_WORDS[lane], SYNC_MAGS[lane], four_level, preamble)
+    case.add(fsk_wave(symbols, rate, deviation), amplitude, resume=resume)
+
+
+def all_lane_regs(lanes):
+    regs = []
+    for lane in lanes:
+        rate, four_level, deviation, _ = LANE_SETTINGS[lane]
+        regs += lane_regs(lane, rate, four_level, fsk_level(deviation) if four_level else 0,
+                          SYNC_WORDS[lane], SYNC_MAGS[lane], maxerr=3)
+    return regs
+
+
+def case_workload():
+    case = Case("workload", seed=1001, noise=12.0)
+    case.gap(1600)
+    for lane in range(4):
+        add_lane_burst(case, lane, preamble=8)
+        case.gap(800)
+    case.add(dsss_wave(3), 1100, resume=True)
+    case.gap(800)
+
+    # chirps start on a 512-sample boundary, where the windows of all three SFs close
+    def align():
+        case.gap((-case.length) % (512 * 8))
+
+    # the sf7 preamble sits 17 dB below an fsk signal at +400 kHz, at 0 dB snr in its band
+    align()
+    start = case.length
+    sf7 = chirp_wave(7, 4, 3, start_bin=17)
+    case.add(sf7, 100, resume=True)
+    beside = fsk_wave(fsk_symbols(0x0F0F5AA5, 0, False, 32), 50e3, 25e3, offset=400e3)
+    case.add(beside[:len(sf7)], 700, at=start)
+    case.add(np.array([1.0, 1j]) @ case.random.normal(0.0, 400.0, (2, len(sf7))), 1.0, at=start)
+    case.gap(512 * 8)
+
+    align()
+    case.add(chirp_wave(8, 4, 2, start_bin=90), 1000, resume=True)
+    align()
+    case.add(chirp_wave(9, 4, 2, start_bin=300), 1900, resume=True)
+    case.gap(128 * 8)
+
+    case.regs = (common_regs(512, dsss_threshold=30, chirp_threshold=20, repeats=2)
+                 + all_lane_regs(range(4)) + table_regs()
+                 + [(model.ADDR_CTRL, model.ctrl_word(lanes=0xF, dsss_enable=True,
+                                                      chirp_sf=7, dsel=4))])
+    return case
+
+
+def tone(length, freq):
+    return np.exp(2j * np.pi * freq * np.arange(length) / ADC_RATE)
+
+
+def case_agc():
+    # two 64-sample frames a level, each level after an idle gap
+    case = Case("agc", seed=1002, noise=3.0)
+    levels = [1800, 1400, 1255, 1000, 836, 600, 200, 0]
+    for step, amplitude in enumerate(levels):
+        wave = amplitude * tone(128, 150e3)
+        if step == 2:
+            # outside the peak window, frame positions 15 and 61
+            wave[64 + 15] = wave[64 + 61] = 1900
+        if step == 6:
+            # inside it, positions 16 and 60
+            wave[16] = 1300
+            wave[64 + 60] = 1700
+        case.add(wave, 1.0, resume=step > 0)
+    case.gap(64)
+    # a frame length below 64 acts as 64, and the manual gain is ignored while manual is off
+    case.regs = common_regs((21 << 16) | 10) + [(model.ADDR_CTRL, model.ctrl_word())]
+    return case
+
+
+def case_fsk_only():
+    case = Case("fsk_only", seed=1003, noise=20.0, spacing=14)
+    case.gap(800)
+    add_lane_burst(case, 0, preamble=16)
+    case.gap(400)
+    add_lane_burst(case, 1, preamble=8)
+    case.gap(400)
+    case.regs = common_regs(1024) + all_lane_regs([0, 1]) + [
+        (model.ADDR_CTRL, model.ctrl_word(lanes=0x3))]
+    return case
+
+
+def case_dsss_only():
+    case = Case("dsss_only", seed=1004, noise=60.0)
+    case.gap(1000)
+    case.add(dsss_wave(4), 800)
+    case.gap(800)
+    case.regs = common_regs(1024, dsss_threshold=27) + [
+        (model.ADDR_CTRL, model.ctrl_word(dsss_enable=True))]
+    return case
+
+
+def case_chirp_sf7():
+    case = Case("chirp_sf7", seed=1005, noise=150.0)
+    case.gap(700)
+    case.add(chirp_wave(7, 2, 4, start_bin=40), 400)
+    case.gap(600)
+    case.regs = common_regs(1024, chirp_threshold=32, repeats=3) + table_regs() + [
+        (model.ADDR_CTRL, model.ctrl_word(chirp_sf=1, dsel=2))]
+    return case
+
+
+def case_dsss_slow():
+    case = Case("dsss_slow", seed=1006, noise=60.0)
+    case.gap(1000)
+    case.add(dsss_wave_at(3, 2), 800)
+    case.gap(800)
+    case.regs = common_regs(1024, dsss_threshold=28, dsss_rate=1) + [
+        (model.ADDR_CTRL, model.ctrl_word(dsss_enable=True))]
+    return case
+
+
+def case_chirp_d1():
+    case = Case("chirp_d1", seed=1007, noise=100.0)
+    case.gap(400)
+    case.add(chirp_wave(8, 1, 3, start_bin=200), 600)
+    case.gap(300)
+    case.add(chirp_wave(7, 1, 3, start_bin=5), 600)
+    case.gap(200)
+    case.regs = common_regs(1024, chirp_threshold=32, repeats=2) + table_regs() + [
+        (model.ADDR_CTRL, model.ctrl_word(chirp_sf=3, dsel=1))]
+    return case
+
+
+CASES = [case_workload, case_agc, case_fsk_only, case_dsss_only, case_dsss_slow, case_chirp_sf7,
+         case_chirp_d1]
+
+
+# output
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def write_case(case, result, adc, directory):
+    if os.path.isdir(directory):
+        shutil.rmtree(directory)
+    os.makedirs(directory)
+    write_lines(os.path.join(directory, "meta.hex"), ["%08x" % value for value in (
+        len(case.regs), len(adc), len(result["chan"]), len(result["events"]),
+        len(result["agc"]), case.spacing)])
+    write_lines(os.path.join(directory, "regs.hex"),
+                ["%03x%08x" % (address, data & 0xFFFFFFFF) for address, data in case.regs])
+    write_lines(os.path.join(directory, "adc.hex"),
+                ["%07x" % ((flag << 24) | ((i & 0xFFF) << 12) | (q & 0xFFF)) for flag, i, q in adc])
+    write_lines(os.path.join(directory, "chan.hex"),
+                ["%08x" % model.chan_word(sample) for sample in result["chan"]])
+    write_lines(os.path.join(directory, "events.hex"), ["%016x" % word for word in result["events"]])
+    write_lines(os.path.join(directory, "agc.hex"),
+                ["%06x%02x" % (number, code) for number, code in result["agc"]])
+
+
+def summary(name, adc, result):
+    kinds = {model.KIND_FSK: 0, model.KIND_DSSS: 0, model.KIND_CHIRP: 0}
+    for word in result["events"]:
+        kinds[word >> 60] += 1
+    states = sorted({code for _, code in result["agc"]})
+    return "%-10s adc %6d  chan %5d  fsk %2d  dsss %2d  chirp %2d  agc %3d changes, codes %s" % (
+        name, len(adc), len(result["chan"]), kinds[model.KIND_FSK], kinds[model.KIND_DSSS],
+        kinds[model.KIND_CHIRP], len(result["agc"]), states)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("cases", nargs="*")
+    args = parser.parse_args()
+
+    total = 0
+    for build in CASES:
+        case = build()
+        if args.cases and case.name not in args.cases:
+            continue
+        adc = case.adc()
+        result = model.run({"regs": case.regs, "adc": adc})
+        write_case(case, result, adc, os.path.join(args.out, case.name))
+        total += len(adc)
+        print(summary(case.name, adc, result))
+    print("total adc samples %d" % total)
+
+
+if __name__ == "__main__":
+    main()
