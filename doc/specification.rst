@@ -75,7 +75,7 @@ AGC
 
 The pin registers capture ``adc_i``, ``adc_q`` and ``adc_strobe`` in every cycle. A sample is taken when ``adc_strobe`` is high in the cycle before a rising edge of ``clk``. The edge that captures it is called edge 0.
 
-The gain control follows "802.15.4 Low Intermediate Receiver", section 5.5 (software component 7, PGA feedback). Samples are counted in frames of ``AGC_CFG.period`` samples (values below 64 act as 64). The sample count restarts at 0 after a core reset and with the first sample after the front end has been idle (its clock gate closed). For each sample the power is ``p = i*i + q*q``.
+The gain control follows "802.15.4 Low Intermediate Receiver", section 5.5 (software component 7, PGA feedback). Samples are counted in frames of ``AGC_CFG.period`` samples (values below 64 act as 64). A frame ends with the current sample when its position is at or beyond the frame length less one, which also holds when the length is lowered in mid-frame. The sample count restarts at 0 after a core reset and with the first sample after the front end has been idle (its clock gate closed). For each sample the power is ``p = i*i + q*q``.
 
 * Sample 0 of a frame sets the gain state to 1 and clears the peak.
 * Samples 16 to 60 update ``peak = max(peak, p)``.
@@ -189,7 +189,7 @@ The angle of ``(re, im)`` is found by 14 CORDIC iterations in 16-bit binary angl
 FSK lanes
 ---------
 
-Each lane is set to one 2-FSK or 4-FSK rate by its registers (``LANEk_RATE``, ``LANEk_LEVEL``, ``LANEk_SYNC``, ``LANEk_SYNC_MAG``, ``LANEk_MAXERR``). A lane that is disabled in ``CTRL`` holds its state at reset values and is cleared again when it is enabled.
+Each lane is set to one 2-FSK or 4-FSK rate by its registers (``LANEk_RATE``, ``LANEk_LEVEL``, ``LANEk_SYNC``, ``LANEk_SYNC_MAG``, ``LANEk_MAXERR``). A lane runs only while its enable in ``CTRL`` is high at a clock edge and was high at the previous one. An edge at which the enable is low, and the first edge after it rises, clear the lane as a reset does, so a lane starts again as after reset. A record still waiting when its detector is disabled is discarded and is not counted as a drop.
 
 Resampler
   A 16-bit accumulator adds ``step`` for every channel sample. When the sum carries out of 16 bits, the current ``freq`` is passed on as resampled value ``r[k]``. ``step`` is ``round(8 * symbol_rate / 1.2 MHz * 65536)``, so there are eight resampled values a symbol. Symbol rates up to 149.99 kBd (``step`` at most 65,535) can be set.
@@ -208,7 +208,7 @@ Timing recovery
   The sign of ``s`` and of ``prev`` is positive for a value of zero. The first decision after reset or enable is taken on the eighth resampled value, and its ``mid`` is the filter value on the fourth.
 
 Slicer
-  The sign bit is 1 when ``s >= 0``. In 4-FSK the magnitude bit is 1 when ``|s| >= level``. The symbols +3, +1, -1 and -3 therefore read as sign/magnitude 11, 10, 00 and 01.
+  The sign bit is 1 when ``s >= 0``. In 4-FSK the magnitude bit is 1 when ``|s| >= level``, and in 2-FSK it is 0. The symbols +3, +1, -1 and -3 therefore read as sign/magnitude 11, 10, 00 and 01.
 
 Sync correlator
   The last 32 sign bits and magnitude bits are kept with the newest in bit 0. The error count is ``popcount(signs ^ LANEk_SYNC)`` plus, in 4-FSK, ``popcount(mags ^ LANEk_SYNC_MAG)``. The first transmitted symbol of the sync word is bit 31. A detection is made when at least 32 decisions have been taken since reset or enable, and the error count is at most ``LANEk_MAXERR``. After a detection the lane can detect again from the 32nd decision after it on (both counts include the current decision).
@@ -220,7 +220,7 @@ DSSS correlator
 
 The correlator searches for 32 periods of the preamble's chip pattern. The O-QPSK chip stream is seen by the discriminator as a frequency of plus or minus a quarter of the chip rate in each chip period, and ``DSSS_CODE`` holds the expected signs over 32 chip periods, first period in bit 31. The value for the preamble symbol of the O-QPSK PHY, and how it follows from the chip sequence, is given in :doc:`interface`.
 
-A chip lasts ``4 * S`` channel samples, where ``S = DSSS_CFG.rate + 1``, so the chip rate is 300, 150, 100 or 75 kchip/s. A counter runs over the ``4 * S`` samples of a chip period from reset or enable. Phase ``p`` (0 to 3) takes the sign of ``freq`` (1 for ``freq >= 0``) at counter value ``p * S`` and shifts it into its own 32-bit history, newest in bit 0. After the shift the match count of that phase is ``32 - popcount(history ^ DSSS_CODE)``. A detection is made when the phase has shifted at least 32 signs since reset or enable, no phase made a detection in the ``32 * 4 * S - 1`` channel samples before this one, and the match count is at least ``DSSS_CFG.threshold``. The record carries the phase, the match count and the index of the channel sample.
+The correlator is enabled and cleared like a lane. A chip lasts ``4 * S`` channel samples, where ``S = DSSS_CFG.rate + 1``, so the chip rate is 300, 150, 100 or 75 kchip/s. A counter runs over the ``4 * S`` samples of a chip period, starting at 0 with the first sample after reset or enable. Phase ``p`` (0 to 3) takes the sign of ``freq`` (1 for ``freq >= 0``) at counter value ``p * S`` and shifts it into its own 32-bit history, newest in bit 0. After the shift the match count of that phase is ``32 - popcount(history ^ DSSS_CODE)``. A detection is made when the phase has shifted at least 32 signs since reset or enable, no phase made a detection in the ``32 * 4 * S - 1`` channel samples before this one, and the match count is at least ``DSSS_CFG.threshold``. The record carries the phase, the match count and the index of the channel sample.
 
 Replay buffer
 -------------
@@ -315,7 +315,7 @@ Repeated upchirp test
 Event arbiter
 -------------
 
-Every detector holds one record until the arbiter takes it. The arbiter moves at most one record a cycle into an 8-entry FIFO, taking the lowest-numbered source first (lanes, then DSSS, then chirp). Records of one source therefore leave in the order of detection, and the order between sources follows the cycle of detection. The FIFO feeds the two-entry output stage of the ``evt_*`` port.
+Every detector holds one record until the arbiter takes it. A detection at the edge at which the previous record is taken replaces it and is not a drop. The arbiter moves at most one record a cycle into an 8-entry FIFO, taking the lowest-numbered source first (lanes, then DSSS, then chirp). Records of one source therefore leave in the order of detection, and the order between sources follows the cycle of detection. The FIFO feeds the two-entry output stage of the ``evt_*`` port.
 
 When the FIFO is full, records wait at their sources. A detector that detects again while its previous record still waits drops the new record. Every drop sets ``STATUS.evt_overflow`` and increments ``EVT_DROPS``, which saturates at 65,535. The oldest records survive, so the host sees a gap after the last record that left before the overflow.
 
