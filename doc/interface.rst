@@ -6,7 +6,7 @@ This document specifies what is seen at the ports and registers of ``jessore_pde
 Ports
 -----
 
-Every input and output is registered next to its pin, except ``evt_ready`` and ``rpl_ready``, which drive the load enable of a two-entry output stage directly. A valid/ready transfer takes place at a rising edge of ``clk`` at which both are high.
+Every input and output is registered next to its pin, except ``evt_ready`` and ``rpl_ready``, which drive the load enable of the port's output stage directly (two entries on ``evt_*``, four words on ``rpl_*``, so that a stream runs at one word a cycle while ``rpl_ready`` is high). A valid/ready transfer takes place at a rising edge of ``clk`` at which both are high.
 
 .. list-table::
    :header-rows: 1
@@ -186,14 +186,14 @@ A request names the absolute index of its first channel sample (``rpl_req_start`
 
 ``rpl_last`` marks the last word. If the writer overwrites a sample before it has been read, the stream ends at that sample with a word carrying ``rpl_last``, ``rpl_err`` and data 0, and the rest of the request is dropped. A sample that has been read is delivered even if it is overwritten while it waits in the output stage.
 
-The request registers are always clocked. A valid request opens the replay controller's clock gate, and ``rpl_req_ready`` is low while that gate is closed, while the core is in reset, and while the two-entry request queue is not empty. Requests accepted before ``rpl_req_ready`` falls wait in the queue, which keeps the gate open, so no accepted request is lost.
+The request registers are always clocked. A valid request opens the replay controller's clock gate, and ``rpl_req_ready`` is low while that gate is closed, while the core is in reset, and while the two-entry request queue is not empty. It rises two edges after the controller has requested its clock and falls for at least one edge after every transfer. Requests accepted before ``rpl_req_ready`` falls wait in the queue, which keeps the gate open, so no accepted request is lost.
 
-Bank priority is sample write, then dechirper, then replay port, so a stream can stall for up to 9 channel samples while chirp windows load.
+A sample is written, and counted in ``write_count``, at the edge after the channel filter delivers it. Bank priority is sample write, then dechirper, then replay port, so a stream can stall for up to 9 channel samples while chirp windows load.
 
 APB
 ---
 
-The slave follows APB3. Every access takes at least one wait state while it crosses to the core through a four-phase request/acknowledge handshake. ``apb_pslverr`` is raised, with read data 0, for an address that holds no register, a write to a read-only register, a table access while chirp detection is enabled, and any access during or across a core reset. Such an access changes nothing.
+The slave follows APB3. Every access takes at least one wait state while it crosses to the core through a four-phase request/acknowledge handshake. ``apb_pslverr`` is raised, with read data 0, for an address that holds no register or is not word-aligned, a write to a read-only register, a table access while chirp detection is enabled, and any access during or across a core reset. Such an access changes nothing. A register access takes 7 ``apb_pclk`` cycles including the setup phase, or 8 when a synchronizer resolves late. The APB side learns of the end of a core reset through a synchronizer, so accesses in about the first 100 ns after ``rst_n`` rises still end with ``apb_pslverr``.
 
 Registers
 ---------
@@ -222,7 +222,7 @@ All registers are 32 bits wide. Bits not listed read as 0 and are ignored on wri
      - ``STATUS``
      - RO, W1C
      - 0x1
-     - [0] core_reset (sticky, APB domain), [1] evt_overflow (sticky, clearing it also clears ``EVT_DROPS``), [2] chirp_missed (sticky), [3] core in reset (live)
+     - [0] core_reset (sticky, APB domain), [1] evt_overflow (sticky, clearing it also clears ``EVT_DROPS``), [2] chirp_missed (sticky)
    * - 0x00C
      - ``EVT_DROPS``
      - RO

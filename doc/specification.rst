@@ -246,6 +246,8 @@ Windows
 Scheduler
   A window is ready once its last sample is written. Among ready windows the one whose first sample will be overwritten first is loaded first (earliest deadline). A load needs a free FFT buffer. The SF9 window at D = 4 covers the whole ring, so its first group is overwritten 96 cycles after it is ready, and its load starts within that time. Window loads take the table before the FFT, which stalls meanwhile. With SF7, SF8 and SF9 enabled the detector uses about 65/D percent of the cycles. The order in which the records of different windows leave is free.
 
+The dechirper holds one finished job at a time and starts the next load only after the FFT has taken it. When both FFT buffers are free, buffer 0 is used. Disabling an SF stops new windows, and a load already started completes. A window whose first sample is overwritten before its first read is granted counts as missed.
+
 Load
   Point ``n`` (0 to N-1) is the mean of D consecutive samples, for I and Q separately:
 
@@ -264,7 +266,7 @@ Load
   ``y`` is written at address ``bitrev_SF(n)`` of the FFT buffer.
 
 Table
-  The table holds 256 words, ``{cos, sin}`` of ``2*pi*k/1024`` for ``k = 0..255`` in Q15 (``round(32767 * cos)`` in bits 31:16, ``round(32767 * sin)`` in bits 15:0). ``T(phi)`` for a 10-bit ``phi`` reads word ``phi[7:0]`` as ``(c, s)`` and rotates it by the quadrant ``phi[9:8]``: 0 gives ``(c, s)``, 1 gives ``(-s, c)``, 2 gives ``(-c, -s)`` and 3 gives ``(s, -c)``. The host loads the table over APB while chirp detection is disabled. It is not reset, and must be loaded again after a core reset.
+  The table holds 256 words, ``{cos, sin}`` of ``2*pi*k/1024`` for ``k = 0..255`` in Q15 (``round(32767 * cos)`` in bits 31:16, ``round(32767 * sin)`` in bits 15:0). ``T(phi)`` for a 10-bit ``phi`` reads word ``phi[7:0]`` as ``(c, s)`` and rotates it by the quadrant ``phi[9:8]``: 0 gives ``(c, s)``, 1 gives ``(-s, c)``, 2 gives ``(-c, -s)`` and 3 gives ``(s, -c)``. Table values are Q15 in -32767 to 32767, and a loaded -32768 negates to itself. The host loads the table over APB while chirp detection is disabled, and reads return the stored word. It is not reset, and must be loaded again after a core reset.
 
 FFT
   The FFT is in place, radix 2, decimation in time, with bit-reversed input and natural output. Stage ``s`` (0 to SF-1) runs its butterflies in the order group ``g = 0 .. N/2**(s+1) - 1``, position ``p = 0 .. 2**s - 1``, on the pair ``i = g*2**(s+1) + p`` and ``i + 2**s``, with twiddle ``(C, S) = T(p * 1024 / 2**(s+1))``:
