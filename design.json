@@ -37,7 +37,8 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=core_reset", "+test=apb_reset", "+test=replay",
+                 "+test=overflow", "+test=registers", "+test=cases"]
   },
   "spec": "doc/specification.rst",
   "model": "model/pdet_model.py",

@@ -168,7 +168,7 @@ Unused bits are 0. ``evt_valid`` stays high until the record is taken. Records o
 Sample replay
 -------------
 
-A request names the absolute index of its first channel sample (``rpl_req_start``) and the number of samples (``rpl_req_count``). Indices and comparisons are modulo 2^32. The controller answers every accepted request with one stream, in order of acceptance. Let ``d = rpl_req_start - write_count`` at the time the request is taken up.
+A request names the absolute index of its first channel sample (``rpl_req_start``) and the number of samples (``rpl_req_count``). Indices and comparisons are modulo 2^32. The controller answers every accepted request with one stream, in order of acceptance. Let ``d = rpl_req_start - write_count`` at the time the request is taken up. After a core reset the ring holds only the samples written since, so until 2,048 samples have been written a start with ``d < -write_count`` is not held. Once the ring has filled, the count may wrap past 2^32 and the comparison stays modulo 2^32.
 
 .. list-table::
    :header-rows: 1

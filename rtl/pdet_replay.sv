@@ -62,6 +62,11 @@ module pdet_replay (
   logic               in_range;
   logic               count_ok;
   logic               took_write;
+  logic               ring_full;
+  logic               base_full;
+  logic [11:0]        base_count;
+  logic [11:0]        start_age;
+  logic               unwritten;
   logic [10:0]        index;
   logic [11:0]        remaining;
   logic signed [12:0] distance;
@@ -122,6 +127,16 @@ module pdet_replay (
       write_count <= '0;
     end else if (write_now) begin
       write_count <= write_count + 32'd1;
+    end
+  end
+
+  // after a reset only the samples written since are held, even once the
+  // count wraps back below 2048
+  always_ff @(posedge clk_replay or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_full <= 1'b0;
+    end else if (write_count[11]) begin
+      ring_full <= 1'b1;
     end
   end
 
@@ -256,11 +271,15 @@ module pdet_replay (
   assign pop          = rpl_valid & rpl_ready;
   assign credit_next  = credit + 3'(issued) - 3'(pop);
 
+  // a start older than the first sample since reset was never written
+  assign start_age = ~offset + 12'd1;
+  assign unwritten = offset[11] & ~base_full & (start_age > base_count);
+
   // distance is write_count - index, and the sample is held from 1 to 2048
   always_comb begin
     if (setup) begin
       distance_next = $signed(~{offset[11], offset}) + $signed(13'd1 + 13'(took_write) + 13'(write_now));
-      fail_next     = ~count_ok | ~in_range;
+      fail_next     = ~count_ok | ~in_range | unwritten;
     end else begin
       distance_next = distance + $signed(13'(write_now)) - $signed(13'(read_granted));
       fail_next     = fail;
@@ -313,6 +332,8 @@ module pdet_replay (
       in_range   <= &head_offset[31:11] | ~|head_offset[31:11];
       count_ok   <= |head_count & (~head_count[11] | ~|head_count[10:0]);
       took_write <= write_now;
+      base_count <= write_count[11:0];
+      base_full  <= ring_full;
     end else begin
       index     <= index_next;
       remaining <= remaining - 12'(issued);
