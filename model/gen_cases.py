@@ -140,6 +140,9 @@ def table_regs():
 
 # cases
 
+# the top's LANES
+LANES = 3
+
 LANE_SETTINGS = [
     # rate, four_level, deviation, amplitude
     (100e3, False, 50e3, 1500),
@@ -167,7 +170,7 @@ def all_lane_regs(lanes):
 def case_workload():
     case = Case("workload", seed=1001, noise=12.0)
     case.gap(1600)
-    for lane in range(4):
+    for lane in range(LANES):
         add_lane_burst(case, lane, preamble=8)
         case.gap(800)
     case.add(dsss_wave(3), 1100, resume=True)
@@ -194,8 +197,8 @@ def case_workload():
     case.gap(128 * 8)
 
     case.regs = (common_regs(512, dsss_threshold=30, chirp_threshold=20, repeats=2)
-                 + all_lane_regs(range(4)) + table_regs()
-                 + [(model.ADDR_CTRL, model.ctrl_word(lanes=0xF, dsss_enable=True,
+                 + all_lane_regs(range(LANES)) + table_regs()
+                 + [(model.ADDR_CTRL, model.ctrl_word(lanes=(1 << LANES) - 1, dsss_enable=True,
                                                       chirp_sf=7, dsel=4))])
     return case
 

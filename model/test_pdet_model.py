@@ -175,7 +175,7 @@ def check_timing_recovery():
 
 
 EXPECTED = {
-    "workload": {"fsk": {0, 1, 2, 3}, "dsss": 1, "chirp": {7, 8, 9}},
+    "workload": {"fsk": set(range(gen_cases.LANES)), "dsss": 1, "chirp": {7, 8, 9}},
     "agc": {"fsk": set(), "dsss": 0, "chirp": set()},
     "fsk_only": {"fsk": {0, 1}, "dsss": 0, "chirp": set()},
     "dsss_only": {"fsk": set(), "dsss": 1, "chirp": set()},

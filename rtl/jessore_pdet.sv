@@ -1,7 +1,7 @@
 module jessore_pdet
   import pdet_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   // core clock and reset, rf side
   input  logic        clk,
