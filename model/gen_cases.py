@@ -79,6 +79,7 @@ class Case:
         self.parts = []
         self.resume = []
         self.length = 0
+        self.keep = None
         self.regs = []
 
     def gap(self, samples):
@@ -105,7 +106,8 @@ class Case:
         for start in self.resume:
             if 0 < start < total:
                 flags[start] = 1
-        return [(int(f), int(a), int(b)) for f, a, b in zip(flags, i, q)]
+        samples = [(int(f), int(a), int(b)) for f, a, b in zip(flags, i, q)]
+        return samples if self.keep is None else samples[:self.keep]
 
 
 def lane_regs(lane, rate, four_level=False, level=0, sync=0, sync_mag=0, maxerr=0):
@@ -281,8 +283,26 @@ def case_chirp_d1():
     return case
 
 
+def case_chirp_tail():
+    # cut after the last sample of the detecting window, so that its load, FFT and
+    # record all fall after the last strobe
+    def build():
+        case = Case("chirp_tail", seed=1008, noise=100.0)
+        case.gap(800)
+        case.add(chirp_wave(8, 1, 3, start_bin=120), 600)
+        case.regs = common_regs(1024, chirp_threshold=32, repeats=2) + table_regs() + [
+            (model.ADDR_CTRL, model.ctrl_word(chirp_sf=2, dsel=1))]
+        return case
+
+    probe = build()
+    result = model.run({"regs": probe.regs, "adc": probe.adc()})
+    case = build()
+    case.keep = 8 * (model.record_index(result["events"][0]) + 1)
+    return case
+
+
 CASES = [case_workload, case_agc, case_fsk_only, case_dsss_only, case_dsss_slow, case_chirp_sf7,
-         case_chirp_d1]
+         case_chirp_d1, case_chirp_tail]
 
 
 # output

@@ -182,6 +182,7 @@ EXPECTED = {
     "dsss_slow": {"fsk": set(), "dsss": 1, "chirp": set()},
     "chirp_sf7": {"fsk": set(), "dsss": 0, "chirp": {7}},
     "chirp_d1": {"fsk": set(), "dsss": 0, "chirp": {7, 8}},
+    "chirp_tail": {"fsk": set(), "dsss": 0, "chirp": {8}},
 }
 
 
@@ -206,6 +207,9 @@ def check_cases():
         assert lanes == expected["fsk"], (case.name, lanes)
         assert sfs == expected["chirp"], (case.name, sfs)
         assert (dsss > 0) == (expected["dsss"] > 0), (case.name, dsss)
+        if case.name == "chirp_tail":
+            # the record's window closes with the last channel sample of the case
+            assert model.record_index(result["events"][-1]) == len(result["chan"]) - 1
         lines.append(gen_cases.summary(case.name, adc, result))
     return lines
 
