@@ -36,14 +36,14 @@ set_timing_derate -late 1.05 -net_delay
 
 # mode selection
 if {$mode eq "func"} {
-  # functional mode holds the scan controls low
+  # scan is idle in functional operation, so scan enable is held low
   set_case_analysis 0 [get_ports scan_en]
-  # functional mode takes resets through their synchronizers
+  # functional resets are released through their synchronizers
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-  # scan shift holds scan enable high, which also opens every clock gate
+  # every flop shifts, so scan enable is high, which also opens every clock gate
   set_case_analysis 1 [get_ports scan_en]
-  # scan takes both resets straight from their pins
+  # scan takes both resets straight from their pins, bypassing the synchronizers
   set_case_analysis 1 [get_ports test_mode]
 }
 

@@ -59,6 +59,10 @@ place_sram $r3 $r1_x $lower_y MX
 place_sram $h0 $history_x $history_top_y R0
 place_sram $h1 $history_x $history_lower_y MX
 
+# Rows are cut across the gaps between neighbours of a row, where the rails
+# would otherwise end between two straps with no via of one of the nets.
+cut_rows -halo_width_x $::macro_gap -halo_width_y 0
+
 # keep-outs: a soft blockage around every sram, clipped to the core
 set block [ord::get_db_block]
 set macros [concat $fft $table $replay $history]

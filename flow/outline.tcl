@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/setup.tcl
 
-# measured areas of the synthesized netlist
+# measured areas of the synthesized netlist, without the buffers that ABC
+# inserted and the floorplan step removes anyway
+remove_buffers
 set cell_area 0.0
 set scan_area 0.0
 set macro_area 0.0

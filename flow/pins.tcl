@@ -14,8 +14,6 @@ proc port_names {args} {
 }
 
 lassign [core_box] core_left core_bottom core_right core_top
-set die [[ord::get_db_block] getDieArea]
-set die_top [to_microns [$die yMax]]
 set replay [srams $::replay_master u_replay]
 set fft [srams $::fft_master u_fft]
 set history [srams $::table_master u_peak]
@@ -35,8 +33,10 @@ set band_top [expr {[lindex [inst_box [lindex $replay 3]] 1] - $::keepout}]
 set_io_pin_constraint -pin_names [port_names evt_*] \
   -region [format "right:%.2f-%.2f" $band_bottom $band_top]
 
-# host in the north-west, west of the bin history; test pins along the north
+# host in the north-west, west of the bin history
 set host_east [lindex [inst_box [lindex $history 0]] 0]
 set_io_pin_constraint -pin_names [port_names apb_*] \
   -region [format "top:%.2f-%.2f" $core_left $host_east]
+
+# test pins along the north edge, placed beside their chain ends
 set_io_pin_constraint -region top:* -pin_names [port_names scan_* test_mode]

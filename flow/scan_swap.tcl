@@ -14,7 +14,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set links {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [$iterm isSignal]} {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
       dict set links [[$iterm getMTerm] getName] [$iterm getNet]
     }
   }
@@ -32,13 +32,3 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 910 "swapped $swapped flip-flops for scan flip-flops"
 
-# clock gates and srams stay as the rtl has them
-set kept 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match sg13g2_slgcp_* [$master getName]]} {
-    $inst setDoNotTouch 1
-    incr kept
-  }
-}
-utl::info FLW 911 "dont_touch on $kept clock gates and srams"

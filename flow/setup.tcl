@@ -46,7 +46,7 @@ proc srams {master unit} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $master} continue
-    if {![string match "${unit}*" [$inst getName]]} continue
+    if {![string match "${unit}.*" [$inst getName]]} continue
     lappend found [list [$inst getName] $inst]
   }
   set ordered {}
