@@ -12,7 +12,7 @@ FLOW_PERIOD := $(shell sed -n 's/^export CORE_PERIOD = //p' flow/config.mk)
 export PROJECT_ROOT := $(CURDIR)
 export FLOW_HOME
 
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
 	OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(shell command -v yosys)
 

@@ -60,7 +60,9 @@ Clock-gate enables
 Interfaces
 ----------
 
-Budgets count from the mean clock arrival at the registers, so revision B keeps the same percentages. Each port is driven and loaded as a neighbour block on the same die would do it: inputs are driven by ``sg13g2_buf_4`` (a strong but ordinary buffer of the neighbour's output stage) and outputs see 10 fF (about 100 um of wire and a few gate inputs). The values are set in the sign-off configuration.
+Budgets count from the mean clock arrival at the registers, so revision B keeps the same percentages. The RF neighbour, the demodulator, the APB interconnect and the test controller are all digital blocks on the same die, so one set of drivers and loads serves all four. Every data input is driven by ``sg13g2_buf_4``, the buffer that a neighbouring block places behind its own interface register. The two clock pins are driven by ``sg13g2_buf_8``, the strongest buffer within the Liberty fanout limit of 8, as the last stage of the chip's clock tree. Every output drives 10 fF, about one buffer input (3 fF) and 40 um of Metal2 to Metal4 wire at 0.17 fF/um, which is what an abutting neighbour presents. Longer chip-level routes are buffered by the chip. The values are set in the sign-off configuration.
+
+In ``shift`` the scan inputs and outputs get 40% of the 20 ns shift period each way, which leaves 12 ns for the route between a north pin and the end of its chain.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +91,27 @@ Budgets count from the mean clock arrival at the registers, so revision B keeps 
 Floorplan
 ---------
 
-The outline, macro places and blockages are computed by ``flow/floorplan.tcl`` from the synthesized cell area, at 52% utilization (placed standard cells and SRAMs over the core area) and an aspect ratio of 1.6:1.
+The outline is computed by ``flow/outline.tcl`` from the synthesized cell area, at 52% utilization (placed standard cells and SRAMs over the core area) and an aspect ratio of 1.6:1. ABC's buffers are removed before the area is measured, because the floorplan step removes them too. The scan flops' extra area is added, and the growth from that netlist to the placed cells (port buffers, ties and repair) was measured at 1.15. The macro places and blockages are computed by ``flow/floorplan.tcl``.
+
+.. list-table:: Outline (run placement-2)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - standard-cell area after synthesis, without ABC buffers
+     - 644,353 um2
+   * - scan flop increase
+     - 83,419 um2
+   * - SRAM area
+     - 852,412 um2
+   * - core
+     - 2,292.48 x 1,417.50 um
+   * - die
+     - 2,328.00 x 1,455.30 um (1.600:1)
+   * - placed cells and their area
+     - 58,313 cells, 836,783 um2
+   * - utilization
+     - 52.0%
 
 The main flow runs from west to east. The front end on the west feeds the discriminator, the lanes and the DSSS correlator, and writes the replay buffer. The FFT store sits as a sandwich on the south edge: F0 and F1 on the edge (MX, pins up), F2 and F3 above them (R0, pins down), with a 220 um channel between the rows for the butterfly, the FFT addressing and the port muxes. The table T sits at the west end of that channel. The replay buffer forms a second sandwich on the north edge at the east: R0 and R1 on the edge (R0, pins down), R2 and R3 below them (MX, pins up), with a 160 um channel for the bank registers, the read mux and the replay output, whose ``rpl_*`` pins sit at the channel's east mouth. The bin history H0 and H1 takes the west end of these rows. The middle band between the sandwiches faces only pinless macro edges and holds the dechirper, the scheduler, the event arbiter with ``evt_*`` at its east mouth, and the clock root with every clock gate.
 
@@ -98,4 +120,4 @@ Macros in a row stand 40 um apart with a hard placement blockage between them. E
 Power grid
 ----------
 
-Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps form the grid, with a Metal5 and TopMetal1 ring. Metal5 straps cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) in a macro grid. The block's supply pins are the TopMetal1 straps. TopMetal2 is left to the chip, whose straps are assumed at a 75.6 um pitch, and their crossings with the TopMetal1 straps are the feed points for the static IR-drop analysis. The drop must stay within 3% on VDD and on VSS. Signals route on Metal2 to Metal5, and nothing routes above Metal5.
+Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps form the planned grid, with a Metal5 and TopMetal1 ring. The grid as built has no Metal5 straps over the standard cells, because pdngen refuses Metal5 straps that run parallel to the Metal1 rails (PDN-0179), so the rails are joined straight to the TopMetal1 straps. Metal5 straps are used in the macro grid over the SRAMs. Metal5 straps cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) in a macro grid. The block's supply pins are the TopMetal1 straps. TopMetal2 is left to the chip, whose straps are assumed at a 75.6 um pitch, and their crossings with the TopMetal1 straps are the feed points for the static IR-drop analysis. The drop must stay within 3% on VDD and on VSS. Signals route on Metal2 to Metal5, and nothing routes above Metal5.

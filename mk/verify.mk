@@ -21,7 +21,7 @@ bench:
 	$(SIGNOFF) run signoff/jessore_pdet.toml --only lock,design,bench --out build/signoff/bench -j $(CI_CORES)
 
 mutants:
-	$(SIGNOFF) run signoff/jessore_pdet.toml --only lock,design,bench,mutants --out build/signoff/mutants -j $(CI_CORES)
+	$(SIGNOFF) run signoff/jessore_pdet.toml --only lock,design,bench,coverage,mutants --out build/signoff/mutants -j $(CI_CORES)
 
 fourstate:
 	sh scripts/fourstate/run.sh

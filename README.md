@@ -8,7 +8,7 @@ The specification is in `doc/` (reStructuredText): `specification.rst` (the desi
 
 ## Status
 
-Figures come from commit `FIGURES_COMMIT` unless a row names another run.
+The figures below come from commit `c884223` (testbench, coverage and mutants as of `90b9784`, whose RTL is the same) and from the runs named.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -16,16 +16,21 @@ Figures come from commit `FIGURES_COMMIT` unless a row names another run.
 | AGC latency, pins to pins | at most 7 cycles | 7 cycles | same |
 | testbench on RTL | every run passes | 8 of 8 runs pass | same |
 | line and branch coverage | 90% | passes | `signoff run --only coverage` |
-| mutants | 26 of 30 and 14 of 20 caught | MUTANTS_FIGURE | `signoff run --only mutants` |
-| cells as placed | about 31,000 (29,000 to 35,000) | CELLS_FIGURE | `runs/placement-1.rst` |
-| utilization | 52% | UTIL_FIGURE | `make check-floorplan` |
-| aspect ratio | 1.6:1 | ASPECT_FIGURE | `make check-floorplan` |
-| placed setup slack at 8.333 ns, slow corner | within about 5% of the period | WNS_FIGURE | `runs/placement-1.rst` |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 15 of 20 | `signoff run --only mutants` |
+| cells as placed | about 31,000 (29,000 to 35,000) | 58,313 at `LANES` = 3, open | `runs/placement-2.rst` |
+| utilization | 52% | 52.0% | `make check-floorplan`, run placement-2 |
+| aspect ratio | 1.6:1 | 1.600:1, die 2,328.00 x 1,455.30 um | same |
+| placed setup slack at 8.333 ns, slow corner, scan and OCV in | within about 5% of the period (0.42 ns) | WNS -0.116 ns, TNS -1.196 ns | `runs/placement-2.rst` |
+| `signoff run --early` on the placed database | no failure | SIGNOFF PARTIAL, nothing failed | `make early`, run placement-2 |
 | clock, routing, sign-off of both revisions | SIGNOFF PASS | not run yet | |
 
 Closed: specification, reference model, full RTL with all units and all 11 SRAMs, the testbench on RTL, constraints for `func` and `shift`, and the flow through detailed placement.
 
-Open: OPEN_ITEMS
+Open, each also listed in `signoff/pending` where it has a figure:
+
+- The design is 1.9 times the planned cell count. Every unit came out larger than its estimate (the FFT about 12,000 cells, the dechirper 7,000, the event FIFO 3,000), and `LANES` is already at its minimum of 3.
+- The core power grid has no Metal5 straps over the standard cells.
+- Clock tree, routing, GDS and the whole sign-off run in both modes, the SRAM clock offset, the scan shift simulation and the idle power ratio have not been run yet, so nothing is signed off.
 
 ## Use
 
