@@ -1,9 +1,3 @@
-"""Bit-exact reference model of jessore_pdet.
-
-The functions follow doc/specification.rst unit by unit and can be called on
-any stimulus.  run() chains them for a whole case.
-"""
-
 import math
 
 import numpy as np

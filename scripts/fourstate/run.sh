@@ -1,6 +1,4 @@
 #!/bin/sh
-# four-state check of the control outputs after reset, in Icarus with the kit's cell and SRAM models.
-# "run.sh selftest" leaves the core reset out and passes only if the check then fails.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
