@@ -174,7 +174,6 @@ module pdet_fft (
       stage_mask     <= 8'd0;
       issue_count    <= 8'd0;
       angle          <= 9'd0;
-      twiddle_read   <= 1'b0;
       retire_count   <= 8'd0;
       buffer_free[0] <= 1'b1;
       buffer_free[1] <= 1'b1;
@@ -184,7 +183,6 @@ module pdet_fft (
         active                  <= 1'b1;
         job_sf_q                <= job_sf;
         stage_mask              <= 8'd0;
-        twiddle_read            <= 1'b1;
         buffer_free[job_buffer] <= 1'b0;
       end else if (job_done) begin
         active                    <= 1'b0;
@@ -195,14 +193,10 @@ module pdet_fft (
       if (issue) begin
         issue_count <= (issue_count + 8'd1) & count_mask;
         angle       <= angle + angle_step;
-        if (issue_last) begin
-          twiddle_read <= 1'b0;
-        end
       end
 
       if (stage_advance) begin
-        stage_mask   <= {stage_mask[6:0], 1'b1};
-        twiddle_read <= 1'b1;
+        stage_mask <= {stage_mask[6:0], 1'b1};
       end
 
       if (valid[6]) begin
@@ -210,6 +204,19 @@ module pdet_fft (
       end
 
       busy <= job_accept || (active && !job_done) || load_write;
+    end
+  end
+
+  // the twiddle request enables the table, so reset clears it synchronously
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      twiddle_read <= 1'b0;
+    end else if (stage_advance) begin
+      twiddle_read <= 1'b1;
+    end else if (issue && issue_last) begin
+      twiddle_read <= 1'b0;
+    end else if (job_accept) begin
+      twiddle_read <= 1'b1;
     end
   end
 

@@ -322,7 +322,8 @@ module pdet_regs
   end
 
   // table and history requests
-  always_ff @(posedge clk_regs or negedge rst_n) begin
+  // these enable srams, so reset clears them synchronously
+  always_ff @(posedge clk_regs) begin
     if (!rst_n) begin
       table_req <= 1'b0;
       hist_req  <= 1'b0;
