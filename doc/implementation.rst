@@ -120,4 +120,142 @@ Macros in a row stand 40 um apart with a hard placement blockage between them. E
 Power grid
 ----------
 
-Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps form the planned grid, with a Metal5 and TopMetal1 ring. The grid as built has no Metal5 straps over the standard cells, because pdngen refuses Metal5 straps that run parallel to the Metal1 rails (PDN-0179), so the rails are joined straight to the TopMetal1 straps. Metal5 straps are used in the macro grid over the SRAMs. Metal5 straps cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) in a macro grid. The block's supply pins are the TopMetal1 straps. TopMetal2 is left to the chip, whose straps are assumed at a 75.6 um pitch, and their crossings with the TopMetal1 straps are the feed points for the static IR-drop analysis. The drop must stay within 3% on VDD and on VSS. Signals route on Metal2 to Metal5, and nothing routes above Metal5.
+Metal1 rails and TopMetal1 vertical straps form the grid over the standard cells, with a Metal5 and TopMetal1 ring. The straps are 2.2 um wide at a 75.6 um pitch, and each rail joins each strap of its net through a stacked via. Metal5 straps cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) in a macro grid at a 16 um pitch, so that at least two straps of each net lie over the 39 um of periphery supply next to the pin edge. The block's supply pins are the TopMetal1 straps. TopMetal2 is left to the chip, whose straps are assumed at a 75.6 um pitch, and their crossings with the TopMetal1 straps are the feed points for the static IR-drop analysis. The drop must stay within 3% on VDD and on VSS. Signals route on Metal2 to Metal5, and nothing routes above Metal5.
+
+The planned Metal5 horizontal straps over the standard cells are left out. Metal5 runs parallel to the rails, and the grid generator keeps the rail stacks 6 to 7 um clear of any Metal5 strap on each side, so every rail under a strap would lose its stacks (PDN-0178, then PDN-0179 on a 1.2 um strap pair every 20 rows). Connected only to TopMetal1, such straps would carry no cell current either.
+
+Clock tree
+----------
+
+``clk`` enters on the west edge, and the tree builder runs it as a buffered trunk to the clock root at the die's centre line in the middle band. Before detailed placement the twelve clock gates are moved there in two rows of six, each with its enable flop and the inverter between them (``flow/clock_root.tcl``). The tree builder then makes one tree for the gates, one for the always-clocked registers and one below each gate. IHP's Liberty fanout limit of 8 holds on clock nets too, so leaves are clustered in groups of at most 8, with buffers at most 100 um apart.
+
+The SRAM clock pins are taken off their gated nets while the tree is built and get a branch of their own afterwards (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``). At each gate a ``sg13g2_buf_16`` starts one line to each SRAM of the unit, repeated at most every 400 um, which ends in a ``sg13g2_buf_8`` beside the SRAM's clock pins. The branch has none of the tree's clustering levels, so the SRAMs are clocked ahead of the registers. Every register tree (the always-clocked one and each gate's) starts with two ``sg13g2_dlygate4sd1_1``, which give the lead its fast-corner part and keep the registers balanced with each other. Each SRAM then gets the delay cells ahead of its leaf buffer that bring its slow and fast leads nearest the middle of the window. The branches are tuned once after the tree and again on global-route parasitics, because routed clock wires detour round the SRAM rows.
+
+.. list-table:: SRAM clock lead over the registers that drive and capture the SRAM
+   :header-rows: 1
+
+   * - corner
+     - window
+     - derived from
+   * - slow
+     - 0.60 to 1.00 ns
+     - ``B_DIN`` hold 1.03 ns, less a register's clock-to-output of about 0.4 ns
+   * - fast
+     - 0.25 to 0.55 ns
+     - ``B_DIN`` hold 0.40 ns, less a register's clock-to-output of about 0.15 ns
+
+The upper bounds limit the setup lost by the SRAM input paths. ``make sram-offset`` reports the lead of every SRAM at both corners, with the insertion delay and skew of its registers and of its unit, and fails when a lead is outside its window.
+
+Timing repair
+-------------
+
+After the tree the constraints are read again with propagated clocks, because the port budgets count from the registers' mean clock arrival. Repair then runs at both corners: ``repair_design`` first, since the enable flops at the root drive long nets, then setup, then hold with a margin of 0.06 ns. Setup repair can leave long chains of ``rebuffer`` cells on a side path, which are removed before setup is repaired once more without new buffers. The same repair runs again on global-route parasitics.
+
+Routing
+-------
+
+Global routing keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 in reserve, which moves long wires up to Metal4 and Metal5 and leaves the detailed router room at the pins. These adjustments are set for global routing only, because the placer would read them as congestion. Antennas are repaired after global routing with a 30% ratio margin. Fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) go in after detailed routing, without decap cells, which break the Metal1 spacing rules on IHP.
+
+Idle power
+----------
+
+The idle target of :doc:`specification` (clock running, no strobes) is measured on the gate-level netlist of a database, with the method of the sign-off power figure. The activity comes from the testbench's own runs on the netlist, and power is reported at the typical corner (``typ_1p20V_25C``) in the ``func`` mode of the SDC, with its loads, drivers and clock periods. ``scripts/idle_power/run.sh`` writes the netlist, builds it in Verilator with the testbench and ``scripts/idle_power/power_top.sv``, and runs ``test=idle`` and ``test=workload`` at the period of ``clk`` in ``design.json`` (8.68 ns). ``power_top.sv`` instantiates the testbench, dumps a VCD of ``dut`` over one window of each run and ends the run with the window. The testbench files are not changed.
+
+.. list-table:: Activity windows
+   :header-rows: 1
+
+   * - run
+     - window opens
+     - length
+   * - ``idle``
+     - after 20,000 cycles without a strobe, an APB access, a replay request or a replay word
+     - 4,000 cycles
+   * - ``workload``
+     - at strobe 60,000 or later, once strobes have come every 12 cycles for 12,000 cycles
+     - 49,152 cycles (4,096 strobes)
+
+Traffic in the idle window, a missed strobe in the workload window, or any ``ERROR`` of the testbench fails the run. The workload window spans one SF7 window at D = 4, because replay bursts and SRAM traffic make short windows unrepresentative. On an earlier placement, windows of 4,000 cycles at strobes 45,000, 60,000 and 80,000 gave 30.1, 23.2 and 24.7 mW of standard-cell power.
+
+``scripts/idle_power/power.tcl`` then reads the database, its parasitics and the VCD (scope ``power_top/bench/dut``) in OpenROAD and runs ``report_power``. The parasitics follow the database: ``estimate_parasitics -placement`` before routing, extraction with the platform's rules on a routed database, or the SPEF named by ``POWER_SPEF``, such as the one that sign-off extracts. Standard-cell power is the total less macros and pads, and the SRAMs are reported on their own. A missing file, a clock period more than 1% from the SDC's, an unreadable power report, or fewer than 90% of the pins annotated from the VCD fails the check, and so does a ratio above the limit.
+
+.. code-block:: text
+
+   make idle-power                 (DFT_DB names the database, POWER_SPEF its parasitics)
+
+A run takes 5 to 6 minutes, of which the Verilator build takes about 200 s, the two runs 75 to 100 s and the two power reports 40 to 55 s.
+
+Results before routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The check was run on the placed database ``3_place.odb`` (58,313 standard cells and 11 SRAMs) from which the clock tree is built, and on ``4_cts.odb`` after clock tree synthesis, both with placement parasitics. Every one of the 185,557 pins of the placed database was annotated in both windows, as were all pins after the tree. The check fails on both.
+
+.. list-table:: Power before routing, typical corner (mW)
+   :header-rows: 1
+
+   * - group
+     - placed, idle
+     - placed, workload
+     - clock tree, idle
+     - clock tree, workload
+   * - standard cells
+     - 4.13
+     - 23.92
+     - 8.95
+     - 57.12
+   * - sequential
+     - 3.58
+     - 18.99
+     - 3.58
+     - 21.78
+   * - combinational
+     - 0.29
+     - 2.95
+     - 0.31
+     - 2.99
+   * - clock network cells
+     - 0.26
+     - 1.97
+     - 5.05
+     - 32.36
+   * - SRAMs
+     - 0.002
+     - 0.195
+     - 0.002
+     - 0.326
+   * - idle over workload, standard cells
+     - 17.3%
+     -
+     - 15.7%
+     -
+
+.. list-table:: Idle standard-cell power by clock branch (mW)
+   :header-rows: 1
+
+   * - branch
+     - cells
+     - placed
+     - clock tree
+   * - replay gate
+     - 440 flops
+     - 2.23
+     - 5.24
+   * - ``clk`` root
+     - 210 flops and the 12 clock gates
+     - 1.44
+     - 3.06
+   * - ``apb_pclk``
+     - 87 flops
+     - 0.15
+     - 0.32
+   * - every other gate
+     - 5,010 flops
+     - 0.01
+     - 0.01
+   * - logic
+     -
+     - 0.29
+     - 0.31
+
+A branch holds the flops and clock buffers behind a clock port or a gate. The replay gate is open throughout the idle window. In each idle gap the ``idle`` run leaves a request for two unwritten samples waiting, and the replay controller keeps its gate open while a request is pending or a stream is active. Every other gate is closed. Without the replay branch the idle figure would be 1.90 mW on the placed database and 3.70 mW after the tree, 7.9% and 6.5% of the workload. In the workload window the enable of every gate but those of the event arbiter and the register file is high in every cycle.
+
+The placed figures understate the clock. Without a tree each gate drives its flops directly, with slews of up to 11 ns (the FFT gate), and OpenSTA caps the toggle rate of a pin at the inverse of its slew, so the flops behind the larger gates are charged for only about half to nine tenths of their clock edges. After the tree the clock buffers carry most of the power, and the ratio comes close to the limit. The SRAM Liberty views charge about 0.01 pJ per clock edge, so the SRAMs hardly count. The check must be repeated on the routed database with extracted parasitics.

@@ -1,0 +1,16 @@
+# the routed database once it exists, else the placed one
+DFT_DB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb) $(RESULTS)/3_place.odb)
+POWER_SPEF ?=
+DFT_THREADS ?= 4
+
+.PHONY: scan-shift scan-shift-selftest idle-power
+
+scan-shift:
+	SCAN_DB=$(DFT_DB) DFT_THREADS=$(DFT_THREADS) sh scripts/scan_shift/run.sh
+
+# the check must fail on a netlist with one chain a flop short
+scan-shift-selftest:
+	SCAN_DB=$(DFT_DB) DFT_THREADS=$(DFT_THREADS) sh scripts/scan_shift/run.sh selftest
+
+idle-power:
+	POWER_DB=$(DFT_DB) POWER_SPEF=$(POWER_SPEF) DFT_THREADS=$(DFT_THREADS) sh scripts/idle_power/run.sh
