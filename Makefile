@@ -17,7 +17,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 	OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(shell command -v yosys)
 
 .PHONY: synth floorplan place early timing picture check-floorplan check-floorplan-selftest \
-	flow-ci ci clean cts route gds signoff
+	flow-ci ci clean cts route gds signoff sram-offset routed-timing routed-picture
 
 synth:
 	$(ORFS) synth
@@ -64,8 +64,40 @@ clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports \
 	  $(BUILD)/signoff/early
 
-cts route gds signoff:
-	@echo "make $@: not implemented yet; the flow ends at detailed placement"; exit 1
+cts:
+	$(ORFS) cts
+	@cat $(REPORTS)/ihp-sg13g2/jessore_pdet/base/4_cts_timing.txt | head -3
+
+route:
+	$(ORFS) route
+	@cat $(REPORTS)/ihp-sg13g2/jessore_pdet/base/5_grt_timing.txt | head -3
+
+gds:
+	$(ORFS) finish
+
+# the sram clock pins against their registers, on the latest database
+sram-offset:
+	@for stage in 6_final 5_route 4_cts; do test -f $(RESULTS)/$$stage.odb && break; done; \
+	  test -f $(RESULTS)/$$stage.odb || { echo "sram-offset: no database after the clock tree"; exit 1; }; \
+	  OFFSET_DB=$(RESULTS)/$$stage.odb OFFSET_SPEF=$(RESULTS)/$$stage.spef \
+	  $(OPENROAD_RUN) scripts/sram_clock_offset.tcl
+
+# routed slack by mode: func at the flow period and at revision A's, shift at its own
+routed-timing:
+	@for run in func:8.333 func:8.68 shift:20.0; do \
+	  mode=$${run%:*}; period=$${run#*:}; report=$(REPORTS)/ihp-sg13g2/jessore_pdet/base/6_timing_$${mode}_$$period.txt; \
+	  ROUTED_DB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef MODE=$$mode CORE_PERIOD=$$period REPORT=$$report \
+	    $(OPENROAD_RUN) scripts/routed_timing.tcl > /dev/null || exit 1; \
+	  head -3 $$report; \
+	done
+
+routed-picture:
+	ROUTED_DB=$(RESULTS)/6_final.odb IMAGE=$(REPORTS)/ihp-sg13g2/jessore_pdet/base/routed.png \
+	  QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD_RUN) flow/picture_routed.tcl
+	convert $(REPORTS)/ihp-sg13g2/jessore_pdet/base/routed.png -resize 800x -colors 64 PNG8:runs/routed.png
+
+signoff: gds
+	$(SIGNOFF) run signoff/jessore_pdet.toml --out $(BUILD)/signoff/jessore_pdet -j 8
 
 # verification targets
 -include mk/*.mk

@@ -86,8 +86,12 @@ set_output_delay {*}$host -max [expr {0.40 * $apb_period}] $host_outputs
 set_output_delay {*}$host -min 0.0 $host_outputs
 
 # core reset
-set_input_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports rst_n]
-set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+# Its bound below ignores the clock latency at the capturing registers, so
+# the delay is set against the ideal clock edge and leaves out the launching
+# latency as well. Set against the mean arrival, the reset paths would lose
+# the whole insertion delay of the tree.
+set_input_delay -clock clk -max [expr {0.40 * $core_period}] [get_ports rst_n]
+set_input_delay -clock clk -min 0.0 [get_ports rst_n]
 
 # test controls and scan chains
 # The tester gets 40% of the shift period on each side of a chain, which
@@ -102,6 +106,16 @@ set_input_delay {*}$core -max [expr {0.40 * $core_period}] $core_scan_in
 set_input_delay {*}$core -min 0.0 $core_scan_in
 set_output_delay {*}$core -max [expr {0.40 * $core_period}] $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
+# In the merged flow mode scan_en and test_mode are free, but they change
+# only between shift and capture, at the 20 ns test clock. Their paths get
+# two core periods. Their paths to the chain outputs and into the apb half,
+# which both sign-off modes hold constant, are not timed.
+if {$mode eq "flow"} {
+  set_multicycle_path 2 -setup -from $test_controls
+  set_multicycle_path 1 -hold -from $test_controls
+  set_false_path -from $test_controls -to [get_ports scan_out*]
+  set_false_path -from $test_controls -to [get_clocks apb_pclk]
+}
 set_input_delay {*}$host -max [expr {0.40 * $apb_period}] [get_ports {scan_in[8]}]
 set_input_delay {*}$host -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$host -max [expr {0.40 * $apb_period}] [get_ports {scan_out[8]}]

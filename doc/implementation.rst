@@ -115,7 +115,7 @@ The outline is computed by ``flow/outline.tcl`` from the synthesized cell area, 
 
 The main flow runs from west to east. The front end on the west feeds the discriminator, the lanes and the DSSS correlator, and writes the replay buffer. The FFT store sits as a sandwich on the south edge: F0 and F1 on the edge (MX, pins up), F2 and F3 above them (R0, pins down), with a 220 um channel between the rows for the butterfly, the FFT addressing and the port muxes. The table T sits at the west end of that channel. The replay buffer forms a second sandwich on the north edge at the east: R0 and R1 on the edge (R0, pins down), R2 and R3 below them (MX, pins up), with a 160 um channel for the bank registers, the read mux and the replay output, whose ``rpl_*`` pins sit at the channel's east mouth. The bin history H0 and H1 takes the west end of these rows. The middle band between the sandwiches faces only pinless macro edges and holds the dechirper, the scheduler, the event arbiter with ``evt_*`` at its east mouth, and the clock root with every clock gate.
 
-Macros in a row stand 40 um apart with a hard placement blockage between them. Every macro edge has a 40 um soft blockage, so that channel mouths do not fill with logic. No macro is rotated: only R0 and MX are used.
+Macros in a row stand 40 um apart with a hard placement blockage between them, and the rows are cut across those gaps and for one row height above and below every macro. A macro edge off the row grid would otherwise leave a row's n-well closer to the macro's own than NW.b1 allows (1.8 um). Every macro edge has a 40 um soft blockage, so that channel mouths do not fill with logic. No macro is rotated: only R0 and MX are used.
 
 Power grid
 ----------
@@ -149,7 +149,7 @@ The upper bounds limit the setup lost by the SRAM input paths. ``make sram-offse
 Timing repair
 -------------
 
-After the tree the constraints are read again with propagated clocks, because the port budgets count from the registers' mean clock arrival. Repair then runs at both corners: ``repair_design`` first, since the enable flops at the root drive long nets, then setup, then hold with a margin of 0.06 ns. Setup repair can leave long chains of ``rebuffer`` cells on a side path, which are removed before setup is repaired once more without new buffers. The same repair runs again on global-route parasitics.
+After the tree the constraints are read again with propagated clocks, because the port budgets count from the registers' mean clock arrival. Repair then runs at both corners: ``repair_design`` first, since the enable flops at the root drive long nets, then setup, then hold with a margin of 0.1 ns. Slew and capacitance are repaired with a 20% margin, because sign-off extracts the slow corner with 12% more capacitance than the flow estimates, and the SRAMs' data and enable pins allow only 0.595 ns of slew at the slow corner (0.476 ns typical). Setup repair can leave long chains of ``rebuffer`` cells on a side path, which are removed before setup is repaired once more without new buffers. After global routing the stage's own repair runs again on global-route parasitics.
 
 Routing
 -------

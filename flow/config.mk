@@ -50,8 +50,40 @@ export PLACEMENT_GROWTH = 1.15
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/clock_root.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export SCAN_CHAINS_CORE = 8
 export SCAN_CHAINS_HOST = 1
+
+# clock tree
+# IHP's fanout limit of 8 holds on clock nets too. The sram clock pins are
+# off the tree while it is built and get their own branch after it.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+
+# repair after the tree against the constraints read again with propagated
+# clocks, since the port budgets count from the registers' mean arrival
+export SKIP_CTS_REPAIR_TIMING = 1
+export JESSORE_SDC = $(PROJECT_ROOT)/constraints/jessore_pdet.sdc
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.1
+
+# Sign-off extracts with 12% more capacitance at the slow corner than the
+# flow's estimates, and the srams' pins have their own lower limits at the
+# typical corner, so slew and capacitance are repaired with margin.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export SKIP_REPORT_METRICS = 1
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
+# the stock antenna repair gives way to one with a ratio margin
+export SKIP_ANTENNA_REPAIR = 1
+
+# fill, without decap cells, which break Metal1 spacing (M1.b) on IHP
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -61,7 +61,10 @@ place_sram $h1 $history_x $history_lower_y MX
 
 # Rows are cut across the gaps between neighbours of a row, where the rails
 # would otherwise end between two straps with no via of one of the nets.
-cut_rows -halo_width_x $::macro_gap -halo_width_y 0
+# They are also cut for one row height above and below every macro, because
+# a macro edge off the row grid can leave a row's n-well closer to the
+# macro's own than NW.b1 allows (1.6 um under the bin history's H0).
+cut_rows -halo_width_x $::macro_gap -halo_width_y 3.78
 
 # keep-outs: a soft blockage around every sram, clipped to the core
 set block [ord::get_db_block]

@@ -2,3 +2,10 @@ run,stage,period_ns,wns_ns,tns_ns,hold_ns,overflow,drc,cells,cell_area_um2,utili
 placement-1a,detailed placement,8.333,-0.618,-5.826,,1.136,,58220,836467,41.8,2591.04 x 1617.84,outline counted ABC buffers
 placement-1b,detailed placement,8.333,-0.034,-0.034,,1.126,,58401,838088,52.0,2328.00 x 1455.30,outline after remove_buffers
 placement-2,detailed placement,8.333,-0.116,-1.196,,1.112,,58313,836783,52.0,2328.00 x 1455.30,rows cut in the sram gaps
+cts-1a,clock tree,8.333,-8.629,-3126.118,0.059,,,,,,2328.00 x 1455.30,first complete tree; flow-mode scan_en and rst_n constraints not yet mended; netlist before the synchronous-reset change
+cts-1,clock tree,8.333,0.010,0.000,0.057,,,60586,925241,54.7,2328.96 x 1455.30,placement parasitics
+route-1a,global route,8.333,-0.311,-1.096,0.003,0,,61025,930114,54.8,2328.96 x 1455.30,global-route parasitics after repair and sram retuning
+route-1b,detailed route,8.333,0.157,0.000,-0.018,0,1,61053,930266,54.8,2328.96 x 1455.30,extracted; func mode; 0.331 ns at 8.68 ns; sign-off drc 1 marker (NW.b1)
+route-2a,clock tree,8.333,0.039,0.000,0.093,,,60977,931716,54.9,2328.96 x 1455.30,repair margins: slew and capacitance 20%; hold 0.1 ns
+route-2b,global route,8.333,-0.315,-1.235,0.083,0,,61477,937969,55.1,2328.96 x 1455.30,global-route parasitics
+route-2c,detailed route,8.333,0.192,0.000,0.017,0,1,61495,938067,55.1,2328.96 x 1455.30,extracted; func mode; 0.365 ns at 8.68 ns; sign-off drc 1 marker (NW.b1)

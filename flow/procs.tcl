@@ -1,0 +1,99 @@
+proc output_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc add_buffer {name master input_net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output_net [odb::dbNet_create $block "${name}_clk"]
+  $output_net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $output_net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Delay cells add about twice as much at the slow corner as at the fast
+# one, so the cells for each sram are chosen to bring both leads nearest the
+# middle of their windows. They go ahead of the leaf buffer that drives the
+# sram's clock pins.
+proc tune_sram_branches {suffix offsets} {
+  set cell_delays {
+    sg13g2_dlygate4sd1_1 {slow 0.28 fast 0.12}
+    sg13g2_dlygate4sd2_1 {slow 0.36 fast 0.16}
+    sg13g2_dlygate4sd3_1 {slow 0.66 fast 0.29}
+  }
+  set choices {
+    {} sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+    {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1} {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+    {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1} {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
+    {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1}
+  }
+  set block [ord::get_db_block]
+  set added 0
+  dict for {name corners} $offsets {
+    if {![dict exists $corners slow] || ![dict exists $corners fast]} continue
+    set best {}
+    set best_cost ""
+    foreach choice $choices {
+      set cost 0.0
+      foreach corner {slow fast} {
+        lassign [dict get $corners $corner] arrival near
+        set lead [expr {$near - $arrival}]
+        foreach master $choice {
+          set lead [expr {$lead - [dict get $cell_delays $master $corner]}]
+        }
+        lassign [dict get $::sram_lead_window $corner] low high
+        set cost [expr {max($cost, abs($lead - ($low + $high) / 2) / (($high - $low) / 2))}]
+      }
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best $choice
+        set best_cost $cost
+      }
+    }
+    set leaf [output_driver [[[$block findInst $name] findITerm A_CLK] getNet]]
+    set index 0
+    foreach master $best {
+      set input [$leaf findITerm A]
+      set line [$input getNet]
+      $input disconnect
+      lassign [$leaf getLocation] x y
+      set delay [add_buffer "[$leaf getName]_${suffix}_$index" $master $line $x $y]
+      $input connect [[$delay findITerm X] getNet]
+      incr index
+      incr added
+    }
+    if {[llength $best] > 0} {
+      utl::info FLW 953 "$name: [join $best { and }] ahead of its leaf buffer"
+    }
+  }
+  return $added
+}
+
+# Setup repair can string dozens of rebuffer cells on a side path and then
+# fail on it. Those chains are taken out, and the caller repairs setup again
+# without new buffers. The list is checked first: an empty one would strip
+# every buffer, the clock tree too.
+proc remove_rebuffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set driver [output_driver [[$inst findITerm A] getNet]]
+    set loads [lsearch -all -inline -not [[[$inst findITerm X] getNet] getITerms] [$inst findITerm X]]
+    if {($driver ne "" && [string match rebuffer* [$driver getName]])
+        || ([llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]])} {
+      lappend chained [$inst getName]
+    }
+  }
+  if {[llength $chained] > 0} {
+    utl::info FLW 955 "removing [llength $chained] chained rebuffer cells"
+    remove_buffers {*}$chained
+  }
+  return [llength $chained]
+}
