@@ -8,7 +8,7 @@ The specification is in `doc/` (reStructuredText): `specification.rst` (the desi
 
 ## Status
 
-Revision A is routed to GDS but not signed off: the whole sign-off run ends SIGNOFF FAIL with 25 checks passed and 5 failed. The figures below come from the routed database of run route-2, built from commit `dc945c0`'s RTL (the RTL is unchanged since), and its sign-off run signoff-2, unless a row names another run.
+Revision A is routed to GDS but not signed off: the whole sign-off run ends SIGNOFF FAIL with 25 checks passed and 5 failed. The figures below come from the routed database of run route-2, built from commit `dc945c0`'s RTL (the RTL is unchanged since), and its sign-off the sign-off of run route-2, unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -18,20 +18,20 @@ Revision A is routed to GDS but not signed off: the whole sign-off run ends SIGN
 | line and branch coverage | 90% | passes | `signoff run --only coverage` |
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 15 of 20 | `signoff run --only mutants` (commit `90b9784`) |
 | gate simulation | every run on both netlists | passes on the synthesized and the placed netlist | `signoff run --only gatesim` before routing |
-| cells | about 31,000 (29,000 to 35,000) | 58,313 placed, 61,495 routed, at `LANES` = 3 | runs placement-2, signoff-2 |
-| utilization | 52% | 52.0% placed, 55.1% routed | `make check-floorplan` in run placement-2, run signoff-2 |
-| aspect ratio | 1.6:1 | 1.600:1, die 2,328.96 x 1,455.30 um (3.389 mm2) | run signoff-2 |
+| cells | about 31,000 (29,000 to 35,000) | 58,313 placed, 61,495 routed, at `LANES` = 3 | run placement-2 and the sign-off of run route-2 |
+| utilization | 52% | 52.0% placed, 55.1% routed | `make check-floorplan` in run placement-2, the sign-off of run route-2 |
+| aspect ratio | 1.6:1 | 1.600:1, die 2,328.96 x 1,455.30 um (3.389 mm2) | the sign-off of run route-2 |
 | placed setup slack at 8.333 ns, slow corner | within about 5% of the period | -0.116 ns | run placement-2 |
 | routed setup slack, slow corner, `func` | met at 8.68 ns, and at 8.333 ns for revision B | +0.204 ns at 8.68 ns (sign-off), +0.192 ns at 8.333 ns (flow's extraction) | runs signoff-2, route-2 |
-| routed hold, both modes | met at every corner | +0.024 ns (fast corner) | run signoff-2 |
+| routed hold, both modes | met at every corner | +0.024 ns (fast corner) | the sign-off of run route-2 |
 | router violations and antennas | none | 0 and 0 | run route-2 |
-| DRC (KLayout, main and extra rules) and LVS | no marker, clean | 1 marker (NW.b1), LVS clean | run signoff-2 |
-| static IR drop | within 3% per rail | 0.14% (1.67 mV) on VDD and VSS | run signoff-2 |
-| slew, capacitance, clock-pin slew | within limits | 78 pins over slew and 1 over capacitance at the slow corner, 1 clock pin at 176.9 ps | run signoff-2 |
+| DRC (KLayout, main and extra rules) and LVS | no marker, clean | 1 marker (NW.b1), LVS clean | the sign-off of run route-2 |
+| static IR drop | within 3% per rail | 0.14% (1.67 mV) on VDD and VSS | the sign-off of run route-2 |
+| slew, capacitance, clock-pin slew | within limits | 78 pins over slew and 1 over capacitance at the slow corner, 1 clock pin at 176.9 ps | the sign-off of run route-2 |
 | scan chains | 8 on `clk`, 1 on `apb_pclk`, every chain shifts | 707 to 708 flops on `clk`, 87 on `apb_pclk`, all 5,747 scan flops; shift passes | `make scan-shift` on route-1's database |
 | idle standard-cell power | at most 15% of the workload's | 7.2% (4.57 mW against 63.37 mW, typical corner) | `make idle-power` on route-1's database with its extracted parasitics |
 | SRAM clock lead (finding R8) | about 0.8 ns slow, 0.4 ns fast | 0.63 to 0.95 ns slow, 0.29 to 0.41 ns fast, all 22 inside the window | `make sram-offset`, run route-2 |
-| whole sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL: `rtl`, `drc`, `clocks`, `electrical`, `record` | `make signoff`, run signoff-2 |
+| whole sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL: `rtl`, `drc`, `clocks`, `electrical`, `record` | `make signoff`, the sign-off of run route-2 |
 
 Closed: specification, reference model, full RTL with all units and all 11 SRAMs, the testbench on RTL with coverage and mutants in CI, constraints for `func` and `shift`, the flow from RTL to GDS, and the project's own scripts for the floorplan, four-state reset, scan shift, idle power and SRAM clock lead.
 
