@@ -22,7 +22,7 @@ Revision A is routed to GDS but not signed off: the whole sign-off run ends SIGN
 | utilization | 52% | 52.0% placed, 55.1% routed | `make check-floorplan` in run placement-2, the sign-off of run route-2 |
 | aspect ratio | 1.6:1 | 1.600:1, die 2,328.96 x 1,455.30 um (3.389 mm2) | the sign-off of run route-2 |
 | placed setup slack at 8.333 ns, slow corner | within about 5% of the period | -0.116 ns | run placement-2 |
-| routed setup slack, slow corner, `func` | met at 8.68 ns, and at 8.333 ns for revision B | +0.204 ns at 8.68 ns (sign-off), +0.192 ns at 8.333 ns (flow's extraction) | runs signoff-2, route-2 |
+| routed setup slack, slow corner, `func` | met at 8.68 ns, and at 8.333 ns for revision B | +0.204 ns at 8.68 ns (sign-off), +0.192 ns at 8.333 ns (flow's extraction) | run route-2 and its sign-off |
 | routed hold, both modes | met at every corner | +0.024 ns (fast corner) | the sign-off of run route-2 |
 | router violations and antennas | none | 0 and 0 | run route-2 |
 | DRC (KLayout, main and extra rules) and LVS | no marker, clean | 1 marker (NW.b1), LVS clean | the sign-off of run route-2 |
