@@ -17,7 +17,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 	OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(shell command -v yosys)
 
 .PHONY: synth floorplan place early timing picture check-floorplan check-floorplan-selftest \
-	flow-ci ci clean cts route gds signoff sram-offset routed-timing routed-picture
+	flow-ci ci clean cts route gds signoff check-floorplan-routed sram-offset routed-timing routed-picture
 
 synth:
 	$(ORFS) synth
@@ -38,6 +38,10 @@ check-floorplan: place
 	  $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 # the check must fail on a floorplan that breaks its rules
+check-floorplan-routed:
+	PLACED_DB=$(RESULTS)/6_final.odb CHECK_STAGE=routed FLOW_SETTINGS=flow/config.mk \
+	  $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
 check-floorplan-selftest:
 	@if PLACED_DEF=tests/cases/floorplan_bad/placed.def FLOW_SETTINGS=tests/cases/floorplan_bad/config.mk \
 	  $(OPENROAD_RUN) scripts/check_floorplan.tcl; then \

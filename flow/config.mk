@@ -30,6 +30,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
+# every register keeps its own flip-flop, so that no two are merged
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
 export ABC_AREA = 1
 # Q-only reset flops, each with a scan twin of the same drive
 export DONT_USE_CELLS = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1
@@ -45,6 +47,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export TARGET_UTILIZATION = 52
 export TARGET_ASPECT_RATIO = 1.6
 export PLACEMENT_GROWTH = 1.15
+# standard-cell area from placement to the routed database: clock tree,
+# hold and slew repair (run route-2: 835,000 to 938,067 um2)
+export ROUTE_GROWTH = 1.12
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
@@ -84,6 +89,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 # the stock antenna repair gives way to one with a ratio margin
 export SKIP_ANTENNA_REPAIR = 1
+
+# detailed route: repair on extracted parasitics, then route the changes
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
 
 # fill, without decap cells, which break Metal1 spacing (M1.b) on IHP
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -77,6 +77,34 @@ dict for {net_name pins} $groups {
 }
 global_connect
 
+# far sinks
+# Now and then the tree hangs a register straight on an upper-level net
+# whose wire runs round an sram row (u_fft.bin_last, 177 ps of clock slew at
+# the typical corner, in run route-2). Each register whose clock pin lies
+# more than far_sink_distance from its driver gets a buffer of its own
+# beside it, so that the long wire ends in a buffer's input.
+set far_sink_distance [expr {120 * $dbu}]
+set far_sinks 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  if {[string match sg13g2_slgcp* [$master getName]]} continue
+  set net [$clock_pin getNet]
+  set driver [output_driver $net]
+  if {$driver eq ""} continue
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [$inst getLocation] sink_x sink_y
+  if {abs($sink_x - $driver_x) + abs($sink_y - $driver_y) <= $far_sink_distance} continue
+  set local [add_buffer "far_sink_clock_$far_sinks" sg13g2_buf_4 $net $sink_x [expr {$sink_y + 3780}]]
+  $clock_pin disconnect
+  $clock_pin connect [[$local findITerm X] getNet]
+  incr far_sinks
+}
+utl::info FLW 955 "$far_sinks registers more than [expr {$far_sink_distance / $dbu}] um from their clock driver got a buffer beside them"
+global_connect
+
 # The branches are tuned on the clocks alone. The constraints are read again
 # only afterwards, because their port delays refer to the registers' mean
 # clock arrival, which the tuning moves, and can't be replaced once set.

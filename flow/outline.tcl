@@ -23,8 +23,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Placement adds port buffers, ties and repair buffers on top of the scan
-# flops. PLACEMENT_GROWTH is the ratio measured on the last placed run.
-set growth $::env(PLACEMENT_GROWTH)
+# flops, and the clock tree, hold and slew repair add more up to routing.
+# PLACEMENT_GROWTH and ROUTE_GROWTH are the ratios measured on earlier runs,
+# so that the routed database lands on the target utilization.
+set growth [expr {$::env(PLACEMENT_GROWTH) * $::env(ROUTE_GROWTH)}]
 set utilization [expr {$::env(TARGET_UTILIZATION) / 100.0}]
 set placed_area [expr {($cell_area + $scan_area) * $growth + $macro_area}]
 set core_area [expr {$placed_area / $utilization}]
@@ -70,7 +72,7 @@ foreach {label value} [list \
   "standard cells, synthesized (um2)" [format %.0f $cell_area] \
   "flip-flops" $flops \
   "scan flop increase (um2)" [format %.0f $scan_area] \
-  "placement growth" $growth \
+  "growth to the routed database" [format %.3f $growth] \
   "srams (um2)" [format %.0f $macro_area] \
   "core area (um2)" [format %.0f [expr {$core_width * $core_height}]] \
   "core (um)" [format "%.2f x %.2f" $core_width $core_height] \

@@ -119,7 +119,8 @@ module pdet_dechirp (
   logic               table_enable;
   logic [7:0]         table_address;
   logic [31:0]        table_word;
-  logic [1:0]         quadrant [2];
+  logic [1:0]         quadrant_read;    // with the table read
+  logic [1:0]         quadrant_word;    // with the table word
   logic [15:0]        word_cos;
   logic [15:0]        word_sin;
 
@@ -451,9 +452,9 @@ module pdet_dechirp (
   assign word_sin = table_word[15:0];
 
   always_ff @(posedge clk) begin
-    quadrant[0] <= loading ? phi[9:8] : twiddle_angle[9:8];
-    quadrant[1] <= quadrant[0];
-    case (quadrant[1])
+    quadrant_read <= loading ? phi[9:8] : twiddle_angle[9:8];
+    quadrant_word <= quadrant_read;
+    case (quadrant_word)
       2'd0:    twiddle_data <= {word_cos, word_sin};
       2'd1:    twiddle_data <= {-word_sin, word_cos};
       2'd2:    twiddle_data <= {-word_cos, -word_sin};

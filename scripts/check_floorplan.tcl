@@ -90,8 +90,20 @@ figure "placed cells" $cells
 figure "cell area (um2)" [format %.0f $cell_area]
 figure "sram area (um2)" [format %.0f $macro_area]
 figure "core (um)" [format "%.2f x %.2f" [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]]
-verdict [expr {abs($utilization - $target) <= $utilization_tolerance}] utilization \
-  [format "%.1f%% (target %s%% +- %.1f)" $utilization $target $utilization_tolerance]
+figure "core area (um2)" [format %.0f $core_area]
+# The target holds for the routed database. A placed one is judged by its
+# projection with the growth that the clock tree and repair add
+# (ROUTE_GROWTH); CHECK_STAGE = routed judges the figure itself.
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "routed"} {
+  verdict [expr {abs($utilization - $target) <= $utilization_tolerance}] utilization \
+    [format "%.1f%% (target %s%% +- %.1f)" $utilization $target $utilization_tolerance]
+} else {
+  set growth [setting ROUTE_GROWTH]
+  set projected [expr {100.0 * ($cell_area * $growth + $macro_area) / $core_area}]
+  figure "utilization, placed" [format "%.1f%%" $utilization]
+  verdict [expr {abs($projected - $target) <= $utilization_tolerance}] "utilization, projected" \
+    [format "%.1f%% with growth %s to routing (target %s%% +- %.1f)" $projected $growth $target $utilization_tolerance]
+}
 
 # outline
 lassign [box_um [$block getDieArea]] die_left die_bottom die_right die_top

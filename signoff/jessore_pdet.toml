@@ -93,18 +93,6 @@ what = "constant_output"
 names = ["evt_data[58]", "evt_data[59]", "evt_data[62]", "evt_data[63]"]
 reason = "the record kind (bits 63:60) is 1, 2 or 3 and the source (bits 59:56) is a lane, phase or SF offset below 4, so these bits are 0 in every record"
 
-# synthesis merges registers that always hold the value of another register
-# (an interval bit equal to its neighbour, duplicated valid stages, sign bits
-# of saturated sums), so their fan-out rests on the random runs
-[[retimed]]
-registers = ["u_mixer.sine[0]", "u_dechirp.quadrant[1][0]", "u_dechirp.quadrant[1][1]", "u_peak.hist1_write",
-  "u_fft.u_store0.read_pending", "u_fft.u_store3.read_pending", "u_chan_filter.sample_i[13]", "u_mixer.step[3]",
-  "u_agc.power_valid", "u_agc.square_valid", "u_agc.part_valid", "mix_i[13]", "u_chan_filter.sample_q[13]",
-  "g_lane[0].u_lane.interval[1]", "g_lane[1].u_lane.interval[1]", "g_lane[2].u_lane.interval[1]", "u_peak.mag_first",
-  "u_peak.index_a[0]", "u_dechirp.im_save[35]", "u_dechirp.im_save[34]", "u_dechirp.im_save[33]",
-  "u_dechirp.re_save[35]", "u_dechirp.re_save[34]", "u_dechirp.re_save[33]"]
-reason = "flat synthesis merges each of these with a register that always holds the same value"
-
 # resets in functional mode: each reaches only its two-flop synchronizer
 [[crossing]]
 scheme = "reset"

@@ -1,5 +1,6 @@
 export TARGET_UTILIZATION = 52
 export TARGET_ASPECT_RATIO = 1.6
+export ROUTE_GROWTH = 1.12
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export SCAN_CHAINS_CORE = 8

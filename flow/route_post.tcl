@@ -1,0 +1,100 @@
+# Repair on extracted parasitics, after detailed routing (POST_DETAIL_ROUTE_TCL)
+#
+# Global routing's estimate misses the detours that detailed routing takes
+# round the sram rows: in run route-2, 78 pins came out over the 1.0 ns slew
+# limit at the slow corner, up to 1.5 ns, and one sram output over its
+# 64 fF limit, although repair at global route had met both with 20% to
+# spare. Here the routed wires are extracted, slew, capacitance and any hold
+# or setup miss are repaired against them, and only the nets whose pins
+# changed are routed again. Sign-off's extraction at the slow corner reads
+# about 12% more capacitance than the flow's, which the margins cover.
+source $::env(FLOW_DIR)/timing_summary.tcl
+
+set block [ord::get_db_block]
+
+proc extract_routed {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/5_2_route_repair.spef
+  write_spef $spef
+  read_spef $spef
+}
+
+# the netlist and placement before repair, to find the nets it touches
+proc netlist_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state inst [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set state net [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+extract_routed
+timing_summary $::env(REPORTS_DIR)/5_route_timing_before_repair.txt "detailed route, before repair"
+set before [netlist_state]
+
+global_route -start_incremental
+log_cmd repair_design -verbose -slew_margin 25 -cap_margin 25
+if {[sta::worst_slack -max] < 0} {
+  repair_timing_helper -setup -skip_buffering
+}
+if {[sta::worst_slack -min] < 0} {
+  repair_timing_helper -hold
+}
+detailed_placement
+check_placement -verbose
+
+# wires of every net whose pins changed, moved or were resized go
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before inst $name] || [dict get $before inst $name] ne $now} {
+    dict set changed_insts $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins {}
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set inst_name [[$iterm getInst] getName]
+    lappend pins "$inst_name/[[$iterm getMTerm] getName]"
+    if {[dict exists $changed_insts $inst_name]} {
+      set moved 1
+    }
+  }
+  set name [$net getName]
+  if {$moved || ![dict exists $before net $name] || [dict get $before net $name] ne [lsort $pins]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+utl::info FLW 960 "[dict size $changed_insts] cells added, resized or moved; $rerouted nets to route again"
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair.rpt
+detailed_route {*}$::all_args
+
+# the new wires get the same antenna repair as the first ones
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas -ratio_margin 30
+  detailed_route {*}$::all_args
+  incr rounds
+}
+global_connect
+
+extract_routed
+timing_summary $::env(REPORTS_DIR)/5_route_timing.txt "detailed route, after repair"
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_route_electrical.txt
