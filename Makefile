@@ -17,7 +17,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 	OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(shell command -v yosys)
 
 .PHONY: synth floorplan place early timing picture check-floorplan check-floorplan-selftest \
-	flow-ci ci clean cts route gds signoff check-floorplan-routed sram-offset routed-timing routed-picture
+	flow-ci ci clean cts route gds signoff own-checks check-floorplan-routed sram-offset routed-timing routed-picture
 
 synth:
 	$(ORFS) synth
@@ -100,8 +100,19 @@ routed-picture:
 	  QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD_RUN) flow/picture_routed.tcl
 	convert $(REPORTS)/ihp-sg13g2/jessore_pdet/base/routed.png -resize 800x -colors 64 PNG8:runs/routed.png
 
+# the whole sign-off, then the project's own checks on the same database;
+# idle power reads the typical-corner parasitics that sign-off extracted.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+SIGNOFF_OUT := $(BUILD)/signoff/jessore_pdet
+
 signoff: gds
-	$(SIGNOFF) run signoff/jessore_pdet.toml --out $(BUILD)/signoff/jessore_pdet -j 8
+	status=0; \
+	$(SIGNOFF) run signoff/jessore_pdet.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks POWER_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef || status=1; \
+	exit $$status
+
+own-checks: check-floorplan-routed sram-offset routed-timing scan-shift scan-shift-selftest idle-power
 
 # verification targets
 -include mk/*.mk

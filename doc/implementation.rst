@@ -51,6 +51,9 @@ SRAM input hold
 FFT butterfly
   A 16x16 multiply is about one period at the slow corner. Each of the four partial products of the complex multiply is split over two stages, followed by the add and subtract stage and the halving and saturation stage. With the store read and the twiddle read, about seven cycles pass from read address to write, and the FFT stalls at each stage boundary until the previous stage's writes have completed.
 
+Channel filter
+  One 14x10 multiply and the 27-bit add into the head of the ring take one cycle, once for each of I and Q at every step. Both the tap and the sample of the next step are registered a cycle early, so that the path starts at registers and not at the step counter. With the sample chosen through the counter, the path took 8.5 ns at the slow corner after the tree (run route-3, 0.9 ns short at 8.333 ns on global-route parasitics); with the sample registered, the selection and its fan-out (0.8 ns) leave it.
+
 AGC
   Capture, two squaring stages, sum, compare with the gain-step table, state update and the output register make six edges from the capturing edge to ``agc_gain``. Counted from the cycle in which the sample is on the pins, the new code appears in the seventh cycle, which is the limit. No stage can be added.
 
@@ -91,7 +94,7 @@ In ``shift`` the scan inputs and outputs get 40% of the 20 ns shift period each 
 Floorplan
 ---------
 
-The outline is computed by ``flow/outline.tcl`` from the synthesized cell area, at 52% utilization (placed standard cells and SRAMs over the core area) and an aspect ratio of 1.6:1. ABC's buffers are removed before the area is measured, because the floorplan step removes them too. The scan flops' extra area is added, and the growth from that netlist to the placed cells (port buffers, ties and repair) was measured at 1.15. The macro places and blockages are computed by ``flow/floorplan.tcl``.
+The outline is computed by ``flow/outline.tcl`` from the synthesized cell area, at 52% utilization (standard cells and SRAMs over the core area, without fill or taps) on the routed database and an aspect ratio of 1.6:1. ABC's buffers are removed before the area is measured, because the floorplan step removes them too. The scan flops' extra area is added, then the growth from that netlist to the placed cells (port buffers, ties and repair, ``PLACEMENT_GROWTH`` = 1.15, run placement-2) and from the placed to the routed cells (clock tree, hold and slew repair, ``ROUTE_GROWTH`` = 1.12, run route-2: 835,000 to 938,067 um2). ``make check-floorplan`` judges a placed database by its utilization projected with ``ROUTE_GROWTH``, and ``make check-floorplan-routed`` the routed database by its own. The macro places and blockages are computed by ``flow/floorplan.tcl``.
 
 .. list-table:: Outline (run placement-2)
    :header-rows: 1
@@ -131,6 +134,8 @@ Clock tree
 
 The SRAM clock pins are taken off their gated nets while the tree is built and get a branch of their own afterwards (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``). At each gate a ``sg13g2_buf_16`` starts one line to each SRAM of the unit, repeated at most every 400 um, which ends in a ``sg13g2_buf_8`` beside the SRAM's clock pins. The branch has none of the tree's clustering levels, so the SRAMs are clocked ahead of the registers. Every register tree (the always-clocked one and each gate's) starts with two ``sg13g2_dlygate4sd1_1``, which give the lead its fast-corner part and keep the registers balanced with each other. Each SRAM then gets the delay cells ahead of its leaf buffer that bring its slow and fast leads nearest the middle of the window. The branches are tuned once after the tree and again on global-route parasitics, because routed clock wires detour round the SRAM rows.
 
+The tree builder now and then hangs a register straight on an upper-level net whose wire runs round an SRAM row (``u_fft.bin_last`` had 177 ps of clock slew at the typical corner in run route-2, against 150 ps). After the tree, every register whose clock pin lies more than 120 um from its driver gets a ``sg13g2_buf_4`` beside it, so that the long wire ends in a buffer input.
+
 .. list-table:: SRAM clock lead over the registers that drive and capture the SRAM
    :header-rows: 1
 
@@ -146,10 +151,17 @@ The SRAM clock pins are taken off their gated nets while the tree is built and g
 
 The upper bounds limit the setup lost by the SRAM input paths. ``make sram-offset`` reports the lead of every SRAM at both corners, with the insertion delay and skew of its registers and of its unit, and fails when a lead is outside its window.
 
+Synthesis
+---------
+
+The flow's Yosys script maps the RTL flat, with the area script of ABC. Every flip-flop cell carries the ``keep`` attribute from the moment the RTL is read (``flow/synth_keep.tcl``), so synthesis merges no two registers that hold equal values, such as the lanes' interval bits, duplicated valid stages and the sign bits of saturated sums. Each register of the RTL then has a flip-flop of its own name in the netlist, and the comparison with the RTL proves every next state without a list of merged registers. Flip-flops are still enable-folded, and those with a constant value are still removed. With the merged registers kept, the scan flops rose from 5,747 (run route-2) to 5,760 (run route-3).
+
 Timing repair
 -------------
 
 After the tree the constraints are read again with propagated clocks, because the port budgets count from the registers' mean clock arrival. Repair then runs at both corners: ``repair_design`` first, since the enable flops at the root drive long nets, then setup, then hold with a margin of 0.1 ns. Slew and capacitance are repaired with a 20% margin, because sign-off extracts the slow corner with 12% more capacitance than the flow estimates, and the SRAMs' data and enable pins allow only 0.595 ns of slew at the slow corner (0.476 ns typical). Setup repair can leave long chains of ``rebuffer`` cells on a side path, which are removed before setup is repaired once more without new buffers. After global routing the stage's own repair runs again on global-route parasitics.
+
+Global routing's estimate misses the detours that detailed routing takes round the SRAM rows: in run route-2, 78 pins came out over the 1.0 ns slew limit at the slow corner (up to 1.5 ns, on port buffers 150 to 250 um from their pins and on flops that drive SRAM pins across a row) and one SRAM output over its 64 fF, although repair at global route had met both with 20% to spare. After detailed routing, ``flow/route_post.tcl`` therefore extracts the wires with the platform's rules, repairs slew and capacitance with a 25% margin and any remaining setup or hold miss against them, legalizes the new and resized cells, takes the wires off every net whose pins changed or moved, and routes those again with antenna repair.
 
 Routing
 -------

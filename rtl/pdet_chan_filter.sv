@@ -125,7 +125,19 @@ module pdet_chan_filter (
     end
   end
 
-  assign factor = step[2] ? sample_q : sample_i;
+  // and so is its sample: I for steps 0 to 3, Q for steps 4 to 7
+  logic [3:0] step_next;
+
+  assign step_next = step + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      factor <= in_i;
+    end else if (running) begin
+      factor <= step_next[2] ? sample_q : sample_i;
+    end
+  end
+
   assign product = factor * coefficient;
   assign total = partial[0] + 27'(product);
 
