@@ -102,7 +102,7 @@ foreach inst [$block getInsts] {
   $clock_pin connect [[$local findITerm X] getNet]
   incr far_sinks
 }
-utl::info FLW 955 "$far_sinks registers more than [expr {$far_sink_distance / $dbu}] um from their clock driver got a buffer beside them"
+utl::info FLW 956 "$far_sinks registers more than [expr {$far_sink_distance / $dbu}] um from their clock driver got a buffer beside them"
 global_connect
 
 # The branches are tuned on the clocks alone. The constraints are read again

@@ -10,13 +10,15 @@
 # about 12% more capacitance than the flow's, which the margins cover.
 source $::env(FLOW_DIR)/timing_summary.tcl
 
-set block [ord::get_db_block]
-
+# extraction of a copy in a session of its own (flow/extract.tcl), since it
+# would strip the router's minimum-area patches from this database
 proc extract_routed {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set copy $::env(OBJECTS_DIR)/5_2_route_extract.odb
   set spef $::env(OBJECTS_DIR)/5_2_route_repair.spef
-  write_spef $spef
+  write_db $copy
+  exec env EXTRACT_DB=$copy EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -exit -no_init \
+    -threads $::env(NUM_CORES) $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
+  file delete $copy
   read_spef $spef
 }
 
@@ -39,62 +41,75 @@ proc netlist_state {} {
 
 extract_routed
 timing_summary $::env(REPORTS_DIR)/5_route_timing_before_repair.txt "detailed route, before repair"
-set before [netlist_state]
 
-global_route -start_incremental
-log_cmd repair_design -verbose -slew_margin 25 -cap_margin 25
-if {[sta::worst_slack -max] < 0} {
-  repair_timing_helper -setup -skip_buffering
-}
-if {[sta::worst_slack -min] < 0} {
-  repair_timing_helper -hold
-}
-detailed_placement
-check_placement -verbose
+# one round: repair on the extracted wires, then route the changed nets
+proc repair_round {round} {
+  set block [ord::get_db_block]
+  set before [netlist_state]
 
-# wires of every net whose pins changed, moved or were resized go
-set changed_insts {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $before inst $name] || [dict get $before inst $name] ne $now} {
-    dict set changed_insts $name 1
+  global_route -start_incremental
+  log_cmd repair_design -verbose -slew_margin 25 -cap_margin 25
+  if {[sta::worst_slack -max] < 0} {
+    repair_timing_helper -setup -skip_buffering
   }
-}
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set pins {}
-  set moved 0
-  foreach iterm [$net getITerms] {
-    set inst_name [[$iterm getInst] getName]
-    lappend pins "$inst_name/[[$iterm getMTerm] getName]"
-    if {[dict exists $changed_insts $inst_name]} {
-      set moved 1
+  if {[sta::worst_slack -min] < 0} {
+    repair_timing_helper -hold
+  }
+  detailed_placement
+  check_placement -verbose
+
+  # wires of every net whose pins changed, moved or were resized go
+  set changed_insts {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before inst $name] || [dict get $before inst $name] ne $now} {
+      dict set changed_insts $name 1
     }
   }
-  set name [$net getName]
-  if {$moved || ![dict exists $before net $name] || [dict get $before net $name] ne [lsort $pins]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      lappend pins "$inst_name/[[$iterm getMTerm] getName]"
+      if {[dict exists $changed_insts $inst_name]} {
+        set moved 1
+      }
     }
-    incr rerouted
+    set name [$net getName]
+    if {$moved || ![dict exists $before net $name] || [dict get $before net $name] ne [lsort $pins]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted
+    }
   }
-}
-utl::info FLW 960 "[dict size $changed_insts] cells added, resized or moved; $rerouted nets to route again"
-global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair.rpt
-detailed_route {*}$::all_args
-
-# the new wires get the same antenna repair as the first ones
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas -ratio_margin 30
+  utl::info FLW 960 "round $round: [dict size $changed_insts] cells added, resized or moved; $rerouted nets to route again"
+  global_connect
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair_$round.rpt
   detailed_route {*}$::all_args
-  incr rounds
-}
-global_connect
 
-extract_routed
+  # the new wires get the same antenna repair as the first ones
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas -ratio_margin 30
+    detailed_route {*}$::all_args
+    incr rounds
+  }
+  global_connect
+  extract_routed
+}
+
+# A second round follows where the rerouted wires still break a limit.
+for {set round 1} {$round <= 2} {incr round} {
+  repair_round $round
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  utl::info FLW 961 "round $round: $misses slew and capacitance misses on the extracted wires"
+  if {$misses == 0} break
+}
+
 timing_summary $::env(REPORTS_DIR)/5_route_timing.txt "detailed route, after repair"
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_route_electrical.txt
