@@ -42,6 +42,39 @@ proc netlist_state {} {
 extract_routed
 timing_summary $::env(REPORTS_DIR)/5_route_timing_before_repair.txt "detailed route, before repair"
 
+# The resizer leaves nets that a macro pin drives alone, so an sram output
+# that loads more than 75% of its 64 fF gets a buffer beside the pin (in run
+# route-3, u_replay.u_bank0 A_DOUT[4] drove 64.8 fF of wire to a read gate
+# 235 um away, 72 fF at sign-off's slow corner).
+proc buffer_sram_outputs {round} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net_name [[$iterm getNet] getName]
+      set net [get_nets $net_name]
+      if {[$net capacitance slow max] <= 48e-15} continue
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      if {[llength $loads] == 0} continue
+      set pin_box [$iterm getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+      if {[$pin_box yMin] - [$box yMin] < [$box yMax] - [$pin_box yMax]} {
+        set y [expr {[$box yMin] / double($dbu) - 5.0}]
+      } else {
+        set y [expr {[$box yMax] / double($dbu) + 2.0}]
+      }
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins $loads -location [list $x $y] \
+        -buffer_name "sram_out_${round}_$count" -net_name "sram_out_${round}_$count"
+      incr count
+    }
+  }
+  utl::info FLW 962 "round $round: $count sram outputs buffered beside the pin"
+}
+
 # one round: repair on the extracted wires, then route the changed nets
 proc repair_round {round} {
   set block [ord::get_db_block]
@@ -49,6 +82,7 @@ proc repair_round {round} {
 
   global_route -start_incremental
   log_cmd repair_design -verbose -slew_margin 25 -cap_margin 25
+  buffer_sram_outputs $round
   if {[sta::worst_slack -max] < 0} {
     repair_timing_helper -setup -skip_buffering
   }
