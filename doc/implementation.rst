@@ -96,25 +96,36 @@ Floorplan
 
 The outline is computed by ``flow/outline.tcl`` from the synthesized cell area, at 52% utilization (standard cells and SRAMs over the core area, without fill or taps) on the routed database and an aspect ratio of 1.6:1. ABC's buffers are removed before the area is measured, because the floorplan step removes them too. The scan flops' extra area is added, then the growth from that netlist to the placed cells (port buffers, ties and repair, ``PLACEMENT_GROWTH`` = 1.15, run placement-2) and from the placed to the routed cells (clock tree, hold and slew repair, ``ROUTE_GROWTH`` = 1.12, run route-2: 835,000 to 938,067 um2). ``make check-floorplan`` judges a placed database by its utilization projected with ``ROUTE_GROWTH``, and ``make check-floorplan-routed`` the routed database by its own. The macro places and blockages are computed by ``flow/floorplan.tcl``.
 
-.. list-table:: Outline (run placement-2)
+.. list-table:: Outline
    :header-rows: 1
 
    * - figure
-     - value
+     - run placement-2
+     - run route-4
    * - standard-cell area after synthesis, without ABC buffers
      - 644,353 um2
+     - 645,818 um2
    * - scan flop increase
      - 83,419 um2
+     - 83,898 um2
+   * - growth allowed for
+     - 1.15 (to placement)
+     - 1.288 (1.15 x 1.12, to routing)
    * - SRAM area
+     - 852,412 um2
      - 852,412 um2
    * - core
      - 2,292.48 x 1,417.50 um
+     - 2,360.64 x 1,459.08 um
    * - die
      - 2,328.00 x 1,455.30 um (1.600:1)
+     - 2,396.16 x 1,496.88 um (1.601:1)
    * - placed cells and their area
-     - 58,313 cells, 836,783 um2
-   * - utilization
-     - 52.0%
+     - 58,313 cells, 836,783 um2 (52.0%)
+     - 57,792 cells, 833,457 um2 (48.9%)
+   * - routed cells and their area
+     - 61,495 cells, 938,067 um2 (55.1%, run route-2)
+     - 61,188 cells, 935,931 um2 (51.9%)
 
 The main flow runs from west to east. The front end on the west feeds the discriminator, the lanes and the DSSS correlator, and writes the replay buffer. The FFT store sits as a sandwich on the south edge: F0 and F1 on the edge (MX, pins up), F2 and F3 above them (R0, pins down), with a 220 um channel between the rows for the butterfly, the FFT addressing and the port muxes. The table T sits at the west end of that channel. The replay buffer forms a second sandwich on the north edge at the east: R0 and R1 on the edge (R0, pins down), R2 and R3 below them (MX, pins up), with a 160 um channel for the bank registers, the read mux and the replay output, whose ``rpl_*`` pins sit at the channel's east mouth. The bin history H0 and H1 takes the west end of these rows. The middle band between the sandwiches faces only pinless macro edges and holds the dechirper, the scheduler, the event arbiter with ``evt_*`` at its east mouth, and the clock root with every clock gate.
 
@@ -228,4 +239,9 @@ The check was run on ``4_cts.odb`` after clock tree synthesis, with placement pa
      - 6.5%
      -
 
-In idle, every gate is closed, and the power is that of the ``clk`` trunk and root with the 12 gates (3.06 mW), the ``apb_pclk`` branch (0.32 mW) and the logic (0.31 mW). In the workload window the enable of every gate but those of the event arbiter and the register file is high in every cycle. The SRAM Liberty views charge about 0.01 pJ per clock edge, so the SRAMs hardly count. The check must be repeated on the routed database with extracted parasitics.
+In idle, every gate is closed, and the power is that of the ``clk`` trunk and root with the 12 gates (3.06 mW), the ``apb_pclk`` branch (0.32 mW) and the logic (0.31 mW). In the workload window the enable of every gate but those of the event arbiter and the register file is high in every cycle. The SRAM Liberty views charge about 0.01 pJ per clock edge, so the SRAMs hardly count.
+
+Results on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the routed database of run route-4, with the typical-corner parasitics that its sign-off extracted (``make own-checks``), every pin was annotated in both windows, and the check passes at 7.2%: 4.511 mW of standard-cell power in idle against 62.629 mW in the workload window (SRAMs 0.002 and 0.326 mW). Sign-off's own power figure for the whole workload run is 60.21 mW.

@@ -5,6 +5,11 @@ Jessore-PDET is the preamble detector of a sub-GHz smart-meter receiver. It take
 
 The block is one flat level, ``jessore_pdet``, in IHP SG13G2. Revision A runs at 115.2 MHz. Revision B runs at 120 MHz and is reached by a timing ECO on the routed revision A database. Ports and registers are specified in :doc:`interface`. The reference model ``model/pdet_model.py`` implements this document bit for bit at the channel-sample, event-record and replay-word level.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``3d7266f``, whose RTL the routed database of run route-4 was built from and signed off (SIGNOFF PASS at 8.68 ns). From then on an RTL change needs a reason from a report, a review or a failing test. The outline that 52% utilization gives on that database is 2,396.16 x 1,496.88 um (3,586,764 um2 of die, 3,444,363 um2 of core, 1.601:1), measured at 51.9% (run route-4, ``make check-floorplan-routed`` and sign-off's ``die_area_um2``).
+
 Data flow
 ---------
 

@@ -9,3 +9,10 @@ route-1b,detailed route,8.333,0.157,0.000,-0.018,0,1,61053,930266,54.8,2328.96 x
 route-2a,clock tree,8.333,0.039,0.000,0.093,,,60977,931716,54.9,2328.96 x 1455.30,repair margins: slew and capacitance 20%; hold 0.1 ns
 route-2b,global route,8.333,-0.315,-1.235,0.083,0,,61477,937969,55.1,2328.96 x 1455.30,global-route parasitics
 route-2c,detailed route,8.333,0.192,0.000,0.017,0,1,61495,938067,55.1,2328.96 x 1455.30,extracted; func mode; 0.365 ns at 8.68 ns; sign-off drc 1 marker (NW.b1)
+route-3a,clock tree,8.333,-0.239,-3.501,0.093,,,,,,2395.20 x 1496.88,commit 07a8878: registers kept in synthesis; 91 far-sink clock buffers; channel filter sample select 8.5 ns
+route-3b,global route,8.333,-0.918,-27.949,0.100,0,,,,,2395.20 x 1496.88,global-route parasitics
+route-3c,detailed route,8.333,0.041,0.000,-0.005,0,9717,61396,941554,52.1,2395.20 x 1496.88,extracted; 0.388 ns at 8.68 ns; post-route repair; sign-off: routing and DRC min-area markers from extraction inside the flow; 8 slew and 3 capacitance misses
+route-4a,detailed placement,8.333,,,,,,57792,833457,48.9,2396.16 x 1496.88,commit 5fee630 with RTL of 3d7266f; port buffers beside their pins; 51.8% projected to routing
+route-4b,clock tree,8.333,0.027,0.000,0.069,,,,,,2396.16 x 1496.88,81 far-sink clock buffers; 555 hold buffers
+route-4c,global route,8.333,-0.088,-0.429,0.100,0,,,,,2396.16 x 1496.88,global-route parasitics
+route-4d,detailed route,8.333,0.151,0.000,0.023,0,0,61188,935931,51.9,2396.16 x 1496.88,extracted; 0.403 ns at 8.68 ns; two post-route repair rounds; sign-off PASS at 8.68 ns (+0.157 setup; +0.025 hold)

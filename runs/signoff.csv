@@ -1,0 +1,16 @@
+name,figure,value
+jessore_pdet,bench_agc_latency_cycles,7
+jessore_pdet,bench_cycles_per_adc_sample,12
+jessore_pdet,cell_area_um2,935931
+jessore_pdet,core_area_um2,3.44436e+06
+jessore_pdet,die_area_um2,3.58676e+06
+jessore_pdet,excepted_endpoints,6024
+jessore_pdet,exceptions,11
+jessore_pdet,hold_slack_ns,0.025036
+jessore_pdet,max_delays_ns,53.68
+jessore_pdet,period_ns,8.68
+jessore_pdet,power_mw,60.2108
+jessore_pdet,setup_slack_ns,0.156902
+jessore_pdet,synth_cells,94717
+jessore_pdet,timed_endpoints,28256
+jessore_pdet,wire_length_um,3.38081e+06
