@@ -116,3 +116,32 @@ own-checks: check-floorplan-routed sram-offset routed-timing scan-shift scan-shi
 
 # verification targets
 -include mk/*.mk
+
+# Revision B: 120 MHz by a timing ECO on the routed revision A database
+# (eco/revision_b.tcl), then the flow's own fill, final report and GDS
+# steps in the variant revb. Revision A's flow is not touched.
+REVB := $(FLOW_WORK)/results/ihp-sg13g2/jessore_pdet/revb
+REVB_OBJECTS := $(FLOW_WORK)/objects/ihp-sg13g2/jessore_pdet/revb
+RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+ECO_SETUP_MARGIN ?= 0.15
+ECO_HOLD_MARGIN ?= 0.05
+
+.PHONY: revb revb-signoff
+
+revb: gds
+	mkdir -p $(REVB) $(REVB_OBJECTS)
+	cp $(RESULTS)/6_final.odb $(REVB)/5_route_a.odb
+	cp $(RESULTS)/6_final.sdc $(REVB)/5_route_a.sdc
+	EXTRACT_DB=$(RESULTS)/6_final.odb EXTRACT_SPEF=$(REVB_OBJECTS)/5_route_a_slow.spef EXTRACT_CAP_FACTOR=1.12 \
+	  RCX_RULES=$(RCX_RULES) $(OPENROAD_RUN) flow/extract.tcl
+	EXTRACT_DB=$(RESULTS)/6_final.odb EXTRACT_SPEF=$(REVB_OBJECTS)/5_route_a_fast.spef EXTRACT_CAP_FACTOR=0.88 \
+	  RCX_RULES=$(RCX_RULES) $(OPENROAD_RUN) flow/extract.tcl
+	$(ORFS) FLOW_VARIANT=revb run RUN_SCRIPT=$(CURDIR)/eco/revision_b.tcl RUN_LOG_NAME_STEM=5_eco \
+	  ECO_SPEF_SLOW=$(REVB_OBJECTS)/5_route_a_slow.spef ECO_SPEF_FAST=$(REVB_OBJECTS)/5_route_a_fast.spef \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	test -f $(REVB)/5_route.odb
+	$(ORFS) FLOW_VARIANT=revb do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	@cat $(FLOW_WORK)/reports/ihp-sg13g2/jessore_pdet/revb/eco_changes.txt
+
+revb-signoff: revb
+	$(SIGNOFF) run signoff/jessore_pdet_b.toml --out $(BUILD)/signoff/jessore_pdet_b -j 8 $(SIGNOFF_ARGS)

@@ -179,6 +179,15 @@ Routing
 
 Global routing keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 in reserve, which moves long wires up to Metal4 and Metal5 and leaves the detailed router room at the pins. These adjustments are set for global routing only, because the placer would read them as congestion. Antennas are repaired after global routing with a 30% ratio margin. Fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) go in after detailed routing, without decap cells, which break the Metal1 spacing rules on IHP.
 
+Revision B ECO
+--------------
+
+Revision B is revision A's routed database taken to 8.333 ns by a timing ECO (``make revb``, ``eco/revision_b.tcl``), with RTL, SRAM placement, pins, power grid and clock gates unchanged and at most 2% of the instances added, resized or moved. Revision A's own flow is not touched: the ECO works on a copy of its ``6_final.odb`` in the flow variant ``revb``, and the flow's fill, final report and GDS steps follow from there.
+
+The ECO reads the constraints at 8.333 ns with the tree built, and parasitics extracted from revision A in a session of their own (``flow/extract.tcl``), with the capacitance at 1.12 times the kit's nominal rules for the slow corner and 0.88 times for the fast corner, as sign-off takes them. Fill is removed and every cell is locked. Setup is repaired with a 0.15 ns margin (0.05 ns left one input path 3 ps short at sign-off, run eco-1) by resizing, pin swaps and buffers (no gate cloning), then hold with a 0.05 ns margin, each with buffers limited to 1% of the instances. New and resized cells are legalized while the rest stay locked, the wires of every net whose pins changed are removed and routed again incrementally, with antenna repair, and fill is placed again. The script counts the added, resized, moved and removed cells against the 2% budget and stops if it is exceeded; sign-off's ``frozen`` check and a goal on its figures count them again.
+
+Revision B has its own sign-off configuration, ``signoff/jessore_pdet_b.toml``: the same limits, the functional mode at 8.333 ns, the workload for power at 8.333 ns, and ``[frozen]`` against revision A's database, keeping logic, pins, pin order, outline and clock tree. On revision A's database of run route-4 the ECO added 11 hold buffers and resized 5 cells, and sign-off passed at 8.333 ns with +0.023 ns of setup and +0.051 ns of hold slack (run eco-1).
+
 Idle power
 ----------
 

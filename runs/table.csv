@@ -16,3 +16,5 @@ route-4a,detailed placement,8.333,,,,,,57792,833457,48.9,2396.16 x 1496.88,commi
 route-4b,clock tree,8.333,0.027,0.000,0.069,,,,,,2396.16 x 1496.88,81 far-sink clock buffers; 555 hold buffers
 route-4c,global route,8.333,-0.088,-0.429,0.100,0,,,,,2396.16 x 1496.88,global-route parasitics
 route-4d,detailed route,8.333,0.151,0.000,0.023,0,0,61188,935931,51.9,2396.16 x 1496.88,extracted; 0.403 ns at 8.68 ns; two post-route repair rounds; sign-off PASS at 8.68 ns (+0.157 setup; +0.025 hold)
+eco-1a,timing ECO,8.333,0.079,0.000,0.051,,,,,,2396.16 x 1496.88,revision B try 1 (setup margin 0.05 ns): 11 added and 4 resized; the ECO's own view before routing; sign-off setup -0.003 ns on rpl_ready to u_replay.read_bank[0]
+eco-1b,timing ECO,8.333,0.023,0.000,0.051,0,0,,936129,,2396.16 x 1496.88,revision B try 2 (setup margin 0.15 ns): 11 added; 5 resized; 1 moved; sign-off PASS at 8.333 ns (setup and hold from sign-off)

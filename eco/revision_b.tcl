@@ -1,0 +1,170 @@
+# Revision B: 120 MHz by a timing ECO on the routed revision A database
+#
+# Run by 'make revb' through the flow's 'run' target, with FLOW_VARIANT=revb,
+# so that the platform's settings and the flow's procedures are loaded.
+# Input: revision A's 6_final.odb and 6_final.sdc, copied into this variant
+# as 5_route_a.odb and 5_route_a.sdc, and their parasitics extracted in a
+# session of their own (flow/extract.tcl), since extraction in this session
+# would strip the router's minimum-area patches. The slow corner's
+# capacitance is taken at 1.12 times the kit's nominal rules and the fast
+# corner's at 0.88 times, as sign-off takes them.
+# Output: 5_route.odb and 5_route.sdc of the variant, from which the flow's
+# own fill, final report and GDS steps follow.
+#
+# RTL, SRAM placement, pins, power grid and clock gates stay as they are.
+# Only setup and hold repair act: cells are resized and buffers added, and
+# every other cell is locked while the new and resized ones are legalized.
+# At most 2% of the instances may be added, resized or moved.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_a.odb 5_route_a.sdc
+source $::env(FLOW_DIR)/timing_summary.tcl
+
+set block [ord::get_db_block]
+
+# constraints at the revision B period, with the tree built
+set ::CORE_PERIOD $::env(CORE_PERIOD)
+set ::clock_tree_built 1
+source $::env(JESSORE_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+timing_summary $::env(REPORTS_DIR)/eco_timing_before.txt "revision A, extracted, before the ECO"
+
+
+# the start, to count and to find what changed
+proc cell_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $state
+}
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+remove_fillers
+set instances [llength [$block getInsts]]
+set limit [expr {int(0.02 * $instances)}]
+set before [cell_state]
+set before_pins [net_pins]
+
+# every cell stays where it is unless the repair resizes it
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning \
+  -max_buffer_percent 1 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1 -verbose
+timing_summary $::env(REPORTS_DIR)/eco_timing_repaired.txt "after the ECO's repair, before routing"
+
+# new and resized cells are legalized, the rest stay locked
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# the changes, against the 2% budget
+set added 0
+set resized 0
+set moved 0
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name]} {
+    incr added
+    dict set changed_insts $name 1
+    continue
+  }
+  set start [dict get $before $name]
+  if {[lindex $start 0] ne [lindex $now 0]} {
+    incr resized
+    dict set changed_insts $name 1
+  } elseif {$start ne $now} {
+    incr moved
+    dict set changed_insts $name 1
+  }
+}
+set removed 0
+dict for {name state} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+set changes [expr {$added + $resized + $moved + $removed}]
+set report [open $::env(REPORTS_DIR)/eco_changes.txt w]
+puts $report [format "instances of revision A (no fill)  %d" $instances]
+puts $report [format "added %d, resized %d, moved %d, removed %d: %d (%.2f%%, limit 2%%)" \
+  $added $resized $moved $removed $changes [expr {100.0 * $changes / $instances}]]
+close $report
+if {$changes > $limit} {
+  utl::error FLW 980 "the ECO changes $changes instances, more than 2% ($limit)"
+}
+utl::info FLW 981 "ECO: $added added, $resized resized, $moved moved, $removed removed of $instances"
+
+# wires of every net whose pins changed, moved or were resized go
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set names {}
+  set touched 0
+  foreach iterm [$net getITerms] {
+    set inst_name [[$iterm getInst] getName]
+    lappend names "$inst_name/[[$iterm getMTerm] getName]"
+    if {[dict exists $changed_insts $inst_name]} {
+      set touched 1
+    }
+  }
+  set name [$net getName]
+  if {$touched || ![dict exists $before_pins $name] || [dict get $before_pins $name] ne [lsort $names]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+utl::info FLW 982 "ECO: $rerouted nets to route again"
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas -ratio_margin 30
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc $::env(RESULTS_DIR)/5_route.sdc
