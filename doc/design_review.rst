@@ -46,7 +46,7 @@ The plan was reviewed against the requirements before design work began. Each fi
      - A path left at +0.02 ns by repair at 115.2 MHz is at -0.327 ns at 120 MHz, and every path in that band must be fixed within 2% of the instances.
      - serious
      - Revision A's flow constraints and the RTL acceptance use 8.333 ns with the percentage budgets. Only the sign-off SDC keeps 8.68 ns.
-     - flow runs under ``runs/``: placed slack -0.116 ns (placement-2), routed slack +0.192 ns (route-2) and +0.151 ns (route-4, flow's extraction) at 8.333 ns
+     - flow runs under ``runs/``: placed slack -0.116 ns (placement-2), routed slack +0.192 ns (route-2) and +0.151 ns (route-4, flow's extraction) at 8.333 ns; the revision B ECO changed 17 cells (0.03%) and signed off at 8.333 ns (eco-1)
    * - R8
      - The two-port data pins need 1.03 ns of hold at the slow corner. With the SRAM clock 0.4 ns early, ``B_DIN`` of F0 misses hold by 0.17 ns.
      - serious

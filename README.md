@@ -8,11 +8,12 @@ The specification is in `doc/` (reStructuredText): `specification.rst` (the desi
 
 ## Status
 
-Revision A is signed off: the whole sign-off run on the routed database and GDS of run route-4 ends SIGNOFF PASS (29 checks passed, both modes, three corners), with its figures recorded in `runs/signoff.csv`. The database was built by `make` from commit `5fee630`, whose RTL is that of commit `3d7266f`. The RTL is frozen at commit `3d7266f` (see `doc/specification.rst`, RTL freeze). Figures come from run route-4 and its sign-off unless a row names another run; `runs/route-4.rst` holds the record.
+Revision A is signed off: the whole sign-off run on the routed database and GDS of run route-4 ends SIGNOFF PASS (29 checks passed, both modes, three corners). The database was built by `make` from commit `5fee630`, whose RTL is that of commit `3d7266f`. The RTL is frozen at commit `3d7266f` (see `doc/specification.rst`, RTL freeze). Revision B, revision A's database taken to 120 MHz by a timing ECO (`make revb`), is signed off too: `signoff run signoff/jessore_pdet_b.toml` ends SIGNOFF PASS (30 checks passed, `frozen` included) with 11 cells added, 5 resized and 1 moved (0.03% of the instances). Both runs' figures are recorded in `runs/signoff.csv`. Figures come from run route-4 and its sign-off unless a row names another run; `runs/route-4.rst` and `runs/eco-1.rst` hold the records.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | whole sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `make signoff`, the sign-off of run route-4 |
+| revision B, whole sign-off at 8.333 ns | SIGNOFF PASS, at most 2% of instances changed | SIGNOFF PASS, 30 checks passed; setup +0.023 ns, hold +0.051 ns; 17 cells changed (0.03%); 62.69 mW | `make revb-signoff`, run eco-1 (commit `15066b0`) |
 | throughput | one ADC sample every 12 cycles, nothing dropped | 12 cycles | `test=workload` in the sign-off of run route-4 |
 | AGC latency, pins to pins | at most 7 cycles | 7 cycles | same |
 | testbench on RTL and both netlists | every run passes | 12 of 12 items on RTL, gatesim 16 of 16 | the sign-off of run route-4 |
@@ -33,13 +34,12 @@ Revision A is signed off: the whole sign-off run on the routed database and GDS 
 | idle standard-cell power | at most 15% of the workload's | 7.2% (4.511 mW against 62.629 mW, typical corner, sign-off's parasitics) | `make idle-power` on run route-4 |
 | SRAM clock lead (finding R8) | about 0.8 ns slow, 0.4 ns fast | 0.68 to 0.96 ns slow, 0.30 to 0.42 ns fast, all 22 inside the window | `make sram-offset`, run route-4 |
 
-Closed: specification, reference model, full RTL with all units and all 11 SRAMs (frozen), the testbench with coverage and mutants in CI, constraints for `func` and `shift`, the flow from RTL to GDS with scan, clock tree, repair after routing, fill and GDS, the whole sign-off of revision A, and the project's own scripts for the floorplan, four-state reset, scan shift, idle power and SRAM clock lead.
+Closed: specification, reference model, full RTL with all units and all 11 SRAMs (frozen), the testbench with coverage and mutants in CI, constraints for `func` and `shift`, the flow from RTL to GDS with scan, clock tree, repair after routing, fill and GDS, the whole sign-off of revision A, the revision B ECO and its sign-off, and the project's own scripts for the floorplan, four-state reset, scan shift, idle power and SRAM clock lead.
 
 Open, each also listed in `signoff/pending`:
 
 - The design is 1.9 times the planned cell count. Every unit came out larger than its estimate (the FFT about 12,000 cells, the dechirper 7,000, the event FIFO 3,000), and `LANES` is already at its minimum of 3.
 - The core power grid has no Metal5 straps over the standard cells, which the plan names; `doc/implementation.rst` (Power grid) gives the reason. Static drop is 0.18% without them.
-- Revision B (the 120 MHz ECO on the routed database) has not been started.
 
 Weaknesses found and listed: a replay request that waits for unwritten samples keeps the replay gate open (2 to 5 mW), and the mutants that survive are each named in `doc/verification.rst` with what no run shows.
 
@@ -62,6 +62,7 @@ It runs the model's self-checks, the four-state reset simulation, `signoff run -
 | `make sram-offset` | the SRAM clock lead at the slow and fast corners |
 | `make scan-shift`, `make idle-power` | the scan shift simulation and the idle power ratio |
 | `make signoff` | the whole sign-off run on the routed database and GDS, then `make own-checks` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make revb`, `make revb-signoff` | the revision B timing ECO on revision A's routed database (variant `revb`), and its sign-off |
 | `make own-checks` | utilization and outline, SRAM clock lead, routed timing by mode, scan shift with its self-test, idle power |
 
 ## Tools
