@@ -50,6 +50,8 @@ export PLACEMENT_GROWTH = 1.15
 # standard-cell area from placement to the routed database: clock tree,
 # hold and slew repair (run route-2: 835,000 to 938,067 um2)
 export ROUTE_GROWTH = 1.12
+# outline frozen with the rtl (commit 3d7266f, run route-4)
+export FROZEN_DIE = 2396.16 1496.88
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl

@@ -50,6 +50,18 @@ set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
+# The outline was frozen with the RTL. A netlist that moves the measured
+# outline keeps the frozen one, and the report shows both.
+set measured_die [format "%.2f x %.2f" $die_width $die_height]
+if {[info exists ::env(FROZEN_DIE)]} {
+  lassign $::env(FROZEN_DIE) die_width die_height
+  set core_width [expr {$die_width - 2 * $margin_x}]
+  set core_height [expr {$die_height - 2 * $margin_y}]
+  if {$measured_die ne [format "%.2f x %.2f" $die_width $die_height]} {
+    utl::warn FLW 902 "measured outline $measured_die um differs from the frozen $die_width x $die_height um"
+  }
+}
+
 # the two sram sandwiches must fit side by side with the middle band
 set table [$db findMaster $::table_master]
 set fft [$db findMaster $::fft_master]
@@ -76,6 +88,7 @@ foreach {label value} [list \
   "srams (um2)" [format %.0f $macro_area] \
   "core area (um2)" [format %.0f [expr {$core_width * $core_height}]] \
   "core (um)" [format "%.2f x %.2f" $core_width $core_height] \
+  "die, measured (um)" $measured_die \
   "die (um)" [format "%.2f x %.2f" $die_width $die_height] \
   "die aspect ratio" [format %.3f [expr {$die_width / $die_height}]]] {
   puts $report [format "%-36s %s" $label $value]
