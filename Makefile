@@ -98,21 +98,41 @@ routed-timing:
 routed-picture:
 	ROUTED_DB=$(RESULTS)/6_final.odb IMAGE=$(REPORTS)/ihp-sg13g2/jessore_pdet/base/routed.png \
 	  QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD_RUN) flow/picture_routed.tcl
-	convert $(REPORTS)/ihp-sg13g2/jessore_pdet/base/routed.png -resize 800x -colors 64 PNG8:runs/routed.png
+	convert $(REPORTS)/ihp-sg13g2/jessore_pdet/base/routed.png -resize 900x -colors 64 PNG8:runs/routed.png
 
-# the whole sign-off, then the project's own checks on the same database;
-# idle power reads the typical-corner parasitics that sign-off extracted.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The whole sign-off of both revisions, then the own checks on each
+# database and the hand-off views. Revision A's sign-off runs while the ECO
+# builds revision B. Idle power reads the typical-corner parasitics that
+# sign-off extracted, and revision B is judged at its own period.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, one revision at a time.
 SIGNOFF_ARGS ?=
-SIGNOFF_OUT := $(BUILD)/signoff/jessore_pdet
+SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_OUT := $(SIGNOFF_DIR)/jessore_pdet
+SIGNOFF_OUT_B := $(SIGNOFF_DIR)/jessore_pdet_b
+SIGNOFF_JOBS ?= 7
+TYP_SPEF := parasitics/typ_1p20V_25C.spef
 
 signoff: gds
-	status=0; \
-	$(SIGNOFF) run signoff/jessore_pdet.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks POWER_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef || status=1; \
+	@mkdir -p $(SIGNOFF_DIR); status=0; date +%s > $(SIGNOFF_DIR)/started; \
+	$(SIGNOFF) run signoff/jessore_pdet.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	  > $(SIGNOFF_DIR)/jessore_pdet.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory revb > $(SIGNOFF_DIR)/revb.log 2>&1 || status=1; \
+	case "$(SIGNOFF_ARGS)" in *--record*) wait $$first || status=1; first=;; esac; \
+	$(SIGNOFF) run signoff/jessore_pdet_b.toml --out $(SIGNOFF_OUT_B) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	  > $(SIGNOFF_DIR)/jessore_pdet_b.log 2>&1 || status=1; \
+	[ -z "$$first" ] || wait $$first || status=1; \
+	scripts/own_checks.sh a $(RESULTS)/6_final.odb 8.68 $(SIGNOFF_OUT)/$(TYP_SPEF) > /dev/null 2>&1 & own=$$!; \
+	scripts/own_checks.sh b $(REVB)/6_final.odb 8.333 $(SIGNOFF_OUT_B)/$(TYP_SPEF) > /dev/null 2>&1 || status=1; \
+	wait $$own || status=1; \
+	$(MAKE) --no-print-directory views > $(SIGNOFF_DIR)/views.log 2>&1 || status=1; \
+	scripts/signoff_summary.sh || status=1; \
 	exit $$status
 
-own-checks: check-floorplan-routed sram-offset routed-timing scan-shift scan-shift-selftest idle-power
+own-checks:
+	scripts/own_checks.sh a $(RESULTS)/6_final.odb 8.68 $(wildcard $(SIGNOFF_OUT)/$(TYP_SPEF))
+
+own-checks-b:
+	scripts/own_checks.sh b $(REVB)/6_final.odb 8.333 $(wildcard $(SIGNOFF_OUT_B)/$(TYP_SPEF))
 
 # verification targets
 -include mk/*.mk
@@ -126,7 +146,7 @@ RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 ECO_SETUP_MARGIN ?= 0.15
 ECO_HOLD_MARGIN ?= 0.05
 
-.PHONY: revb revb-signoff
+.PHONY: revb revb-signoff own-checks-b
 
 revb: gds
 	mkdir -p $(REVB) $(REVB_OBJECTS)
@@ -144,4 +164,4 @@ revb: gds
 	@cat $(FLOW_WORK)/reports/ihp-sg13g2/jessore_pdet/revb/eco_changes.txt
 
 revb-signoff: revb
-	$(SIGNOFF) run signoff/jessore_pdet_b.toml --out $(BUILD)/signoff/jessore_pdet_b -j 8 $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/jessore_pdet_b.toml --out $(SIGNOFF_OUT_B) -j 8 $(SIGNOFF_ARGS)

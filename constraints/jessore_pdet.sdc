@@ -106,10 +106,12 @@ set_input_delay {*}$core -max [expr {0.40 * $core_period}] $core_scan_in
 set_input_delay {*}$core -min 0.0 $core_scan_in
 set_output_delay {*}$core -max [expr {0.40 * $core_period}] $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
-# In the merged flow mode scan_en and test_mode are free, but they change
-# only between shift and capture, at the 20 ns test clock. Their paths get
-# two core periods. Their paths to the chain outputs and into the apb half,
-# which both sign-off modes hold constant, are not timed.
+# In the merged flow mode scan_en and test_mode are free. The test
+# controller launches each change from its test clock and lets a whole 20 ns
+# test period pass before the next clk or apb_pclk edge, so their paths get
+# two core periods for setup and hold from the launching edge. Their paths
+# to the chain outputs and into the apb half, which both sign-off modes hold
+# constant, are not timed.
 if {$mode eq "flow"} {
   set_multicycle_path 2 -setup -from $test_controls
   set_multicycle_path 1 -hold -from $test_controls

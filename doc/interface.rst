@@ -119,8 +119,8 @@ Every input and output is registered next to its pin, except ``evt_ready`` and `
    * - ``scan_en``, ``test_mode``
      - in
      - 1
-     - static
-     - scan shift enable and test mode
+     - test controller
+     - scan shift enable and test mode, 0 in functional operation (:doc:`specification`, Scan)
    * - ``scan_in``, ``scan_out``
      - in, out
      - 9

@@ -367,3 +367,7 @@ Scan
 ----
 
 Eight chains run in the ``clk`` domain and one in the ``apb_pclk`` domain, stitched by location after placement. Scan flops are ``sg13g2_sdfrbpq``. No chain ends on the first stage of a synchronizer. The scan outputs are gated by ``scan_en``, so they are constant in ``func``.
+
+``scan_en`` and ``test_mode`` come from the chip's test controller, which drives them from registers on the test clock. ``test_mode`` is set before the first shift cycle and held until the test ends. ``scan_en`` changes only between shift and capture. Each change of either signal is launched by an active edge of the test clock, and the next active edge of ``clk`` or ``apb_pclk`` comes at least one 20 ns test period later, which is more than two ``clk`` periods. In functional operation both are 0.
+
+Under this rule a path from either port has two ``clk`` periods for setup and holds from the launching edge. The flow's merged timing mode therefore gives these paths a multicycle of two for setup and one for hold. Their paths to ``scan_out`` and into the ``apb_pclk`` half also have at least one test period, and they are not timed in that mode. Both sign-off modes hold the two ports constant.

@@ -39,3 +39,16 @@ foreach corner {slow fast} {
     sta::redirect_file_end
   }
 }
+
+# with REQUIRE_MET, a negative slack at either corner fails the run
+if {[info exists ::env(REQUIRE_MET)] && $::env(REQUIRE_MET)} {
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      if {[sta::worst_slack -scene $corner -$side] < 0.0} {
+        puts "ROUTED TIMING FAIL"
+        exit 1
+      }
+    }
+  }
+  puts "ROUTED TIMING PASS"
+}

@@ -40,7 +40,7 @@ for macro in $(python3 -c 'import json; print(" ".join(json.load(open("design.js
 done
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 includes=$(python3 -c 'import json; print(" ".join("-I" + d for d in json.load(open("design.json"))["bench"]["inc"]))')
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+period=${POWER_PERIOD:-$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')}
 
 # Verilator 5.046 stops in V3Localize when it traces the pins that the
 # testbench drives from its forked processes. trace.vlt keeps the
@@ -78,7 +78,7 @@ simulated=$(date +%s)
 # power of each window
 for run in idle workload; do
   DESIGN_DB=$db ACTIVITY=$out/$run.vcd SCOPE=power_top/bench/dut RESULT=$out/$run.txt SPEF=$spef \
-    SDC=constraints/jessore_pdet.sdc CLK_PERIOD=$period PROJECT_ROOT=$root \
+    SDC=constraints/jessore_pdet.sdc CLK_PERIOD=$period CORE_PERIOD=$period PROJECT_ROOT=$root \
     openroad -exit -no_init -threads "$threads" scripts/idle_power/power.tcl > "$out/$run.power.log" 2>&1 \
     || { grep "IDLE POWER FAIL\|Error" "$out/$run.power.log" | head -5; echo "IDLE POWER FAIL: power of the $run window"; exit 1; }
   [ -s "$out/$run.txt" ] || { echo "IDLE POWER FAIL: no result for the $run window"; exit 1; }

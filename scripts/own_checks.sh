@@ -1,0 +1,96 @@
+#!/bin/sh
+# usage: own_checks.sh NAME DB PERIOD [POWER_SPEF]
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+export PROJECT_ROOT=$root
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+
+name=$1
+db=$2
+period=$3
+power_spef=${4:-}
+threads=${DFT_THREADS:-4}
+out=build/own_checks/$name
+mkdir -p "$out"
+verdicts=$out/verdicts.txt
+: > "$verdicts"
+status=0
+
+verdict() {
+  echo "$name $1 $2 $3" >> "$verdicts"
+  [ "$2" = PASS ] || status=1
+}
+
+openroad_run() {
+  openroad -exit -no_init -threads "$threads" "$@"
+}
+
+if [ ! -f "$db" ]; then
+  verdict database FAIL "no database $db"
+  cat "$verdicts"
+  exit 1
+fi
+spef=${db%.odb}.spef
+
+# floorplan, pins, orientation and keep-outs on the routed database
+if PLACED_DB=$db CHECK_STAGE=routed FLOW_SETTINGS=flow/config.mk openroad_run scripts/check_floorplan.tcl \
+    > "$out/floorplan.log" 2>&1; then
+  verdict floorplan PASS "$(grep -m1 "utilization" "$out/floorplan.log" | sed 's/^ *ok *//;s/  */ /g')"
+else
+  verdict floorplan FAIL "$(grep -E "FAIL|ERROR|Error" "$out/floorplan.log" | head -3 | tr '\n' ' ')"
+fi
+
+# sram clock lead
+if [ -f "$spef" ] && OFFSET_DB=$db OFFSET_SPEF=$spef openroad_run scripts/sram_clock_offset.tcl \
+    > "$out/sram_offset.log" 2>&1; then
+  verdict sram-offset PASS "$(awk '$2 == "slow" || $2 == "fast" {n++; if ($5 < min || n == 1) min = $5; if ($5 > max) max = $5}
+    END {printf "%d leads, %.2f to %.2f ns", n, min, max}' "$out/sram_offset.log")"
+else
+  verdict sram-offset FAIL "$(tail -2 "$out/sram_offset.log" 2>/dev/null | tr '\n' ' ')"
+fi
+
+# routed timing at the revision's period and in shift, then at 6 ns, where
+# the check must fail
+for run in func:$period shift:20.0 func:6.0; do
+  mode=${run%:*}
+  clock=${run#*:}
+  report=$out/timing_${mode}_$clock.txt
+  ROUTED_DB=$db SPEF=$spef MODE=$mode CORE_PERIOD=$clock REPORT=$report REQUIRE_MET=1 \
+    openroad_run scripts/routed_timing.tcl > "$out/timing_${mode}_$clock.log" 2>&1
+  result=$?
+  figures=$(awk '$2 == "setup" {printf "%s setup %s hold %s ", $1, $4, $9}' "$report" 2>/dev/null)
+  if [ "$clock" = 6.0 ]; then
+    if [ $result -ne 0 ] && grep -q "^ROUTED TIMING FAIL" "$out/timing_${mode}_$clock.log"; then
+      verdict timing-selftest PASS "fails at 6 ns, as it must: $figures"
+    else
+      verdict timing-selftest FAIL "did not fail at 6 ns: $figures"
+    fi
+  elif [ $result -eq 0 ] && [ -n "$figures" ]; then
+    verdict timing-$mode PASS "$clock ns: $figures"
+  else
+    verdict timing-$mode FAIL "$clock ns: $figures"
+  fi
+done
+
+# scan shift and its self-test, then idle power
+scan_out=$out/scan_shift
+if SCAN_DB=$db SCAN_OUT=$scan_out DFT_THREADS=$threads sh scripts/scan_shift/run.sh > "$out/scan_shift.log" 2>&1; then
+  verdict scan-shift PASS "$(grep -c "expected .* ok" "$out/scan_shift.log") chains, $(grep -m1 "^scan flops" "$out/scan_shift.log")"
+else
+  verdict scan-shift FAIL "$(grep -E "FAIL|failed" "$out/scan_shift.log" | head -2 | tr '\n' ' ')"
+fi
+if SCAN_DB=$db SCAN_OUT=$scan_out DFT_THREADS=$threads sh scripts/scan_shift/run.sh selftest \
+    > "$out/scan_shift_selftest.log" 2>&1; then
+  verdict scan-shift-selftest PASS "$(tail -1 "$out/scan_shift_selftest.log")"
+else
+  verdict scan-shift-selftest FAIL "$(tail -1 "$out/scan_shift_selftest.log")"
+fi
+if POWER_DB=$db POWER_SPEF=$power_spef POWER_PERIOD=$period POWER_OUT=$out/idle_power DFT_THREADS=$threads \
+    sh scripts/idle_power/run.sh > "$out/idle_power.log" 2>&1; then
+  verdict idle-power PASS "$(grep "idle over workload" "$out/idle_power.log")"
+else
+  verdict idle-power FAIL "$(grep -E "idle over workload|FAIL" "$out/idle_power.log" | head -2 | tr '\n' ' ')"
+fi
+
+cat "$verdicts"
+exit $status

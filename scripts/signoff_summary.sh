@@ -1,0 +1,60 @@
+#!/bin/sh
+# verdicts of the last make signoff, from its logs
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+dir=build/signoff
+status=0
+
+commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
+if [ -n "$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then
+  commit="$commit with local changes"
+fi
+started=$(cat $dir/started 2>/dev/null || echo "")
+took=""
+if [ -n "$started" ]; then
+  took=", $(( ($(date +%s) - started) / 60 )) min"
+fi
+echo "make signoff at commit $commit$took"
+
+# sign-off of each revision
+for config in jessore_pdet jessore_pdet_b; do
+  line=$(grep -E "^SIGNOFF (PASS|FAIL|PARTIAL)" $dir/$config.log 2>/dev/null | tail -1)
+  case "$line" in
+    "SIGNOFF PASS"*) ;;
+    "") line="SIGNOFF FAIL $config: no verdict in $dir/$config.log"; status=1 ;;
+    *) status=1 ;;
+  esac
+  echo "$line"
+done
+
+# own checks of each database
+for revision in a b; do
+  verdicts=build/own_checks/$revision/verdicts.txt
+  if [ ! -s "$verdicts" ]; then
+    echo "$revision own checks FAIL: no verdicts"
+    status=1
+    continue
+  fi
+  count=$(wc -l < "$verdicts")
+  if [ "$count" -ne 8 ]; then
+    echo "$revision own checks FAIL: $count verdicts of 8"
+    status=1
+  fi
+  cat "$verdicts"
+  grep -qv "^$revision [a-z-]* PASS" "$verdicts" && status=1
+done
+
+# hand-off views
+if grep -q "^VIEWS PASS" $dir/views.log 2>/dev/null; then
+  grep -E "^VIEWS" $dir/views.log
+else
+  echo "views FAIL: $(tail -1 $dir/views.log 2>/dev/null)"
+  status=1
+fi
+
+if [ $status -eq 0 ]; then
+  echo "RELEASE CHECKS PASS"
+else
+  echo "RELEASE CHECKS FAIL"
+fi
+exit $status
