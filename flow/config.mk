@@ -44,6 +44,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_post.tcl
 export TARGET_UTILIZATION = 52
 export TARGET_ASPECT_RATIO = 1.6
 export PLACEMENT_GROWTH = 1.15
