@@ -124,7 +124,8 @@ signoff: gds
 	scripts/own_checks.sh a $(RESULTS)/6_final.odb 8.68 $(SIGNOFF_OUT)/$(TYP_SPEF) > /dev/null 2>&1 & own=$$!; \
 	scripts/own_checks.sh b $(REVB)/6_final.odb 8.333 $(SIGNOFF_OUT_B)/$(TYP_SPEF) > /dev/null 2>&1 || status=1; \
 	wait $$own || status=1; \
-	$(MAKE) --no-print-directory views > $(SIGNOFF_DIR)/views.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory -j2 views > $(SIGNOFF_DIR)/views.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory views-selftest > $(SIGNOFF_DIR)/views_selftest.log 2>&1 || status=1; \
 	scripts/signoff_summary.sh || status=1; \
 	exit $$status
 

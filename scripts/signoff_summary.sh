@@ -44,13 +44,18 @@ for revision in a b; do
   grep -qv "^$revision [a-z-]* PASS" "$verdicts" && status=1
 done
 
-# hand-off views
-if grep -q "^VIEWS PASS" $dir/views.log 2>/dev/null; then
-  grep -E "^VIEWS" $dir/views.log
-else
-  echo "views FAIL: $(tail -1 $dir/views.log 2>/dev/null)"
-  status=1
-fi
+# hand-off views and their self-test
+for revision in a b; do
+  line=$(grep "^views check: .* in build/views/$revision " $dir/views.log 2>/dev/null | tail -1)
+  case "$line" in
+    "views check: all "*) echo "$revision $line" ;;
+    "") echo "$revision views FAIL: no check in $dir/views.log"; status=1 ;;
+    *) echo "$revision $line"; status=1 ;;
+  esac
+done
+line=$(tail -1 $dir/views_selftest.log 2>/dev/null)
+echo "views self-test: $line"
+grep -q "^views selftest: .*as it must" $dir/views_selftest.log 2>/dev/null || status=1
 
 if [ $status -eq 0 ]; then
   echo "RELEASE CHECKS PASS"
