@@ -134,9 +134,33 @@ Macros in a row stand 40 um apart with a hard placement blockage between them, a
 Power grid
 ----------
 
-Metal1 rails and TopMetal1 vertical straps form the grid over the standard cells, with a Metal5 and TopMetal1 ring. The straps are 2.2 um wide at a 75.6 um pitch, and each rail joins each strap of its net through a stacked via. Metal5 straps cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) in a macro grid at a 16 um pitch, so that at least two straps of each net lie over the 39 um of periphery supply next to the pin edge. The block's supply pins are the TopMetal1 straps. TopMetal2 is left to the chip, whose straps are assumed at a 75.6 um pitch, and their crossings with the TopMetal1 straps are the feed points for the static IR-drop analysis. The drop must stay within 3% on VDD and on VSS. Signals route on Metal2 to Metal5, and nothing routes above Metal5.
+The grid over the standard cells has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, with a Metal5 and TopMetal1 ring. The TopMetal1 straps are 2.2 um wide at a 75.6 um pitch, and each rail that no Metal5 strap covers joins each TopMetal1 strap of its net through a stacked via. Metal5 runs in the same direction as the rails, so each Metal5 strap lies exactly over a rail of its own net: a VSS and a VDD strap of 1.0 um on neighbouring rails, repeated every eight rows (30.24 um). Metal5 straps join TopMetal1 at every crossing of the same net. Metal5 straps cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) in a macro grid at a 16 um pitch, so that at least two straps of each net lie over the 39 um of periphery supply next to the pin edge. The block's supply pins are the TopMetal1 straps. TopMetal2 is left to the chip, whose straps are assumed at a 75.6 um pitch, and their crossings with the TopMetal1 straps are the feed points for the static IR-drop analysis. The drop must stay within 3% on VDD and on VSS. Signals route on Metal2 to Metal5, and nothing routes above Metal5.
 
-The planned Metal5 horizontal straps over the standard cells are left out. Metal5 runs parallel to the rails, and the grid generator keeps the rail stacks 6 to 7 um clear of any Metal5 strap on each side, so every rail under a strap would lose its stacks (PDN-0178, then PDN-0179 on a 1.2 um strap pair every 20 rows). Connected only to TopMetal1, such straps would carry no cell current either.
+A rail under a Metal5 strap is joined to it by Metal1 to Metal5 stacks at a 37.8 um pitch, placed midway between the TopMetal1 straps and on the Metal2 track grid (``flow/pdn_post.tcl``). A rail then has two stacks for every one of a rail that meets TopMetal1 directly. The grid generator gives one such stack in the middle of each overlap (``add_pdn_connect -max_columns 2``), and the script copies it. Joined over the whole overlap, as rails on two layers are joined where only one cut layer lies between them, the stack would carry Metal2 to Metal4 along the full rail and no signal could cross it.
+
+The strap width follows from the tracks it takes. A Metal5 wire on the track next to a strap of 1.0 um still keeps the 0.24 um spacing, so the strap blocks three of the nine tracks of a row, no more than a strap of minimum width. The rail current sets no bound here: the sustained workload draws about 50 mA, about 0.26 mA a rail, against 0.44 mA that a Metal1 rail carries and 2 mA that a 1.0 um Metal5 strap carries. One pair every eight rows takes 8.3% of the Metal5 tracks over the cells, where global routing used 14.1% of them in run route-4.
+
+.. list-table:: Metal5 core grid attempts
+   :header-rows: 1
+
+   * - attempt
+     - grid
+     - result
+   * - 1
+     - free Metal5 straps over the cells
+     - ``PDN-0178`` remaining channels: the rails near a strap lose their stacks to TopMetal1
+   * - 2
+     - a 1.2 um strap pair every 20 rows
+     - ``PDN-0179`` unable to repair all channels
+   * - 3a
+     - straps exactly over rails of their own net, joined to TopMetal1 only
+     - ``PDN-0178`` on the 49 rail pairs under the straps, ``PDN-0179``
+   * - 3b
+     - as 3a, Metal1 joined to Metal5 over the whole overlap
+     - builds, but Metal2 to Metal4 shapes of 2,393 um run along 25 rails of each net
+   * - 3
+     - as 3a, one stack an overlap, copied every 37.8 um
+     - builds, 4,410 stacks on 97 rails, no ``PDN`` warning
 
 Clock tree
 ----------

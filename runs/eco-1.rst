@@ -98,3 +98,39 @@ rerouted.
    * - cell area (um2)
      - 935,931
      - 936,129
+
+Equivalence of the ECO
+----------------------
+
+Three checks of that sign-off run show that the ECO changed timing and
+nothing else. ``frozen`` compares revision B's database with revision A's
+(``[frozen]`` in ``signoff/jessore_pdet_b.toml``, against route-4's
+``6_final.odb``). ``equiv`` proves the routed netlist equal to the
+synthesized one, and ``rtl`` proves it equal to the RTL of ``3d7266f``.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 307 s
+         logic 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes, clock_tree 0 changes
+         cells_added 11, cells_removed 0, cells_resized 5, cells_moved 1, nets_rerouted 138
+   PASS  equiv        6 of 6 items passed, 146 s
+         outputs: 141 of 141 outputs proved equal to the synthesised netlist
+         registers: 5778 of 5778 registers' next states proved equal to the synthesised netlist
+         clocks, resets: 5774 of 5774 registers proved equal; macros: 2318 of 2318 macro inputs
+         note: compared only with scan_en = 0
+   PASS  rtl          7 of 7 items passed, 671 s
+         registers: 5831 of 5834 registers' next states proved equal to the RTL
+         random: 0 differences from the RTL in 64 random runs of 20000 cycles
+         note: not a full proof: 3 of 19841 compare points rest on 20000 random cycles
+               (g_lane[0..2].u_lane.record_errors[6])
+
+The scan outputs are left out of both proofs, since they are compared only
+with ``scan_en`` at 0; the scan shift simulation covers the chains. The
+three ``record_errors[6]`` points of ``rtl`` rest on random runs in revision
+A as well. The proofs are in ``build/signoff/jessore_pdet_b/frozen``,
+``equiv`` and ``rtl`` after ``make revb-signoff``, and can be repeated alone
+on the same databases:
+
+.. code-block:: text
+
+   signoff run signoff/jessore_pdet_b.toml --only lock,design,frozen,equiv,rtl --out build/signoff/eco_proofs
