@@ -39,7 +39,7 @@ check-floorplan: place
 
 # the check must fail on a floorplan that breaks its rules
 check-floorplan-routed:
-	PLACED_DB=$(RESULTS)/6_final.odb CHECK_STAGE=routed FLOW_SETTINGS=flow/config.mk \
+	PLACED_DB=$(REVA)/6_final.odb CHECK_STAGE=routed FLOW_SETTINGS=flow/config.mk \
 	  $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 check-floorplan-selftest:
@@ -90,13 +90,13 @@ sram-offset:
 routed-timing:
 	@for run in func:8.333 func:8.68 shift:20.0; do \
 	  mode=$${run%:*}; period=$${run#*:}; report=$(REPORTS)/ihp-sg13g2/jessore_pdet/base/6_timing_$${mode}_$$period.txt; \
-	  ROUTED_DB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef MODE=$$mode CORE_PERIOD=$$period REPORT=$$report \
+	  ROUTED_DB=$(REVA)/6_final.odb SPEF=$(REVA)/6_final.spef MODE=$$mode CORE_PERIOD=$$period REPORT=$$report \
 	    $(OPENROAD_RUN) scripts/routed_timing.tcl > /dev/null || exit 1; \
 	  head -3 $$report; \
 	done
 
 routed-picture:
-	ROUTED_DB=$(RESULTS)/6_final.odb IMAGE=$(REPORTS)/ihp-sg13g2/jessore_pdet/base/routed.png \
+	ROUTED_DB=$(REVA)/6_final.odb IMAGE=$(REPORTS)/ihp-sg13g2/jessore_pdet/base/routed.png \
 	  QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD_RUN) flow/picture_routed.tcl
 	convert $(REPORTS)/ihp-sg13g2/jessore_pdet/base/routed.png -resize 900x -colors 64 PNG8:runs/routed.png
 
@@ -112,7 +112,7 @@ SIGNOFF_OUT_B := $(SIGNOFF_DIR)/jessore_pdet_b
 SIGNOFF_JOBS ?= 7
 TYP_SPEF := parasitics/typ_1p20V_25C.spef
 
-signoff: gds
+signoff: reva
 	@mkdir -p $(SIGNOFF_DIR); status=0; date +%s > $(SIGNOFF_DIR)/started; \
 	$(SIGNOFF) run signoff/jessore_pdet.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  > $(SIGNOFF_DIR)/jessore_pdet.log 2>&1 & first=$$!; \
@@ -121,7 +121,7 @@ signoff: gds
 	$(SIGNOFF) run signoff/jessore_pdet_b.toml --out $(SIGNOFF_OUT_B) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  > $(SIGNOFF_DIR)/jessore_pdet_b.log 2>&1 || status=1; \
 	[ -z "$$first" ] || wait $$first || status=1; \
-	scripts/own_checks.sh a $(RESULTS)/6_final.odb 8.68 $(SIGNOFF_OUT)/$(TYP_SPEF) > /dev/null 2>&1 & own=$$!; \
+	scripts/own_checks.sh a $(REVA)/6_final.odb 8.68 $(SIGNOFF_OUT)/$(TYP_SPEF) > /dev/null 2>&1 & own=$$!; \
 	scripts/own_checks.sh b $(REVB)/6_final.odb 8.333 $(SIGNOFF_OUT_B)/$(TYP_SPEF) > /dev/null 2>&1 || status=1; \
 	wait $$own || status=1; \
 	$(MAKE) --no-print-directory -j2 views > $(SIGNOFF_DIR)/views.log 2>&1 || status=1; \
@@ -130,7 +130,7 @@ signoff: gds
 	exit $$status
 
 own-checks:
-	scripts/own_checks.sh a $(RESULTS)/6_final.odb 8.68 $(wildcard $(SIGNOFF_OUT)/$(TYP_SPEF))
+	scripts/own_checks.sh a $(REVA)/6_final.odb 8.68 $(wildcard $(SIGNOFF_OUT)/$(TYP_SPEF))
 
 own-checks-b:
 	scripts/own_checks.sh b $(REVB)/6_final.odb 8.333 $(wildcard $(SIGNOFF_OUT_B)/$(TYP_SPEF))
@@ -138,31 +138,48 @@ own-checks-b:
 # verification targets
 -include mk/*.mk
 
-# Revision B: 120 MHz by a timing ECO on the routed revision A database
-# (eco/revision_b.tcl), then the flow's own fill, final report and GDS
-# steps in the variant revb. Revision A's flow is not touched.
-REVB := $(FLOW_WORK)/results/ihp-sg13g2/jessore_pdet/revb
-REVB_OBJECTS := $(FLOW_WORK)/objects/ihp-sg13g2/jessore_pdet/revb
+# Timing ECOs on routed databases (eco/timing_eco.tcl), each in a flow
+# variant of its own and followed by the flow's fill, final report and GDS
+# steps: reva mends the base run's last misses at revision A's period, and
+# revb takes revision A to 120 MHz. The base run is not touched.
+VARIANTS := $(FLOW_WORK)/results/ihp-sg13g2/jessore_pdet
+REVA := $(VARIANTS)/reva
+REVB := $(VARIANTS)/revb
 RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 ECO_SETUP_MARGIN ?= 0.15
 ECO_HOLD_MARGIN ?= 0.05
 
-.PHONY: revb revb-signoff own-checks-b
-
-revb: gds
-	mkdir -p $(REVB) $(REVB_OBJECTS)
-	cp $(RESULTS)/6_final.odb $(REVB)/5_route_a.odb
-	cp $(RESULTS)/6_final.sdc $(REVB)/5_route_a.sdc
-	EXTRACT_DB=$(RESULTS)/6_final.odb EXTRACT_SPEF=$(REVB_OBJECTS)/5_route_a_slow.spef EXTRACT_CAP_FACTOR=1.12 \
-	  RCX_RULES=$(RCX_RULES) $(OPENROAD_RUN) flow/extract.tcl
-	EXTRACT_DB=$(RESULTS)/6_final.odb EXTRACT_SPEF=$(REVB_OBJECTS)/5_route_a_fast.spef EXTRACT_CAP_FACTOR=0.88 \
-	  RCX_RULES=$(RCX_RULES) $(OPENROAD_RUN) flow/extract.tcl
-	$(ORFS) FLOW_VARIANT=revb run RUN_SCRIPT=$(CURDIR)/eco/revision_b.tcl RUN_LOG_NAME_STEM=5_eco \
-	  ECO_SPEF_SLOW=$(REVB_OBJECTS)/5_route_a_slow.spef ECO_SPEF_FAST=$(REVB_OBJECTS)/5_route_a_fast.spef \
+# variant, source results, clk period
+define timing_eco
+	mkdir -p $(VARIANTS)/$(1) $(FLOW_WORK)/objects/ihp-sg13g2/jessore_pdet/$(1)
+	cp $(2)/6_final.odb $(VARIANTS)/$(1)/5_route_a.odb
+	cp $(2)/6_final.sdc $(VARIANTS)/$(1)/5_route_a.sdc
+	EXTRACT_DB=$(2)/6_final.odb EXTRACT_SPEF=$(FLOW_WORK)/objects/ihp-sg13g2/jessore_pdet/$(1)/5_route_a_slow.spef \
+	  EXTRACT_CAP_FACTOR=1.12 RCX_RULES=$(RCX_RULES) $(OPENROAD_RUN) flow/extract.tcl
+	EXTRACT_DB=$(2)/6_final.odb EXTRACT_SPEF=$(FLOW_WORK)/objects/ihp-sg13g2/jessore_pdet/$(1)/5_route_a_fast.spef \
+	  EXTRACT_CAP_FACTOR=0.88 RCX_RULES=$(RCX_RULES) $(OPENROAD_RUN) flow/extract.tcl
+	$(ORFS) FLOW_VARIANT=$(1) CORE_PERIOD=$(3) run RUN_SCRIPT=$(CURDIR)/eco/timing_eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	  ECO_SPEF_SLOW=$(FLOW_WORK)/objects/ihp-sg13g2/jessore_pdet/$(1)/5_route_a_slow.spef \
+	  ECO_SPEF_FAST=$(FLOW_WORK)/objects/ihp-sg13g2/jessore_pdet/$(1)/5_route_a_fast.spef \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-	test -f $(REVB)/5_route.odb
-	$(ORFS) FLOW_VARIANT=revb do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	@cat $(FLOW_WORK)/reports/ihp-sg13g2/jessore_pdet/revb/eco_changes.txt
+	test -f $(VARIANTS)/$(1)/5_route.odb
+	$(ORFS) FLOW_VARIANT=$(1) CORE_PERIOD=$(3) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	@cat $(FLOW_WORK)/reports/ihp-sg13g2/jessore_pdet/$(1)/eco_changes.txt
+endef
+
+.PHONY: reva revb revb-signoff own-checks-b
+
+reva: gds
+	@$(MAKE) --no-print-directory $(REVA)/6_final.odb
+
+$(REVA)/6_final.odb: $(RESULTS)/6_final.odb eco/timing_eco.tcl
+	$(call timing_eco,reva,$(RESULTS),8.68)
+
+revb: reva
+	@$(MAKE) --no-print-directory $(REVB)/6_final.odb
+
+$(REVB)/6_final.odb: $(REVA)/6_final.odb eco/timing_eco.tcl
+	$(call timing_eco,revb,$(REVA),8.333)
 
 revb-signoff: revb
 	$(SIGNOFF) run signoff/jessore_pdet_b.toml --out $(SIGNOFF_OUT_B) -j 8 $(SIGNOFF_ARGS)

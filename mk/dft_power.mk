@@ -1,5 +1,5 @@
-# the routed database once it exists, else the placed one
-DFT_DB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb) $(RESULTS)/3_place.odb)
+# revision A once it exists, else the base run's routed or placed database
+DFT_DB ?= $(firstword $(wildcard $(REVA)/6_final.odb $(RESULTS)/6_final.odb) $(RESULTS)/3_place.odb)
 POWER_SPEF ?=
 DFT_THREADS ?= 4
 

@@ -5,7 +5,7 @@ VIEWS_THREADS ?= 4
 VIEWS_SELFTEST_REVISION ?= a
 
 # revision B is a timing ECO of A, each signed off at its own clk period
-views_results_a = $(RESULTS)
+views_results_a = $(REVA)
 views_results_b = $(REVB)
 views_period_a = 8.68
 views_period_b = 8.333

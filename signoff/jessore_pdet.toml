@@ -4,8 +4,8 @@ patience = 8
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/jessore_pdet/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/jessore_pdet/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/jessore_pdet/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/jessore_pdet/reva/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/jessore_pdet/reva/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

@@ -1,5 +1,5 @@
 # Revision B: 120 MHz by a timing ECO on the routed revision A database
-# (make revb, eco/revision_b.tcl). Same limits as revision A; the functional
+# (make revb, eco/timing_eco.tcl). Same limits as revision A; the functional
 # mode is signed off at 8.333 ns, and [frozen] holds the ECO to revision A's
 # logic, pins, outline and clock tree.
 include = "signoff/jessore_pdet.limits.toml"
@@ -100,7 +100,7 @@ reason = "the record kind (bits 63:60) is 1, 2 or 3 and the source (bits 59:56) 
 # the ECO only resizes cells and adds buffers: RTL, SRAM placement, pins,
 # power grid and clock gates stay as revision A has them
 [frozen]
-start = "build/flow/results/ihp-sg13g2/jessore_pdet/base/6_final.odb"
+start = "build/flow/results/ihp-sg13g2/jessore_pdet/reva/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
 reason = "revision B is revision A with timing repair only, at most 2% of instances added, resized or moved"
 

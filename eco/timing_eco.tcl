@@ -1,34 +1,27 @@
-# Revision B: 120 MHz by a timing ECO on the routed revision A database
+# Timing ECO on a routed database, run through the flow's 'run' target in a
+# flow variant of its own. The source 6_final.odb and .sdc are copied into
+# the variant as 5_route_a.odb and .sdc, and their parasitics are extracted
+# in sessions of their own (flow/extract.tcl) at 1.12 and 0.88 times the
+# kit's nominal capacitance, as sign-off takes them: extraction in this
+# session would strip the router's minimum-area patches.
 #
-# Run by 'make revb' through the flow's 'run' target, with FLOW_VARIANT=revb,
-# so that the platform's settings and the flow's procedures are loaded.
-# Input: revision A's 6_final.odb and 6_final.sdc, copied into this variant
-# as 5_route_a.odb and 5_route_a.sdc, and their parasitics extracted in a
-# session of their own (flow/extract.tcl), since extraction in this session
-# would strip the router's minimum-area patches. The slow corner's
-# capacitance is taken at 1.12 times the kit's nominal rules and the fast
-# corner's at 0.88 times, as sign-off takes them.
-# Output: 5_route.odb and 5_route.sdc of the variant, from which the flow's
-# own fill, final report and GDS steps follow.
-#
-# RTL, SRAM placement, pins, power grid and clock gates stay as they are.
-# Only setup and hold repair act: cells are resized and buffers added, and
-# every other cell is locked while the new and resized ones are legalized.
-# At most 2% of the instances may be added, resized or moved.
+# Only setup and hold repair act. Every other cell stays locked while the
+# new and resized ones are legalized, and at most 2% of the instances may
+# be added, resized or moved.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_a.odb 5_route_a.sdc
 source $::env(FLOW_DIR)/timing_summary.tcl
 
 set block [ord::get_db_block]
 
-# constraints at the revision B period, with the tree built
+# constraints at the variant's period, with the tree built
 set ::CORE_PERIOD $::env(CORE_PERIOD)
 set ::clock_tree_built 1
 source $::env(JESSORE_SDC)
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
-timing_summary $::env(REPORTS_DIR)/eco_timing_before.txt "revision A, extracted, before the ECO"
+timing_summary $::env(REPORTS_DIR)/eco_timing_before.txt "source database, extracted, before the ECO"
 
 
 # the start, to count and to find what changed
@@ -118,7 +111,7 @@ dict for {name state} $before {
 }
 set changes [expr {$added + $resized + $moved + $removed}]
 set report [open $::env(REPORTS_DIR)/eco_changes.txt w]
-puts $report [format "instances of revision A (no fill)  %d" $instances]
+puts $report [format "instances of the source database (no fill)  %d" $instances]
 puts $report [format "added %d, resized %d, moved %d, removed %d: %d (%.2f%%, limit 2%%)" \
   $added $resized $moved $removed $changes [expr {100.0 * $changes / $instances}]]
 close $report
