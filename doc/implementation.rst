@@ -203,19 +203,21 @@ Routing
 
 Global routing keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 in reserve, which moves long wires up to Metal4 and Metal5 and leaves the detailed router room at the pins. These adjustments are set for global routing only, because the placer would read them as congestion. Antennas are repaired after global routing with a 30% ratio margin. Fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) go in after detailed routing, without decap cells, which break the Metal1 spacing rules on IHP.
 
-Revision B ECO
---------------
+Timing ECOs
+-----------
 
-Revision B is revision A's routed database taken to 8.333 ns by a timing ECO (``make revb``, ``eco/revision_b.tcl``), with RTL, SRAM placement, pins, power grid and clock gates unchanged and at most 2% of the instances added, resized or moved. Revision A's own flow is not touched: the ECO works on a copy of its ``6_final.odb`` in the flow variant ``revb``, and the flow's fill, final report and GDS steps follow from there.
+Two timing ECOs run on routed databases, each in a flow variant of its own with ``eco/timing_eco.tcl``, followed by the flow's fill, final report and GDS steps. The variant ``reva`` takes the base run's ``6_final.odb`` and mends the misses that sign-off finds at revision A's period, 8.68 ns. Revision A is the result (``make reva``). The variant ``revb`` takes revision A to 8.333 ns (``make revb``), with RTL, SRAM placement, pins, power grid and clock gates unchanged and at most 2% of the instances added, resized or moved. The base run is not touched by either.
 
-The ECO reads the constraints at 8.333 ns with the tree built, and parasitics extracted from revision A in a session of their own (``flow/extract.tcl``), with the capacitance at 1.12 times the kit's nominal rules for the slow corner and 0.88 times for the fast corner, as sign-off takes them. Fill is removed and every cell is locked. Setup is repaired with a 0.15 ns margin (0.05 ns left one input path 3 ps short at sign-off, run eco-1) by resizing, pin swaps and buffers (no gate cloning), then hold with a 0.05 ns margin, each with buffers limited to 1% of the instances. New and resized cells are legalized while the rest stay locked, the wires of every net whose pins changed are removed and routed again incrementally, with antenna repair, and fill is placed again. The script counts the added, resized, moved and removed cells against the 2% budget and stops if it is exceeded; sign-off's ``frozen`` check and a goal on its figures count them again.
+The revision A stage is needed because the flow closes at 8.333 ns on its own extraction at nominal capacitance, while sign-off times the slow corner with 1.12 times that capacitance. An input path behind a long net can then close in the flow and miss at sign-off even at 8.68 ns (``rpl_ready`` to ``u_replay.rpl_data[20]`` by 0.8 ps in the base run of route-5).
 
-Revision B has its own sign-off configuration, ``signoff/jessore_pdet_b.toml``: the same limits, the functional mode at 8.333 ns, the workload for power at 8.333 ns, and ``[frozen]`` against revision A's database, keeping logic, pins, pin order, outline and clock tree. On revision A's database of run route-4 the ECO added 11 hold buffers and resized 5 cells, and sign-off passed at 8.333 ns with +0.023 ns of setup and +0.051 ns of hold slack (run eco-1).
+The ECO reads the constraints at the variant's period with the tree built, and parasitics extracted from the source database in a session of their own (``flow/extract.tcl``), with the capacitance at 1.12 times the kit's nominal rules for the slow corner and 0.88 times for the fast corner, as sign-off takes them. Fill is removed and every cell is locked. Setup is repaired with a 0.15 ns margin (0.05 ns left one input path 3 ps short at sign-off, run eco-1) by resizing, pin swaps and buffers (no gate cloning), then hold with a 0.05 ns margin, each with buffers limited to 1% of the instances. New and resized cells are legalized while the rest stay locked, the wires of every net whose pins changed are removed and routed again incrementally, with antenna repair, and fill is placed again. The script counts the added, resized, moved and removed cells against the 2% budget and stops if it is exceeded. For revision B, sign-off's ``frozen`` check and a goal on its figures count them again.
+
+Revision B has its own sign-off configuration, ``signoff/jessore_pdet_b.toml``: the same limits, the functional mode at 8.333 ns, the workload for power at 8.333 ns, and ``[frozen]`` against revision A's database, keeping logic, pins, pin order, outline and clock tree.
 
 Idle power
 ----------
 
-The idle target of :doc:`specification` (clock running, no strobes) is measured on the gate-level netlist of a database, with the method of the sign-off power figure. The activity comes from the testbench's own runs on the netlist, and power is reported at the typical corner (``typ_1p20V_25C``) in the ``func`` mode of the SDC, with its loads, drivers and clock periods. ``scripts/idle_power/run.sh`` writes the netlist, builds it in Verilator with the testbench and ``scripts/idle_power/power_top.sv``, and runs ``test=idle`` and ``test=workload`` at the period of ``clk`` in ``design.json`` (8.68 ns). ``power_top.sv`` instantiates the testbench, dumps a VCD of ``dut`` over one window of each run and ends the run with the window. The testbench files are not changed.
+The idle target of :doc:`specification` (clock running, no strobes) is measured on the gate-level netlist of a database, with the method of the sign-off power figure. The activity comes from the testbench's own runs on the netlist, and power is reported at the typical corner (``typ_1p20V_25C``) in the ``func`` mode of the SDC, with its loads, drivers and clock periods. ``scripts/idle_power/run.sh`` writes the netlist, builds it in Verilator with the testbench and ``scripts/idle_power/power_top.sv``, and runs ``test=idle`` and ``test=workload`` at the period of ``clk`` in ``design.json`` (8.68 ns), or at ``POWER_PERIOD`` (8.333 ns for revision B, whose idle limit holds after the ECO too). ``power_top.sv`` instantiates the testbench, dumps a VCD of ``dut`` over one window of each run and ends the run with the window. The testbench files are not changed.
 
 .. list-table:: Activity windows
    :header-rows: 1
