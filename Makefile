@@ -172,13 +172,13 @@ endef
 reva: gds
 	@$(MAKE) --no-print-directory $(REVA)/6_final.odb
 
-$(REVA)/6_final.odb: $(RESULTS)/6_final.odb eco/timing_eco.tcl
+$(REVA)/6_final.odb: $(RESULTS)/6_final.odb eco/timing_eco.tcl flow/grid_patch.tcl
 	$(call timing_eco,reva,$(RESULTS),8.68)
 
 revb: reva
 	@$(MAKE) --no-print-directory $(REVB)/6_final.odb
 
-$(REVB)/6_final.odb: $(REVA)/6_final.odb eco/timing_eco.tcl
+$(REVB)/6_final.odb: $(REVA)/6_final.odb eco/timing_eco.tcl flow/grid_patch.tcl
 	$(call timing_eco,revb,$(REVA),8.333)
 
 revb-signoff: revb

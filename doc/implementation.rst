@@ -136,7 +136,7 @@ Power grid
 
 The grid over the standard cells has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, with a Metal5 and TopMetal1 ring. The TopMetal1 straps are 2.2 um wide at a 75.6 um pitch, and each rail that no Metal5 strap covers joins each TopMetal1 strap of its net through a stacked via. Metal5 runs in the same direction as the rails, so each Metal5 strap lies exactly over a rail of its own net: a VSS and a VDD strap of 1.0 um on neighbouring rails, repeated every eight rows (30.24 um). Metal5 straps join TopMetal1 at every crossing of the same net. Metal5 straps cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) in a macro grid at a 16 um pitch, so that at least two straps of each net lie over the 39 um of periphery supply next to the pin edge. The block's supply pins are the TopMetal1 straps. TopMetal2 is left to the chip, whose straps are assumed at a 75.6 um pitch, and their crossings with the TopMetal1 straps are the feed points for the static IR-drop analysis. The drop must stay within 3% on VDD and on VSS. Signals route on Metal2 to Metal5, and nothing routes above Metal5.
 
-A rail under a Metal5 strap is joined to it by Metal1 to Metal5 stacks at a 37.8 um pitch, placed midway between the TopMetal1 straps and on the Metal2 track grid (``flow/pdn_post.tcl``). A rail then has two stacks for every one of a rail that meets TopMetal1 directly. The grid generator gives one such stack in the middle of each overlap (``add_pdn_connect -max_columns 2``), and the script copies it. Joined over the whole overlap, as rails on two layers are joined where only one cut layer lies between them, the stack would carry Metal2 to Metal4 along the full rail and no signal could cross it.
+A rail under a Metal5 strap is joined to it by Metal1 to Metal5 stacks at a 37.8 um pitch, placed midway between the TopMetal1 straps and on the Metal2 track grid (``flow/pdn_post.tcl``). A rail then has two stacks for every one of a rail that meets TopMetal1 directly. The grid generator gives one such stack in the middle of each overlap (``add_pdn_connect -max_columns 2``), and the script copies it. Its Metal3 pad is 0.70 x 0.20 um, below the 0.144 um2 minimum area (M3.d). The timing ECO stage, which every revision passes through, makes each such pad 0.21 um tall on the routed database (``flow/grid_patch.tcl``), which keeps the 0.21 um spacing to a wire on the next Metal3 track. The floorplan step does not enlarge the pads yet, so a database taken from the base run alone fails M3.d. Joined over the whole overlap, as rails on two layers are joined where only one cut layer lies between them, the stack would carry Metal2 to Metal4 along the full rail and no signal could cross it.
 
 The strap width follows from the tracks it takes. A Metal5 wire on the track next to a strap of 1.0 um still keeps the 0.24 um spacing, so the strap blocks three of the nine tracks of a row, no more than a strap of minimum width. The rail current sets no bound here: the sustained workload draws about 50 mA, about 0.26 mA a rail, against 0.44 mA that a Metal1 rail carries and 2 mA that a 1.0 um Metal5 strap carries. One pair every eight rows takes 8.3% of the Metal5 tracks over the cells, where global routing used 14.1% of them in run route-4.
 

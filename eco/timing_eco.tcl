@@ -155,6 +155,7 @@ while {[check_antennas] && $rounds < 3} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
+source $::env(FLOW_DIR)/grid_patch.tcl
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
