@@ -12,7 +12,7 @@ fi
 started=$(cat $dir/started 2>/dev/null || echo "")
 took=""
 if [ -n "$started" ]; then
-  took=", $(( ($(date +%s) - started) / 60 )) min"
+  took=", $(( ($(date +%s) - started) / 60 )) min from the first sign-off"
 fi
 echo "make signoff at commit $commit$took"
 
@@ -46,7 +46,7 @@ done
 
 # hand-off views and their self-test
 for revision in a b; do
-  line=$(grep "^views check: .* in build/views/$revision " $dir/views.log 2>/dev/null | tail -1)
+  line=$(grep -E "^views check: .* in (.*/)?build/views/$revision \(" $dir/views.log 2>/dev/null | tail -1)
   case "$line" in
     "views check: all "*) echo "$revision $line" ;;
     "") echo "$revision views FAIL: no check in $dir/views.log"; status=1 ;;
