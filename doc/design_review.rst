@@ -46,12 +46,12 @@ The plan was reviewed against the requirements before design work began. Each fi
      - A path left at +0.02 ns by repair at 115.2 MHz is at -0.327 ns at 120 MHz, and every path in that band must be fixed within 2% of the instances.
      - serious
      - Revision A's flow constraints and the RTL acceptance use 8.333 ns with the percentage budgets. Only the sign-off SDC keeps 8.68 ns.
-     - flow runs under ``runs/``: placed slack -0.116 ns (placement-2), routed slack +0.192 ns (route-2) and +0.151 ns (route-4, flow's extraction) at 8.333 ns; the revision B ECO changed 17 cells (0.03%) and signed off at 8.333 ns (eco-1)
+     - flow runs under ``runs/``: placed slack -0.116 ns (placement-2), routed slack +0.151 ns (route-4) and +0.099 ns (route-5) at 8.333 ns on the flow's extraction; in release-1.0 the revision B ECO changed 2 cells (0.003%) and revision B signed off at 8.333 ns
    * - R8
      - The two-port data pins need 1.03 ns of hold at the slow corner. With the SRAM clock 0.4 ns early, ``B_DIN`` of F0 misses hold by 0.17 ns.
      - serious
      - The SRAM clock pins lead their registers by about 0.8 ns (slow) and 0.4 ns (fast), reported at both corners, with delay cells only where the offset is not reached.
-     - ``make sram-offset`` in run route-4 (0.68 to 0.96 ns slow, 0.30 to 0.42 ns fast) and hold met at every corner in its sign-off
+     - the SRAM clock lead of the own checks in release-1.0 (0.70 to 0.98 ns slow, 0.32 to 0.43 ns fast, both revisions) and hold met at every corner in both sign-offs
    * - R9
      - An asynchronous reset 0.3 ns after a table write edge clears the address and enable registers inside the macro's hold window.
      - minor

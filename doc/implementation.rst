@@ -279,4 +279,28 @@ In idle, every gate is closed, and the power is that of the ``clk`` trunk and ro
 Results on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the routed database of run route-4, with the typical-corner parasitics that its sign-off extracted (``make own-checks``), every pin was annotated in both windows, and the check passes at 7.2%: 4.511 mW of standard-cell power in idle against 62.629 mW in the workload window (SRAMs 0.002 and 0.326 mW). Sign-off's own power figure for the whole workload run is 60.21 mW.
+The own checks of release-1.0 run the check on both revisions' routed databases, each with the typical-corner parasitics that its sign-off extracted, and every pin was annotated in both windows of both.
+
+.. list-table:: Idle power, typical corner, release-1.0
+   :header-rows: 1
+
+   * - revision
+     - ``clk``
+     - idle (mW)
+     - workload window (mW)
+     - ratio
+     - sign-off's workload power (mW)
+   * - A
+     - 8.68 ns
+     - 4.548
+     - 62.452
+     - 7.3%
+     - 60.03
+   * - B
+     - 8.333 ns
+     - 4.715
+     - 65.052
+     - 7.2%
+     - 62.51
+
+The SRAMs take 0.002 mW in idle in both revisions.

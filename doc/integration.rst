@@ -1,9 +1,9 @@
 Jessore-PDET integration
 ========================
 
-``jessore_pdet`` is delivered to the chip as one flat hard block in IHP SG13G2, built from ``sg13g2_stdcell`` cells and eleven SRAM macros of the PDK. It comes in two revisions with the same outline, pins, power grid and clock tree. Revision A runs ``clk`` at 8.68 ns (115.2 MHz) and is the routed database of run route-4. Revision B runs ``clk`` at 8.333 ns (120 MHz) and is revision A's routed database after the timing ECO of run eco-1 (``eco/revision_b.tcl``). The function is specified in :doc:`specification` and the ports and registers in :doc:`interface`.
+``jessore_pdet`` is delivered to the chip as one flat hard block in IHP SG13G2, built from ``sg13g2_stdcell`` cells and eleven SRAM macros of the PDK. It comes in two revisions with the same outline, pins, power grid and clock tree. Revision A runs ``clk`` at 8.68 ns (115.2 MHz) and is the base run's routed database after the timing ECO stage ``reva``. Revision B runs ``clk`` at 8.333 ns (120 MHz) and is revision A's routed database after the timing ECO stage ``revb`` (both ``eco/timing_eco.tcl``). Both come from the release run release-1.0. The function is specified in :doc:`specification` and the ports and registers in :doc:`interface`.
 
-Coordinates are given in micrometres in the block's frame, with the origin at the lower-left corner of the die. They are taken from the routed database of run route-4. The outline and pins hold for both revisions, because the frozen check in the sign-off of run eco-1 found no change of outline, pins or pin order in revision B. The ECO leaves the power grid and the SRAMs as they are.
+Coordinates are given in micrometres in the block's frame, with the origin at the lower-left corner of the die. They were taken from the routed database of run route-4. Release-1.0 has the same outline and the same signal pins (its DEF was compared), and its SRAM placement and TopMetal1 straps come from the same settings. The outline and pins hold for both revisions, because the frozen check in revision B's sign-off finds no change of outline, pins or pin order. The ECO stages leave the SRAMs and the power grid as they are, apart from the Metal3 pads of the rail stacks that the revision A stage enlarges.
 
 Outline
 -------
@@ -24,7 +24,7 @@ Outline
    * - layer left to the chip
      - TopMetal2
    * - routed cells and utilization
-     - 61,188 cells, 935,931 um2, 51.9% (run route-4)
+     - 61,279 cells, 937,119 um2, 52.0% (revision A, release-1.0)
 
 Signals route on Metal2 to Metal5 inside the block, and nothing of the block is drawn on TopMetal2. The chip can therefore route across the block on TopMetal2 only. The supply ring lies in the margin between the die edge and the core (see Supply).
 
@@ -283,16 +283,16 @@ The lists in both sign-off configurations hold every such crossing on the frozen
      - revision A
      - revision B
    * - static IR drop, ``VDD`` / ``VSS`` (limit 3% each)
-     - 0.12% / 0.18% (1.48 mV / 2.11 mV), run route-4
-     - 0.13% / 0.18%, run eco-1
+     - 0.125% / 0.133% (1.49 mV / 1.60 mV), release-1.0
+     - 0.130% / 0.139% (1.56 mV / 1.67 mV), release-1.0
    * - power, sustained workload, typical corner
-     - 60.21 mW, run route-4
-     - 62.69 mW, run eco-1
+     - 60.03 mW, release-1.0
+     - 62.51 mW, release-1.0
    * - standard-cell power, idle with the clock running
-     - 4.511 mW (7.2% of the workload's), run route-4
-     -
+     - 4.548 mW (7.3% of the workload window's), release-1.0
+     - 4.715 mW (7.2%), release-1.0
 
-The worst drop of run route-4 lies at ``clkbuf_4_4_0_clk_peak``, near (1,002, 1,078) um.
+In release-1.0 the worst drop of revision A lies at ``clkbuf_5_24_0_clk_fft`` near (1,590, 522) um on ``VDD`` and at ``clkbuf_4_8_0_clk_replay`` near (1,656, 1,137) um on ``VSS``.
 
 Halo and keep-outs
 ------------------
@@ -506,14 +506,14 @@ Budgets are given as the share of the period taken outside the block, that is th
      - 8.0 ns in shift
      - 8.0 ns in shift
 
-In scan shift the functional ports keep their percentages of the 20 ns clocks. The worst output path met its budget with 1.875 ns to spare at the slow corner in run route-4 and with 1.720 ns in run eco-1 (``rpl_data[5]`` in both).
+In scan shift the functional ports keep their percentages of the 20 ns clocks. The worst output path met its budget with 1.901 ns to spare at the slow corner in revision A and with 1.727 ns in revision B (``rpl_data[5]`` in both, release-1.0).
 
 Scan
 ----
 
 Eight chains shift on ``clk`` and one on ``apb_pclk``, stitched by location after placement. The scan flops are ``sg13g2_sdfrbpq``, which have an asynchronous reset. Each ``scan_out`` pin leaves through an AND gate (``sg13g2_and2_1``) with ``scan_en``, so it is 0 whenever ``scan_en`` is low. ``scan_en`` is also the scan enable of every clock gate and opens all of them while it is high. Each chain runs down the west half of its strip of the core and back up the east half, which brings both of its ends near the north edge.
 
-.. list-table:: Chains (lengths of run route-4)
+.. list-table:: Chains (lengths of release-1.0)
    :header-rows: 1
 
    * - chain
@@ -567,7 +567,7 @@ Eight chains shift on ``clk`` and one on ``apb_pclk``, stitched by location afte
      - 856.80
      - 87
 
-The chains hold all 5,774 scan flops. In run route-4 ``make scan-shift`` shifted all nine chains, and each measured length equals its traced length. The ECO of run eco-1 added no flop, and revision B has the same chains.
+The chains hold all 5,774 scan flops. In release-1.0 the scan shift simulation shifted all nine chains of both revisions, and each measured length equals its traced length.
 
 Test controller
 ~~~~~~~~~~~~~~~
@@ -619,14 +619,14 @@ The SRAMs sit inside the wrappers ``pdet_sram_1p512x32``, ``pdet_sram_1p256x32``
 Revision B
 ----------
 
-Revision B is revision A's routed database with setup and hold repair only. RTL, SRAM placement, pins, power grid and clock gates are those of revision A. The frozen check in the sign-off of run eco-1 found no change of logic, pins, pin order, outline or clock tree against the database of run route-4. ``apb_pclk``, the shift mode at 20 ns, the port budgets in percent and the limits are the same as in revision A.
+Revision B is revision A's routed database with setup and hold repair only. RTL, SRAM placement, pins, power grid and clock gates are those of revision A. The frozen check in revision B's sign-off of release-1.0 found no change of logic, pins, pin order, outline or clock tree against revision A's database. ``apb_pclk``, the shift mode at 20 ns, the port budgets in percent and the limits are the same as in revision A.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - revision A (run route-4)
-     - revision B (run eco-1)
+     - revision A (release-1.0)
+     - revision B (release-1.0)
    * - ``clk`` period in ``func``
      - 8.68 ns
      - 8.333 ns
@@ -634,26 +634,26 @@ Revision B is revision A's routed database with setup and hold repair only. RTL,
      - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 30 checks (``frozen`` included)
    * - setup slack, slow corner, ``func``
-     - +0.157 ns
-     - +0.023 ns
+     - +0.117 ns
+     - +0.133 ns
    * - hold slack, worst corner
-     - +0.025 ns (fast)
-     - +0.051 ns (fast)
+     - +0.055 ns (fast)
+     - +0.054 ns (fast)
    * - output setup slack, slow corner
-     - 1.875 ns
-     - 1.720 ns
-   * - cells changed by the ECO
-     -
-     - 11 added, 5 resized, 1 moved, 0 removed (17 of 61,188, 0.03%), 138 nets routed again
+     - 1.901 ns
+     - 1.727 ns
+   * - cells changed by the revision's ECO stage
+     - 8 added, 1 resized against the base run
+     - 2 resized against revision A (0.003%), 64 nets routed again
    * - cell area
-     - 935,931 um2
-     - 936,129 um2
+     - 937,119 um2
+     - 937,132 um2
    * - power, sustained workload, typical corner
-     - 60.21 mW
-     - 62.69 mW
+     - 60.03 mW
+     - 62.51 mW
    * - static IR drop, ``VDD`` / ``VSS``
-     - 0.12% / 0.18%
-     - 0.13% / 0.18%
+     - 0.125% / 0.133%
+     - 0.130% / 0.139%
 
 Views
 -----
@@ -685,7 +685,7 @@ The abstract covers each layer from Metal1 to TopMetal1 with one obstruction the
 Limits not met
 --------------
 
-Two limits of the plan are not met. Both are listed in ``signoff/pending``, and neither stops sign-off.
+One limit of the plan is not met. It is listed in ``signoff/pending``, and it does not stop sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -695,7 +695,5 @@ Two limits of the plan are not met. Both are listed in ``signoff/pending``, and 
      - reached
    * - cell count
      - about 31,000 cells (29,000 to 35,000)
-     - 61,188 routed and 57,792 placed at ``LANES`` = 3, the smallest allowed (run route-4). The FFT (about 12,000 cells), the dechirper (7,000) and the event FIFO (3,000) are each two to six times their estimates, and no function was cut. The count stays under the sign-off ceiling of 62,000 cells.
-   * - Metal5 straps in the core grid
-     - Metal5 straps over the standard cells
-     - None. Metal5 runs parallel to the rails, and a strap would cost the rails under it their via stacks (PDN-0178, PDN-0179), so Metal5 straps exist only over the SRAMs. Static drop without them is 0.12% on ``VDD`` and 0.18% on ``VSS`` (run route-4).
+     - 61,279 routed and 57,827 placed at ``LANES`` = 3, the smallest allowed (release-1.0). The FFT (about 12,000 cells), the dechirper (7,000) and the event FIFO (3,000) are each two to six times their estimates, and no function was cut. The count stays under the sign-off ceiling of 62,000 cells.
+

@@ -146,3 +146,10 @@ rest run in the release run.
 
 The revision B ECO on revision A's database resized 2 cells and added none
 (0.003% of the instances).
+
+``signoff run signoff/jessore_pdet.toml --only drc`` on revision A with the
+enlarged pads:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2400 s

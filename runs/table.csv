@@ -18,3 +18,9 @@ route-4c,global route,8.333,-0.088,-0.429,0.100,0,,,,,2396.16 x 1496.88,global-r
 route-4d,detailed route,8.333,0.151,0.000,0.023,0,0,61188,935931,51.9,2396.16 x 1496.88,extracted; 0.403 ns at 8.68 ns; two post-route repair rounds; sign-off PASS at 8.68 ns (+0.157 setup; +0.025 hold)
 eco-1a,timing ECO,8.333,0.079,0.000,0.051,,,,,,2396.16 x 1496.88,revision B try 1 (setup margin 0.05 ns): 11 added and 4 resized; the ECO's own view before routing; sign-off setup -0.003 ns on rpl_ready to u_replay.read_bank[0]
 eco-1b,timing ECO,8.333,0.023,0.000,0.051,0,0,,936129,,2396.16 x 1496.88,revision B try 2 (setup margin 0.15 ns): 11 added; 5 resized; 1 moved; sign-off PASS at 8.333 ns (setup and hold from sign-off)
+route-5a,detailed placement,8.333,,,,,,57827,833815,49.0,2396.16 x 1496.88,commit c203d88: Metal5 straps over rails; 51.9% projected to routing
+route-5b,clock tree,8.333,0.009,0.000,0.093,,,,,,2396.16 x 1496.88,84 far-sink clock buffers; 589 hold buffers
+route-5c,global route,8.333,-0.107,-2.310,0.100,0,,,,,2396.16 x 1496.88,global-route parasitics; Metal5 resource 656562 (716351 in route-4); 15.67% used
+route-5d,detailed route,8.333,0.099,0.000,0.010,0,,61282,,,2396.16 x 1496.88,flow's extraction; two post-route repair rounds; sign-off at 8.68 ns: setup -0.0008 ns (rpl_ready) and 4410 M3.d markers at the rail stacks
+route-5e,timing ECO reva,8.68,0.117,0.000,0.055,,,61279,937119,52.0,2396.16 x 1496.88,revision A: 8 added; 1 resized; Metal3 pads of 4507 rail stacks enlarged; setup and hold from sign-off
+route-5f,timing ECO revb,8.333,0.133,0.000,0.054,,,61279,937132,52.0,2396.16 x 1496.88,revision B from reva: 2 resized (0.003%); setup and hold from sign-off
