@@ -128,8 +128,8 @@ The scan outputs are left out of both proofs, since they are compared only
 with ``scan_en`` at 0; the scan shift simulation covers the chains. The
 three ``record_errors[6]`` points of ``rtl`` rest on random runs in revision
 A as well. The proofs are in ``build/signoff/jessore_pdet_b/frozen``,
-``equiv`` and ``rtl`` after ``make revb-signoff``, and can be repeated alone
-on the same databases:
+``equiv`` and ``rtl`` after ``make revb-signoff``. The command below runs
+them alone on the same databases; it was not run for this record.
 
 .. code-block:: text
 

@@ -4,7 +4,7 @@ Jessore-PDET is the multiprotocol preamble detector of a sub-GHz smart-meter rec
 
 ![routed revision A: SRAMs in olive, standard cells in grey, clock-tree buffers in cyan, and a ruler from the clk pin to the clock root](runs/routed.png)
 
-The picture is revision A as routed in the release run: the eleven SRAMs (olive), the standard cells (grey), the clock-tree buffers (cyan) and a ruler from the `clk` pin on the west edge to the clock root, where the twelve clock gates sit.
+The picture is the routed base run of revision A (run route-5, which release-1.0 rebuilt exactly, before the 9 cells of its ECO stage): the eleven SRAMs (olive), the standard cells (grey), the clock-tree buffers (cyan) and a ruler from the `clk` pin on the west edge to the clock root, where the twelve clock gates sit.
 
 The specification is in `doc/` (reStructuredText): `specification.rst` (the design), `interface.rst` (ports, registers, event records, replay rules), `implementation.rst` (memories, budgets, floorplan, power grid, timing ECOs, idle power), `verification.rst` (model, cases, testbench, scan shift), `design_review.rst` (review findings and the tests that cover them) and `integration.rst` (the reference for the chip team: outline, pins, supply, clocks and resets, budgets, scan, views). Run records are under `runs/`, with one table of runs in `runs/table.csv`.
 
@@ -57,7 +57,7 @@ Weaknesses found and listed:
 
 `make views` builds the views that chip integration needs for each revision from its routed database, revision A into `build/views/a` and revision B into `build/views/b`, and reads each view back: the GDS, a LEF abstract with the TopMetal1 straps as `VDD` and `VSS` pins, Liberty timing models at the slow, typical and fast corners (one session a corner), the Verilog netlist with and without supply pins, SPEF for each corner, and stand-alone SDC for `func` and `shift`. The check prints one line a view and fails on a missing view, a tool error or any warning, and `make views-selftest` passes only when it rejects a truncated Liberty model and an abstract without its supply pins. `doc/integration.rst` describes the views and the block for the chip team.
 
-Revision B is revision A with timing repair only. The proofs are the `frozen`, `equiv` and `rtl` checks of revision B's sign-off: `frozen` compares its database with revision A's (logic, pins, pin order, outline, clock tree), `equiv` proves its netlist equal to the synthesized one and `rtl` equal to the RTL. Their logs are in `build/signoff/jessore_pdet_b/frozen`, `equiv` and `rtl` after `make signoff` or `make revb-signoff`, and `runs/eco-1.rst` (Equivalence of the ECO) shows their lines and the command that repeats them alone.
+Revision B is revision A with timing repair only. The proofs are the `frozen`, `equiv` and `rtl` checks of revision B's sign-off: `frozen` compares its database with revision A's (logic, pins, pin order, outline, clock tree), `equiv` proves its netlist equal to the synthesized one and `rtl` equal to the RTL. Their logs are in `build/signoff/jessore_pdet_b/frozen`, `equiv` and `rtl` after `make signoff` or `make revb-signoff`, `runs/release-1.0.rst` (Revision B's ECO proofs) shows their lines in the release, and `runs/eco-1.rst` (Equivalence of the ECO) the command that repeats them alone.
 
 ## Use
 
