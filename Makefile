@@ -86,14 +86,16 @@ sram-offset:
 	  OFFSET_DB=$(RESULTS)/$$stage.odb OFFSET_SPEF=$(RESULTS)/$$stage.spef \
 	  $(OPENROAD_RUN) scripts/sram_clock_offset.tcl
 
-# routed slack by mode: func at the flow period and at revision A's, shift at its own
+# routed slack of the base run by mode and corner, as sign-off times it:
+# func at the flow period and at revision A's, shift at its own
+ROUTED_TIMING_DB ?= $(RESULTS)/6_final.odb
 routed-timing:
-	@for run in func:8.333 func:8.68 shift:20.0; do \
-	  mode=$${run%:*}; period=$${run#*:}; report=$(REPORTS)/ihp-sg13g2/jessore_pdet/base/6_timing_$${mode}_$$period.txt; \
-	  ROUTED_DB=$(REVA)/6_final.odb SPEF=$(REVA)/6_final.spef MODE=$$mode CORE_PERIOD=$$period REPORT=$$report \
-	    $(OPENROAD_RUN) scripts/routed_timing.tcl > /dev/null || exit 1; \
-	  head -3 $$report; \
-	done
+	@for run in func:8.333 func:8.68 shift:20.0; do for corner in slow typ fast; do \
+	  mode=$${run%:*}; period=$${run#*:}; report=$(REPORTS)/ihp-sg13g2/jessore_pdet/base/6_timing_$${mode}_$${period}_$$corner.txt; \
+	  ROUTED_DB=$(ROUTED_TIMING_DB) SPEF=$(basename $(ROUTED_TIMING_DB)).spef MODE=$$mode CORE_PERIOD=$$period \
+	    CORNER=$$corner REPORT=$$report $(OPENROAD_RUN) scripts/routed_timing.tcl > /dev/null || exit 1; \
+	  sed -n 2p $$report | sed "s/^/$$mode $$period /"; \
+	done; done
 
 routed-picture:
 	ROUTED_DB=$(REVA)/6_final.odb IMAGE=$(REPORTS)/ihp-sg13g2/jessore_pdet/base/routed.png \
@@ -102,8 +104,9 @@ routed-picture:
 
 # The whole sign-off of both revisions, then the own checks on each
 # database and the hand-off views. Revision A's sign-off runs while the ECO
-# builds revision B. Idle power reads the typical-corner parasitics that
-# sign-off extracted, and revision B is judged at its own period.
+# builds revision B, and the base run's DRC beside revision B's sign-off.
+# Idle power reads the typical-corner parasitics that sign-off extracted,
+# and revision B is judged at its own period.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, one revision at a time.
 SIGNOFF_ARGS ?=
 SIGNOFF_DIR := $(BUILD)/signoff
@@ -117,10 +120,12 @@ signoff: reva
 	$(SIGNOFF) run signoff/jessore_pdet.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  > $(SIGNOFF_DIR)/jessore_pdet.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory revb > $(SIGNOFF_DIR)/revb.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory base-drc > $(SIGNOFF_DIR)/base_drc.log 2>&1 & base=$$!; \
 	case "$(SIGNOFF_ARGS)" in *--record*) wait $$first || status=1; first=;; esac; \
 	$(SIGNOFF) run signoff/jessore_pdet_b.toml --out $(SIGNOFF_OUT_B) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  > $(SIGNOFF_DIR)/jessore_pdet_b.log 2>&1 || status=1; \
 	[ -z "$$first" ] || wait $$first || status=1; \
+	wait $$base || status=1; \
 	scripts/own_checks.sh a $(REVA)/6_final.odb 8.68 $(SIGNOFF_OUT)/$(TYP_SPEF) > /dev/null 2>&1 & own=$$!; \
 	scripts/own_checks.sh b $(REVB)/6_final.odb 8.333 $(SIGNOFF_OUT_B)/$(TYP_SPEF) > /dev/null 2>&1 || status=1; \
 	wait $$own || status=1; \
@@ -128,6 +133,15 @@ signoff: reva
 	$(MAKE) --no-print-directory views-selftest > $(SIGNOFF_DIR)/views_selftest.log 2>&1 || status=1; \
 	scripts/signoff_summary.sh || status=1; \
 	exit $$status
+
+# sign-off's layout checks on the base run's own database, before any ECO
+BASE_CONFIG := build/signoff/jessore_pdet_base.toml
+base-drc: gds
+	@mkdir -p $(SIGNOFF_DIR)
+	sed 's|/reva/6_final|/base/6_final|' signoff/jessore_pdet.toml > $(BASE_CONFIG)
+	@grep -q '^odb = ".*/base/6_final.odb"' $(BASE_CONFIG) && grep -q '^gds = ".*/base/6_final.gds"' $(BASE_CONFIG) \
+	  || { echo "base-drc: $(BASE_CONFIG) does not name the base run's database"; exit 1; }
+	$(SIGNOFF) run $(BASE_CONFIG) --only drc --out $(SIGNOFF_DIR)/base_drc -j 3
 
 own-checks:
 	scripts/own_checks.sh a $(REVA)/6_final.odb 8.68 $(wildcard $(SIGNOFF_OUT)/$(TYP_SPEF))
@@ -154,32 +168,34 @@ define timing_eco
 	mkdir -p $(VARIANTS)/$(1) $(FLOW_WORK)/objects/ihp-sg13g2/jessore_pdet/$(1)
 	cp $(2)/6_final.odb $(VARIANTS)/$(1)/5_route_a.odb
 	cp $(2)/6_final.sdc $(VARIANTS)/$(1)/5_route_a.sdc
-	EXTRACT_DB=$(2)/6_final.odb EXTRACT_SPEF=$(FLOW_WORK)/objects/ihp-sg13g2/jessore_pdet/$(1)/5_route_a_slow.spef \
-	  EXTRACT_CAP_FACTOR=1.12 RCX_RULES=$(RCX_RULES) $(OPENROAD_RUN) flow/extract.tcl
-	EXTRACT_DB=$(2)/6_final.odb EXTRACT_SPEF=$(FLOW_WORK)/objects/ihp-sg13g2/jessore_pdet/$(1)/5_route_a_fast.spef \
-	  EXTRACT_CAP_FACTOR=0.88 RCX_RULES=$(RCX_RULES) $(OPENROAD_RUN) flow/extract.tcl
+	EXTRACT_DB=$(2)/6_final.odb EXTRACT_SPEF=$(FLOW_WORK)/objects/ihp-sg13g2/jessore_pdet/$(1)/5_route_a.spef \
+	  EXTRACT_CORNERS="slow:1.12 fast:0.88" RCX_RULES=$(RCX_RULES) $(OPENROAD_RUN) flow/extract.tcl
 	$(ORFS) FLOW_VARIANT=$(1) CORE_PERIOD=$(3) run RUN_SCRIPT=$(CURDIR)/eco/timing_eco.tcl RUN_LOG_NAME_STEM=5_eco \
-	  ECO_SPEF_SLOW=$(FLOW_WORK)/objects/ihp-sg13g2/jessore_pdet/$(1)/5_route_a_slow.spef \
-	  ECO_SPEF_FAST=$(FLOW_WORK)/objects/ihp-sg13g2/jessore_pdet/$(1)/5_route_a_fast.spef \
+	  ECO_SPEF_STEM=$(FLOW_WORK)/objects/ihp-sg13g2/jessore_pdet/$(1)/5_route_a \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	test -f $(VARIANTS)/$(1)/5_route.odb
 	$(ORFS) FLOW_VARIANT=$(1) CORE_PERIOD=$(3) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@cat $(FLOW_WORK)/reports/ihp-sg13g2/jessore_pdet/$(1)/eco_changes.txt
 endef
 
-.PHONY: reva revb revb-signoff own-checks-b
+.PHONY: reva revb revb-signoff own-checks-b base-drc
 
 reva: gds
 	@$(MAKE) --no-print-directory $(REVA)/6_final.odb
 
-$(REVA)/6_final.odb: $(RESULTS)/6_final.odb eco/timing_eco.tcl flow/grid_patch.tcl
+$(REVA)/6_final.odb: $(RESULTS)/6_final.odb eco/timing_eco.tcl flow/margin.tcl flow/extract.tcl
 	$(call timing_eco,reva,$(RESULTS),8.68)
 
 revb: reva
 	@$(MAKE) --no-print-directory $(REVB)/6_final.odb
 
-$(REVB)/6_final.odb: $(REVA)/6_final.odb eco/timing_eco.tcl flow/grid_patch.tcl
+$(REVB)/6_final.odb: $(REVA)/6_final.odb eco/timing_eco.tcl flow/margin.tcl flow/extract.tcl
 	$(call timing_eco,revb,$(REVA),8.333)
 
 revb-signoff: revb
 	$(SIGNOFF) run signoff/jessore_pdet_b.toml --out $(SIGNOFF_OUT_B) -j 8 $(SIGNOFF_ARGS)
+
+# feed points of the [power] lists in both sign-off configurations
+feed-points:
+	FEED_DB=$(REVA)/6_final.odb FEED_OUT=$(BUILD)/feed_points.toml $(OPENROAD_RUN) scripts/feed_points.tcl
+	@echo "lists in $(BUILD)/feed_points.toml"

@@ -1,26 +1,24 @@
 # Timing ECO on a routed database, run through the flow's 'run' target in a
 # flow variant of its own. The source 6_final.odb and .sdc are copied into
 # the variant as 5_route_a.odb and .sdc, and their parasitics are extracted
-# in sessions of their own (flow/extract.tcl) at 1.12 and 0.88 times the
-# kit's nominal capacitance, as sign-off takes them: extraction in this
-# session would strip the router's minimum-area patches.
+# in a session of its own (flow/extract.tcl) with the slow and fast corners
+# at 1.12 and 0.88 times the kit's nominal capacitance, as sign-off takes
+# them: extraction in this session would strip the router's minimum-area
+# patches.
 #
-# Only setup and hold repair act. Every other cell stays locked while the
-# new and resized ones are legalized, and at most 2% of the instances may
-# be added, resized or moved.
+# Slew and capacitance, setup and hold repair act. Every other cell stays
+# locked while the new and resized ones are legalized, and at most 2% of
+# the instances may be added, resized or moved.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_a.odb 5_route_a.sdc
 source $::env(FLOW_DIR)/timing_summary.tcl
+source $::env(FLOW_DIR)/margin.tcl
 
 set block [ord::get_db_block]
 
 # constraints at the variant's period, with the tree built
 set ::CORE_PERIOD $::env(CORE_PERIOD)
-set ::clock_tree_built 1
-source $::env(JESSORE_SDC)
-set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+read_extracted $::env(ECO_SPEF_STEM)
 timing_summary $::env(REPORTS_DIR)/eco_timing_before.txt "source database, extracted, before the ECO"
 
 
@@ -59,6 +57,8 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 15
+buffer_slow_nets eco 0.85
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning \
   -max_buffer_percent 1 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1 -verbose
@@ -155,7 +155,6 @@ while {[check_antennas] && $rounds < 3} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-source $::env(FLOW_DIR)/grid_patch.tcl
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

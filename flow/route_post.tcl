@@ -4,11 +4,12 @@
 # round the sram rows: in run route-2, 78 pins came out over the 1.0 ns slew
 # limit at the slow corner, up to 1.5 ns, and one sram output over its
 # 64 fF limit, although repair at global route had met both with 20% to
-# spare. Here the routed wires are extracted, slew, capacitance and any hold
-# or setup miss are repaired against them, and only the nets whose pins
-# changed are routed again. Sign-off's extraction at the slow corner reads
-# about 12% more capacitance than the flow's, which the margins cover.
+# spare. Here the routed wires are extracted and each corner is timed as
+# sign-off times it. Slew, capacitance and any hold or setup miss are
+# repaired against them, and only the nets whose pins changed are routed
+# again.
 source $::env(FLOW_DIR)/timing_summary.tcl
+source $::env(FLOW_DIR)/margin.tcl
 
 # extraction of a copy in a session of its own (flow/extract.tcl), since it
 # would strip the router's minimum-area patches from this database
@@ -16,10 +17,11 @@ proc extract_routed {} {
   set copy $::env(OBJECTS_DIR)/5_2_route_extract.odb
   set spef $::env(OBJECTS_DIR)/5_2_route_repair.spef
   write_db $copy
-  exec env EXTRACT_DB=$copy EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -exit -no_init \
-    -threads $::env(NUM_CORES) $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
+  exec env EXTRACT_DB=$copy EXTRACT_SPEF=$spef EXTRACT_CORNERS=[list slow:1.12 fast:0.88] \
+    $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(FLOW_DIR)/extract.tcl \
+    >@ stdout 2>@ stderr
   file delete $copy
-  read_spef $spef
+  read_extracted [file rootname $spef]
 }
 
 # the netlist and placement before repair, to find the nets it touches
@@ -83,6 +85,7 @@ proc repair_round {round} {
   global_route -start_incremental
   log_cmd repair_design -verbose -slew_margin 25 -cap_margin 25
   buffer_sram_outputs $round
+  buffer_slow_nets $round 0.85
   if {[sta::worst_slack -max] < 0} {
     repair_timing_helper -setup -skip_buffering
   }
@@ -137,13 +140,16 @@ proc repair_round {round} {
   extract_routed
 }
 
-# A second round follows where the rerouted wires still break a limit.
-for {set round 1} {$round <= 2} {incr round} {
+# Another round follows while the rerouted wires leave a pin over 85% of
+# its slew or capacitance limit, or a hold miss.
+for {set round 1} {$round <= 3} {incr round} {
   repair_round $round
-  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  utl::info FLW 961 "round $round: $misses slew and capacitance misses on the extracted wires"
-  if {$misses == 0} break
+  lassign [electrical_ratios] slew_ratio cap_ratio
+  set hold [sta::worst_slack -min]
+  utl::info FLW 961 [format "round %d: worst slew %.1f%%, capacitance %.1f%% of the limit, hold %.3f ns, setup %.3f ns" \
+    $round [expr {100 * $slew_ratio}] [expr {100 * $cap_ratio}] $hold [sta::worst_slack -max]]
+  if {$slew_ratio <= 0.85 && $cap_ratio <= 0.85 && $hold >= 0} break
 }
 
 timing_summary $::env(REPORTS_DIR)/5_route_timing.txt "detailed route, after repair"
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_route_electrical.txt
+report_check_types -max_slew -max_capacitance -verbose > $::env(REPORTS_DIR)/5_route_electrical.txt
