@@ -49,28 +49,51 @@ else
   verdict sram-offset FAIL "$(tail -2 "$out/sram_offset.log" 2>/dev/null | tr '\n' ' ')"
 fi
 
-# routed timing at the revision's period and in shift, then at 6 ns, where
-# the check must fail
+# routed timing at the revision's period and in shift, each corner as
+# sign-off times it, then at 6 ns, where the check must fail
 for run in func:$period shift:20.0 func:6.0; do
   mode=${run%:*}
   clock=${run#*:}
-  report=$out/timing_${mode}_$clock.txt
-  ROUTED_DB=$db SPEF=$spef MODE=$mode CORE_PERIOD=$clock REPORT=$report REQUIRE_MET=1 \
-    openroad_run scripts/routed_timing.tcl > "$out/timing_${mode}_$clock.log" 2>&1
-  result=$?
-  figures=$(awk '$2 == "setup" {printf "%s setup %s hold %s ", $1, $4, $9}' "$report" 2>/dev/null)
+  corners="slow typ fast"
+  [ "$clock" = 6.0 ] && corners=slow
+  result=0
+  figures=
+  for corner in $corners; do
+    report=$out/timing_${mode}_${clock}_$corner.txt
+    log=$out/timing_${mode}_${clock}_$corner.log
+    ROUTED_DB=$db SPEF=$spef MODE=$mode CORE_PERIOD=$clock CORNER=$corner REPORT=$report REQUIRE_MET=1 \
+      openroad_run scripts/routed_timing.tcl > "$log" 2>&1 || result=1
+    grep -q "^ROUTED TIMING \(PASS\|FAIL\)" "$log" || result=2
+    figures="$figures$(awk '$2 == "setup" {printf "%s setup %s hold %s ", $1, $4, $9}' "$report" 2>/dev/null)"
+  done
   if [ "$clock" = 6.0 ]; then
-    if [ $result -ne 0 ] && grep -q "^ROUTED TIMING FAIL" "$out/timing_${mode}_$clock.log"; then
+    if [ $result -eq 1 ] && grep -q "^ROUTED TIMING FAIL" "$log"; then
       verdict timing-selftest PASS "fails at 6 ns, as it must: $figures"
     else
       verdict timing-selftest FAIL "did not fail at 6 ns: $figures"
     fi
-  elif [ $result -eq 0 ] && [ -n "$figures" ]; then
+  elif [ $result -eq 0 ] && [ "$(echo "$figures" | wc -w)" -eq 15 ]; then
     verdict timing-$mode PASS "$clock ns: $figures"
   else
     verdict timing-$mode FAIL "$clock ns: $figures"
   fi
 done
+
+# slew and capacitance within 90% of every limit at each corner, and the
+# self-test, which must fail at 50%
+margin_out=$out/electrical_margin
+if DB=$db PERIOD=$period OUT=$margin_out THREADS=$threads sh scripts/electrical_margin/run.sh \
+    > "$out/electrical_margin.log" 2>&1; then
+  verdict electrical-margin PASS "$(tail -1 "$margin_out/electrical_margin.txt" | sed 's/^ELECTRICAL MARGIN PASS //')"
+else
+  verdict electrical-margin FAIL "$(tail -1 "$margin_out/electrical_margin.txt" 2>/dev/null || tail -1 "$out/electrical_margin.log")"
+fi
+if DB=$db PERIOD=$period OUT=$margin_out THREADS=$threads sh scripts/electrical_margin/run.sh selftest \
+    > "$out/electrical_margin_selftest.log" 2>&1; then
+  verdict electrical-margin-selftest PASS "$(tail -1 "$out/electrical_margin_selftest.log")"
+else
+  verdict electrical-margin-selftest FAIL "$(tail -1 "$out/electrical_margin_selftest.log")"
+fi
 
 # scan shift and its self-test, then idle power
 scan_out=$out/scan_shift

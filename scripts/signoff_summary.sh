@@ -27,6 +27,14 @@ for config in jessore_pdet jessore_pdet_b; do
   echo "$line"
 done
 
+# sign-off's layout checks on the base run alone
+line=$(grep -E "^(PASS|FAIL) +drc " $dir/base_drc.log 2>/dev/null | tail -1)
+case "$line" in
+  PASS*) echo "base run: $line" ;;
+  "") echo "base run: drc FAIL, no verdict in $dir/base_drc.log"; status=1 ;;
+  *) echo "base run: $line"; status=1 ;;
+esac
+
 # own checks of each database
 for revision in a b; do
   verdicts=build/own_checks/$revision/verdicts.txt
@@ -36,8 +44,8 @@ for revision in a b; do
     continue
   fi
   count=$(wc -l < "$verdicts")
-  if [ "$count" -ne 8 ]; then
-    echo "$revision own checks FAIL: $count verdicts of 8"
+  if [ "$count" -ne 10 ]; then
+    echo "$revision own checks FAIL: $count verdicts of 10"
     status=1
   fi
   cat "$verdicts"
@@ -46,7 +54,8 @@ done
 
 # hand-off views and their self-test
 for revision in a b; do
-  line=$(grep -E "^views check: .* in (.*/)?build/views/$revision \(" $dir/views.log 2>/dev/null | tail -1)
+  line=$(grep -E "^views check: .* in (.*/)?build/views/$revision \(" $dir/views.log 2>/dev/null | tail -1 \
+    | sed "s| in .*/build/views/| in build/views/|")
   case "$line" in
     "views check: all "*) echo "$revision $line" ;;
     "") echo "$revision views FAIL: no check in $dir/views.log"; status=1 ;;
