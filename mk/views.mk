@@ -32,7 +32,9 @@ views-check:
 	    sh scripts/views/check.sh $(VIEWS)/$(revision) || status=1;) \
 	exit $$status
 
-# the check must fail on a broken copy of a view
+# the check must fail on a broken copy of a view, and on an abstract of the
+# old kind written from the same database
 views-selftest:
 	VIEWS_PERIOD=$(views_period_$(VIEWS_SELFTEST_REVISION)) VIEWS_THREADS=$(VIEWS_THREADS) OPENROAD_EXE=$(OPENROAD) \
-	  SELFTEST_DIR=$(VIEWS)/scratch/selftest sh scripts/views/selftest.sh $(VIEWS)/$(VIEWS_SELFTEST_REVISION)
+	  SELFTEST_DIR=$(VIEWS)/scratch/selftest SELFTEST_DB=$(views_results_$(VIEWS_SELFTEST_REVISION))/6_final.odb \
+	  sh scripts/views/selftest.sh $(VIEWS)/$(VIEWS_SELFTEST_REVISION)

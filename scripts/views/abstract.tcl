@@ -5,11 +5,9 @@ set design [$block getName]
 set out $::env(VIEWS_OUT)
 
 # abstract
-# Every layer from Metal1 to TopMetal1 is covered whole, as ORFS does for
-# its own macros, and the covers lie over the pins as well. The TopMetal1
-# straps come out as the VDD and VSS pins because the grid was built with
-# -pins TopMetal1.
-write_abstract_lef -bloat_occupied_layers $out/$design.lef
+# The TopMetal1 straps come out as the VDD and VSS pins because the grid was
+# built with -pins TopMetal1.
+source [file join [file dirname [info script]] abstract_lef.tcl]
 
 set lef [read [open $out/$design.lef]]
 foreach {net use} {VDD POWER VSS GROUND} {

@@ -18,11 +18,13 @@ start=$(date +%s)
 mkdir -p "$logs"
 
 # one line per view. A view passes only on the tool's own "verdict ok" and a
-# zero exit, so a missing tool, a crash or a Tcl error is a failure.
+# zero exit, so a missing tool, a crash or a Tcl error is a failure. A line
+# that checks a view a second time is named before it (name=view).
 check() {
-  view=$1
+  name=${1%%=*}
+  view=${1#*=}
   shift
-  log=$logs/check_$view.log
+  log=$logs/check_$name.log
   views=$((views + 1))
   if [ ! -s "$dir/$view" ]; then
     verdict="FAIL missing"
@@ -42,11 +44,12 @@ check() {
     ok*) ;;
     *) failures=$((failures + 1)) ;;
   esac
-  printf '%-24s %s\n' "$view" "$verdict"
+  printf '%-24s %s\n' "$name" "$verdict"
 }
 
 check $design.gds $klayout -b -r scripts/views/check_gds.py -rd gds="$dir/$design.gds" -rd reference="$reference"
 check $design.lef CHECK_KIND=lef $openroad scripts/views/check_layout.tcl
+check pin_access=$design.lef $openroad scripts/views/check_access.tcl
 check $design.v CHECK_KIND=netlist $openroad scripts/views/check_layout.tcl
 check ${design}_pg.v CHECK_KIND=netlist $openroad scripts/views/check_layout.tcl
 for corner in slow typ fast; do

@@ -23,6 +23,7 @@ link_views() {
   echo "$dir"
 }
 
+# The check must fail on the lines named, and on no other.
 status=0
 expect_failure() {
   label=$1
@@ -38,7 +39,8 @@ expect_failure() {
   if [ -n "$failed" ]; then
     echo "$failed"
   fi
-  if [ "$(echo "$failed" | wc -l)" -ne 1 ] || [ "${failed%% *}" != "$broken" ]; then
+  names=$(echo "$failed" | awk '{ print $1 }' | sort | xargs)
+  if [ "$names" != "$(echo $broken | tr ' ' '\n' | sort | xargs)" ]; then
     echo "views selftest: the check did not fail on $broken alone with $label"
     status=1
     return
@@ -56,6 +58,19 @@ expect_failure "a Liberty model cut off halfway" $view "$dir"
 view=$design.lef
 dir=$(link_views $view no_supply_pins)
 awk '/^  PIN (VDD|VSS)$/ { skip = 1 } !skip { print } /^  END (VDD|VSS)$/ { skip = 0 }' "$source_dir/$view" > "$dir/$view"
-expect_failure "an abstract without its VDD and VSS pins" $view "$dir"
+expect_failure "an abstract without its VDD and VSS pins" "$view pin_access" "$dir"
+
+# abstract of the old kind, every layer covered whole over the pins
+# It is written from the views' own database, which the caller names.
+dir=$(link_views $view covered_pins)
+database=${SELFTEST_DB:-}
+openroad=${OPENROAD_EXE:-$(command -v openroad || true)}
+printf 'read_db %s\nwrite_abstract_lef -bloat_occupied_layers %s\n' "$database" "$dir/$view" > "$dir/covered.tcl"
+if [ ! -f "$database" ] || ! "$openroad" -exit -no_init "$dir/covered.tcl" > "$dir/covered.log" 2>&1 || [ ! -s "$dir/$view" ]; then
+  echo "views selftest: no covered abstract from database '$database', see $dir/covered.log"
+  status=1
+else
+  expect_failure "an abstract whose obstructions cover the pins" pin_access "$dir"
+fi
 
 exit $status
