@@ -8,6 +8,7 @@ set core [$block getCoreArea]
 set pitch 75.6
 set first [expr {[$core yMin] / double($dbu) + 13.6 + 1.1}]
 set offsets {VDD 0.0 VSS 4.4}
+set lists {}
 
 foreach net_name {VDD VSS} {
   set columns {}
@@ -30,6 +31,18 @@ foreach net_name {VDD VSS} {
       }
     }
   }
-  puts "sources.$net_name = \[[join $points ", "]\]"
-  puts stderr "$net_name: [llength $columns] straps, [llength $points] feed points"
+  dict set lists $net_name $points
+  puts "$net_name: [llength $columns] straps, [llength $points] feed points"
 }
+
+# written to a file, since lines printed by the tool can interleave with
+# its own messages
+set out [open $::env(FEED_OUT) w]
+dict for {net_name points} $lists {
+  puts $out "sources.$net_name = \["
+  for {set index 0} {$index < [llength $points]} {incr index 4} {
+    puts $out "  [join [lrange $points $index [expr {$index + 3}]] {, }],"
+  }
+  puts $out "\]"
+}
+close $out
