@@ -24,14 +24,19 @@ proc input_slew_ratios {} {
   return $ratios
 }
 
-# worst slew ratio over the inputs, and capacitance ratio at the pin of
-# least capacitance slack
+# worst slew ratio over the inputs with its pin, and capacitance ratio at
+# the pin of least capacitance slack
 proc electrical_ratios {} {
   set slew 0.0
+  set worst_pin none
   foreach entry [input_slew_ratios] {
-    set slew [expr {max($slew, [lindex $entry 0])}]
+    lassign $entry ratio iterm
+    if {$ratio > $slew} {
+      set slew $ratio
+      set worst_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
   }
-  list $slew [expr {1.0 - [sta::max_capacitance_check_slack_limit]}]
+  list $slew [expr {1.0 - [sta::max_capacitance_check_slack_limit]}] $worst_pin
 }
 
 # Slew repair on extracted wires

@@ -144,10 +144,10 @@ proc repair_round {round} {
 # its slew or capacitance limit, or a hold miss.
 for {set round 1} {$round <= 3} {incr round} {
   repair_round $round
-  lassign [electrical_ratios] slew_ratio cap_ratio
+  lassign [electrical_ratios] slew_ratio cap_ratio slew_pin
   set hold [sta::worst_slack -min]
-  utl::info FLW 961 [format "round %d: worst slew %.1f%%, capacitance %.1f%% of the limit, hold %.3f ns, setup %.3f ns" \
-    $round [expr {100 * $slew_ratio}] [expr {100 * $cap_ratio}] $hold [sta::worst_slack -max]]
+  utl::info FLW 961 [format "round %d: worst slew %.1f%% (%s), capacitance %.1f%% of the limit, hold %.3f ns, setup %.3f ns" \
+    $round [expr {100 * $slew_ratio}] $slew_pin [expr {100 * $cap_ratio}] $hold [sta::worst_slack -max]]
   if {$slew_ratio <= 0.85 && $cap_ratio <= 0.85 && $hold >= 0} break
 }
 

@@ -1,6 +1,11 @@
 #!/usr/bin/env python3
-"""Own routed timing beside sign-off's, per mode and corner."""
-import json
+"""Own routed timing beside sign-off's, per mode and corner.
+
+The own figures are the routed-timing reports of scripts/own_checks.sh
+(timing_MODE_PERIOD_CORNER.txt); sign-off's are the 'worst max' and
+'worst min' lines of its sta.tsv for that mode and corner. A difference
+above 20 ps is marked. Any missing report or line fails the script.
+"""
 import re
 import sys
 from pathlib import Path
@@ -10,27 +15,38 @@ CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32
 
 def own_figures(folder, mode, period, corner):
     report = Path(folder) / f"timing_{mode}_{period}_{corner}.txt"
-    text = report.read_text()
-    match = re.search(rf"^{corner} +setup wns +(\S+) tns +\S+ +hold wns +(\S+) tns", text, re.M)
+    if not report.is_file():
+        raise SystemExit(f"timing compare: no report {report}")
+    match = re.search(rf"^{corner} +setup wns +(\S+) tns +\S+ +hold wns +(\S+) tns", report.read_text(), re.M)
     if not match:
         raise SystemExit(f"timing compare: no slack line in {report}")
     return float(match.group(1)), float(match.group(2))
 
 
+def signoff_figures(folder, mode, corner):
+    table = Path(folder) / "timing" / mode / CORNERS[corner] / "sta.tsv"
+    if not table.is_file():
+        raise SystemExit(f"timing compare: no table {table}")
+    worst = {}
+    for line in table.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "worst" and len(fields) == 3:
+            worst[fields[1]] = float(fields[2])
+    if set(worst) != {"max", "min"}:
+        raise SystemExit(f"timing compare: {table} lacks a worst max or min line")
+    return worst["max"], worst["min"]
+
+
 def main():
     if len(sys.argv) != 5:
-        raise SystemExit("usage: timing_compare.py REVISION OWN_CHECKS_DIR SIGNOFF_REPORT_JSON PERIOD")
-    revision, folder, report, period = sys.argv[1:]
-    figures = json.loads(Path(report).read_text())["figures"]
+        raise SystemExit("usage: timing_compare.py REVISION OWN_CHECKS_DIR SIGNOFF_OUT PERIOD")
+    revision, own, signoff, period = sys.argv[1:]
     print(f"{'revision':8} {'mode':5} {'corner':6} {'own setup':>9} {'sign-off':>9} {'diff':>7} "
           f"{'own hold':>9} {'sign-off':>9} {'diff':>7}")
     for mode, clock in (("func", period), ("shift", "20.0")):
-        for corner, name in CORNERS.items():
-            setup, hold = own_figures(folder, mode, clock, corner)
-            keys = [f"{side}_slack_{mode}_{name}_ns" for side in ("setup", "hold")]
-            if any(key not in figures for key in keys):
-                raise SystemExit(f"timing compare: {report} has no {' or '.join(keys)}")
-            signoff_setup, signoff_hold = (figures[key] for key in keys)
+        for corner in CORNERS:
+            setup, hold = own_figures(own, mode, clock, corner)
+            signoff_setup, signoff_hold = signoff_figures(signoff, mode, corner)
             setup_diff = 1000 * (setup - signoff_setup)
             hold_diff = 1000 * (hold - signoff_hold)
             mark = " over 20 ps" if max(abs(setup_diff), abs(hold_diff)) > 20 else ""
