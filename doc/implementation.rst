@@ -136,7 +136,7 @@ Power grid
 
 The grid over the standard cells has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, with a Metal5 and TopMetal1 ring. The TopMetal1 straps are 2.2 um wide at a 75.6 um pitch, and each rail that no Metal5 strap covers joins each TopMetal1 strap of its net through a stacked via. Metal5 runs in the same direction as the rails, so each Metal5 strap lies exactly over a rail of its own net: a VSS and a VDD strap of 1.0 um on neighbouring rails, repeated every eight rows (30.24 um). Metal5 straps join TopMetal1 at every crossing of the same net. Metal5 straps cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) in a macro grid at a 16 um pitch, so that at least two straps of each net lie over the 39 um of periphery supply next to the pin edge. The block's supply pins are the TopMetal1 straps. TopMetal2 is left to the chip, whose straps are assumed at a 75.6 um pitch, and their crossings with the TopMetal1 straps are the feed points for the static IR-drop analysis. The drop must stay within 3% on VDD and on VSS. Signals route on Metal2 to Metal5, and nothing routes above Metal5.
 
-A rail under a Metal5 strap is joined to it by Metal1 to Metal5 stacks at a 37.8 um pitch, placed midway between the TopMetal1 straps and on the Metal2 track grid (``flow/pdn_post.tcl``). A rail then has two stacks for every one of a rail that meets TopMetal1 directly. The grid generator gives one such stack in the middle of each overlap (``add_pdn_connect -max_columns 2``), and the script copies it. Its Metal3 pad is 0.70 x 0.20 um, below the 0.144 um2 minimum area (M3.d). The timing ECO stage, which every revision passes through, makes each such pad 0.21 um tall on the routed database (``flow/grid_patch.tcl``), which keeps the 0.21 um spacing to a wire on the next Metal3 track. The floorplan step does not enlarge the pads yet, so a database taken from the base run alone fails M3.d. Joined over the whole overlap, as rails on two layers are joined where only one cut layer lies between them, the stack would carry Metal2 to Metal4 along the full rail and no signal could cross it.
+A rail under a Metal5 strap is joined to it by Metal1 to Metal5 stacks at a 37.8 um pitch, placed midway between the TopMetal1 straps and on the Metal2 track grid (``flow/pdn_post.tcl``). A rail then has two stacks for every one of a rail that meets TopMetal1 directly. The grid generator gives one such stack in the middle of each overlap (``add_pdn_connect -max_columns 2``), and the script copies it. The stack's own Metal3 pad is 0.70 x 0.20 um, below the 0.144 um2 minimum area (M3.d), so the same script draws a Metal3 rectangle of 0.70 x 0.21 um over the pad of every stack, pdngen's own and the copies. It stays centred on the rail's track and keeps the 0.21 um spacing to a wire on the next Metal3 track. The pads are in place from the floorplan step on, so the router sees them and the base run's database is legal without any later patch. Joined over the whole overlap, as rails on two layers are joined where only one cut layer lies between them, the stack would carry Metal2 to Metal4 along the full rail and no signal could cross it.
 
 The strap width follows from the tracks it takes. A Metal5 wire on the track next to a strap of 1.0 um still keeps the 0.24 um spacing, so the strap blocks three of the nine tracks of a row, no more than a strap of minimum width. The rail current sets no bound here: the sustained workload draws about 50 mA, about 0.26 mA a rail, against 0.44 mA that a Metal1 rail carries and 2 mA that a 1.0 um Metal5 strap carries. One pair every eight rows takes 8.3% of the Metal5 tracks over the cells, where global routing used 14.1% of them in run route-4.
 
@@ -196,7 +196,11 @@ Timing repair
 
 After the tree the constraints are read again with propagated clocks, because the port budgets count from the registers' mean clock arrival. Repair then runs at both corners: ``repair_design`` first, since the enable flops at the root drive long nets, then setup, then hold with a margin of 0.1 ns. Slew and capacitance are repaired with a 20% margin, because sign-off extracts the slow corner with 12% more capacitance than the flow estimates, and the SRAMs' data and enable pins allow only 0.595 ns of slew at the slow corner (0.476 ns typical). Setup repair can leave long chains of ``rebuffer`` cells on a side path, which are removed before setup is repaired once more without new buffers. After global routing the stage's own repair runs again on global-route parasitics.
 
-Global routing's estimate misses the detours that detailed routing takes round the SRAM rows: in run route-2, 78 pins came out over the 1.0 ns slew limit at the slow corner (up to 1.5 ns, on port buffers 150 to 250 um from their pins and on flops that drive SRAM pins across a row) and one SRAM output over its 64 fF, although repair at global route had met both with 20% to spare. After detailed routing, ``flow/route_post.tcl`` therefore extracts the wires with the platform's rules, repairs slew and capacitance with a 25% margin and any remaining setup or hold miss against them, legalizes the new and resized cells, takes the wires off every net whose pins changed or moved, and routes those again with antenna repair.
+Global routing's estimate misses the detours that detailed routing takes round the SRAM rows: in run route-2, 78 pins came out over the 1.0 ns slew limit at the slow corner (up to 1.5 ns, on port buffers 150 to 250 um from their pins and on flops that drive SRAM pins across a row) and one SRAM output over its 64 fF, although repair at global route had met both with 20% to spare. After detailed routing, ``flow/route_post.tcl`` therefore repairs against the routed wires, timed as sign-off times them. The wires are extracted once with the platform's rules (the same rules and via resistances that sign-off uses), and the slow and fast corners read that SPEF with its capacitance unit at 1.12 and 0.88 (``flow/extract.tcl``). The constraints are then read again, so that the port budgets count from the clock arrivals on the extracted tree. Until run route-5 the flow read the nominal SPEF at both corners with the constraints read before it, and its last slack was 0.25 ns above sign-off's at the slow corner.
+
+Each round repairs slew and capacitance with a 25% margin, then setup and hold. ``repair_design`` finds a long routed net over its margin but does not buffer it, since it estimates the wire of a net it would rebuffer without a route (``EST-0027``). In route-5 a ``sg13g2_nand2_2`` drove 0.20 pF over 480 um to two loads and reached 0.996 ns of slew at sign-off's slow corner. Every signal net that still has an input above 85% of its slew limit (1.0 ns, or 0.595 ns on an SRAM pin) therefore gets a ``sg13g2_buf_8`` beside its driver for all of its loads, and an SRAM output that loads more than 48 fF gets a ``sg13g2_buf_4`` beside its pin. The new and resized cells are legalized, the wires of every net whose pins changed or moved are taken off and routed again with antenna repair, and the wires are extracted again. Rounds repeat, up to three, while a pin is above 85% of a slew or capacitance limit or hold is missed. The rule for the hand-off is 90% at every corner (``scripts/electrical_margin``), which leaves room for the ECO stages' own rerouting.
+
+In run route-6 the routed base run read -0.167 ns at 8.333 ns before repair, timed as sign-off times it, where route-5 had read +0.104 ns on the nominal extraction. Three rounds (221, 30 and 3 cells added, resized or moved) left setup at +0.214 ns, hold at +9 ps and the worst input at 82.0% of its slew limit (``u_replay.u_bank3.u_macro/A_MEN``). The rounds cost 46 minutes of the 94 that detailed routing took, since each reroute runs the router's passes over the whole block. On revision A's database the flow's routed timing and sign-off's agree within 1 ps at every corner in both modes (``runs/route-6.rst``).
 
 Routing
 -------
@@ -208,9 +212,9 @@ Timing ECOs
 
 Two timing ECOs run on routed databases, each in a flow variant of its own with ``eco/timing_eco.tcl``, followed by the flow's fill, final report and GDS steps. The variant ``reva`` takes the base run's ``6_final.odb`` and mends the misses that sign-off finds at revision A's period, 8.68 ns. Revision A is the result (``make reva``). The variant ``revb`` takes revision A to 8.333 ns (``make revb``), with RTL, SRAM placement, pins, power grid and clock gates unchanged and at most 2% of the instances added, resized or moved. The base run is not touched by either.
 
-The revision A stage is needed because the flow closes at 8.333 ns on its own extraction at nominal capacitance, while sign-off times the slow corner with 1.12 times that capacitance. An input path behind a long net can then close in the flow and miss at sign-off even at 8.68 ns (``rpl_ready`` to ``u_replay.rpl_data[20]`` by 0.8 ps in the base run of route-5).
+With the flow timed as sign-off times it, the base run closes revision A on its own figures, and the revision A stage only keeps the margins below: in run route-6 it added 8 hold buffers to raise hold from +9 ps to its 0.05 ns margin, and the revision B stage found nothing to repair, since revision A already met 8.333 ns with +0.212 ns. Before, the flow closed at 8.333 ns on its nominal extraction while sign-off timed the slow corner with 1.12 times that capacitance, and an input path behind a long net missed at sign-off even at 8.68 ns (``rpl_ready`` to ``u_replay.rpl_data[20]`` by 0.8 ps in the base run of route-5), which the revision A stage then mended.
 
-The ECO reads the constraints at the variant's period with the tree built, and parasitics extracted from the source database in a session of their own (``flow/extract.tcl``), with the capacitance at 1.12 times the kit's nominal rules for the slow corner and 0.88 times for the fast corner, as sign-off takes them. Fill is removed and every cell is locked. Setup is repaired with a 0.15 ns margin (0.05 ns left one input path 3 ps short at sign-off, run eco-1) by resizing, pin swaps and buffers (no gate cloning), then hold with a 0.05 ns margin, each with buffers limited to 1% of the instances. New and resized cells are legalized while the rest stay locked, the wires of every net whose pins changed are removed and routed again incrementally, with antenna repair, and fill is placed again. The script counts the added, resized, moved and removed cells against the 2% budget and stops if it is exceeded. For revision B, sign-off's ``frozen`` check and a goal on its figures count them again.
+The ECO reads the parasitics of the source database, extracted in a session of its own and scaled per corner as in the flow, and then the constraints at the variant's period with the tree built. Fill is removed and every cell is locked. Slew and capacitance are repaired with a 15% margin, with a buffer beside the driver of any net still above 85% of its slew limit. Setup is repaired with a 0.15 ns margin (0.05 ns left one input path 3 ps short at sign-off, run eco-1) by resizing, pin swaps and buffers (no gate cloning), then hold with a 0.05 ns margin, each with buffers limited to 1% of the instances. New and resized cells are legalized while the rest stay locked, the wires of every net whose pins changed are removed and routed again incrementally, with antenna repair, and fill is placed again. The script counts the added, resized, moved and removed cells against the 2% budget and stops if it is exceeded. For revision B, sign-off's ``frozen`` check and a goal on its figures count them again.
 
 Revision B has its own sign-off configuration, ``signoff/jessore_pdet_b.toml``: the same limits, the functional mode at 8.333 ns, the workload for power at 8.333 ns, and ``[frozen]`` against revision A's database, keeping logic, pins, pin order, outline and clock tree.
 
@@ -279,9 +283,9 @@ In idle, every gate is closed, and the power is that of the ``clk`` trunk and ro
 Results on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The own checks of release-1.0 run the check on both revisions' routed databases, each with the typical-corner parasitics that its sign-off extracted, and every pin was annotated in both windows of both.
+The own checks of run route-6 ran the check on both revisions' routed databases, each with the typical-corner parasitics that its sign-off extracted, and every pin was annotated in both windows of both.
 
-.. list-table:: Idle power, typical corner, release-1.0
+.. list-table:: Idle power, typical corner, route-6
    :header-rows: 1
 
    * - revision
@@ -292,15 +296,15 @@ The own checks of release-1.0 run the check on both revisions' routed databases,
      - sign-off's workload power (mW)
    * - A
      - 8.68 ns
-     - 4.548
-     - 62.452
+     - 4.544
+     - 62.461
      - 7.3%
-     - 60.03
+     - 60.04
    * - B
      - 8.333 ns
-     - 4.715
-     - 65.052
+     - 4.711
+     - 65.061
      - 7.2%
-     - 62.51
+     - 62.52
 
 The SRAMs take 0.002 mW in idle in both revisions.

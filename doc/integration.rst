@@ -1,232 +1,29 @@
 Jessore-PDET integration
 ========================
 
-``jessore_pdet`` is delivered to the chip as one flat hard block in IHP SG13G2, built from ``sg13g2_stdcell`` cells and eleven SRAM macros of the PDK. It comes in two revisions with the same outline, pins, power grid and clock tree. Revision A runs ``clk`` at 8.68 ns (115.2 MHz) and is the base run's routed database after the timing ECO stage ``reva``. Revision B runs ``clk`` at 8.333 ns (120 MHz) and is revision A's routed database after the timing ECO stage ``revb`` (both ``eco/timing_eco.tcl``). Both come from the release run release-1.0. The function is specified in :doc:`specification` and the ports and registers in :doc:`interface`.
+``jessore_pdet`` is delivered to the chip as one flat hard block in IHP SG13G2, built from ``sg13g2_stdcell`` cells and eleven SRAM macros of the PDK. It comes in two revisions with the same outline, pins, power grid and clock tree. Revision A runs ``clk`` at 8.68 ns (115.2 MHz) and is the base run's routed database after the timing ECO stage ``reva``. Revision B runs ``clk`` at 8.333 ns (120 MHz) and is revision A's routed database after the timing ECO stage ``revb`` (both ``eco/timing_eco.tcl``). Both come from run route-6 (``runs/route-6.rst``). The function is specified in :doc:`specification` and the ports and registers in :doc:`interface`.
 
-Coordinates are given in micrometres in the block's frame, with the origin at the lower-left corner of the die. They were taken from the routed database of run route-4. Release-1.0 has the same outline and the same signal pins (its DEF was compared), and its SRAM placement and TopMetal1 straps come from the same settings. The outline and pins hold for both revisions, because the frozen check in revision B's sign-off finds no change of outline, pins or pin order. The ECO stages leave the SRAMs and the power grid as they are, apart from the Metal3 pads of the rail stacks that the revision A stage enlarges.
+Coordinates are given in micrometres in the block's frame, with the origin at the lower-left corner of the die. The outline, pin, supply, keep-out and chain tables below are written by ``scripts/integration_tables.tcl`` from revision A's routed database of run route-6 (``make integration-tables RELEASE_RUN=route-6``, into ``doc/integration_tables.rst``). The outline and pins hold for both revisions, because the frozen check in revision B's sign-off finds no change of outline, pins or pin order. The ECO stages leave the SRAMs and the power grid as they are.
 
 Outline
 -------
 
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - value
-   * - die
-     - 2,396.16 x 1,496.88 um (3,586,764 um2, aspect ratio 1.601:1)
-   * - core
-     - (17.76, 18.90) to (2,378.40, 1,477.98), 2,360.64 x 1,459.08 um
-   * - rows
-     - 386 rows of ``CoreSite``, 3.78 um high
-   * - layers used by the block
-     - Metal1 to Metal5 for signals and rails, TopMetal1 for the supply straps
-   * - layer left to the chip
-     - TopMetal2
-   * - routed cells and utilization
-     - 61,279 cells, 937,119 um2, 52.0% (revision A, release-1.0)
-
-Signals route on Metal2 to Metal5 inside the block, and nothing of the block is drawn on TopMetal2. The chip can therefore route across the block on TopMetal2 only. The supply ring lies in the margin between the die edge and the core (see Supply).
+.. include:: integration_tables.rst
+   :start-after: .. part: outline
+   :end-before: .. part: pin-layout
 
 Pins
 ----
 
-Signal pins lie on the west, north and east edges. The south edge has none. Pins on the west and east edges are Metal3 rectangles, and pins on the north edge are Metal2 rectangles. Each is 0.20 um wide and reaches 0.72 um into the die from its edge.
+.. include:: integration_tables.rst
+   :start-after: .. part: pin-layout
+   :end-before: .. part: edges
 
 The position counts the pins of one edge from 1, from the south on the west and east edges and from the west on the north edge. The bits of a bus are not placed in bit order and are interleaved with other ports of the same group. A bus is therefore given by the range of positions and coordinates that it spans. The LEF abstract gives the place of every bit.
 
-.. list-table:: Edges
-   :header-rows: 1
-
-   * - edge
-     - layer
-     - pins
-     - span (um)
-   * - west
-     - Metal3
-     - 33
-     - y = 679.98 to 884.10
-   * - north
-     - Metal2
-     - 103
-     - x = 177.12 to 2,309.28
-   * - east
-     - Metal3
-     - 148
-     - y = 553.14 to 1,286.46
-   * - south
-     -
-     - 0
-     -
-
-.. list-table:: Signal pins
-   :header-rows: 1
-
-   * - port
-     - dir
-     - edge
-     - positions
-     - coordinate (um)
-   * - ``clk``
-     - in
-     - west
-     - 32
-     - y = 822.78
-   * - ``rst_n``
-     - in
-     - west
-     - 3
-     - y = 687.54
-   * - ``adc_i[11:0]``
-     - in
-     - west
-     - 1 to 21
-     - y = 679.98 to 755.58
-   * - ``adc_q[11:0]``
-     - in
-     - west
-     - 19 to 31
-     - y = 746.34 to 768.18
-   * - ``adc_strobe``
-     - in
-     - west
-     - 33
-     - y = 884.10
-   * - ``agc_gain[5:0]``
-     - out
-     - west
-     - 11 to 18
-     - y = 711.06 to 740.46
-   * - ``evt_valid``
-     - out
-     - east
-     - 6
-     - y = 844.62
-   * - ``evt_ready``
-     - in
-     - east
-     - 7
-     - y = 845.46
-   * - ``evt_data[63:0]``
-     - out
-     - east
-     - 1 to 66
-     - y = 553.14 to 895.02 (bits 58, 59, 62 and 63, which are always 0, at positions 1 to 4)
-   * - ``rpl_req_valid``
-     - in
-     - east
-     - 89
-     - y = 1,145.34
-   * - ``rpl_req_ready``
-     - out
-     - east
-     - 68
-     - y = 1,127.70
-   * - ``rpl_req_start[31:0]``
-     - in
-     - east
-     - 67 to 110
-     - y = 1,126.86 to 1,162.98
-   * - ``rpl_req_count[11:0]``
-     - in
-     - east
-     - 69 to 112
-     - y = 1,128.54 to 1,164.66
-   * - ``rpl_valid``
-     - out
-     - east
-     - 114
-     - y = 1,173.06
-   * - ``rpl_ready``
-     - in
-     - east
-     - 115
-     - y = 1,173.90
-   * - ``rpl_data[31:0]``
-     - out
-     - east
-     - 113 to 148
-     - y = 1,172.22 to 1,286.46
-   * - ``rpl_last``
-     - out
-     - east
-     - 117
-     - y = 1,175.58
-   * - ``rpl_err``
-     - out
-     - east
-     - 120
-     - y = 1,178.10
-   * - ``apb_pclk``
-     - in
-     - north
-     - 94
-     - x = 1,037.28
-   * - ``apb_presetn``
-     - in
-     - north
-     - 74
-     - x = 969.12
-   * - ``apb_paddr[11:0]``
-     - in
-     - north
-     - 30 to 65
-     - x = 474.72 to 916.32
-   * - ``apb_psel``
-     - in
-     - north
-     - 70
-     - x = 944.16
-   * - ``apb_penable``
-     - in
-     - north
-     - 69
-     - x = 943.20
-   * - ``apb_pwrite``
-     - in
-     - north
-     - 59
-     - x = 865.44
-   * - ``apb_pwdata[31:0]``
-     - in
-     - north
-     - 1 to 44
-     - x = 177.12 to 683.04
-   * - ``apb_prdata[31:0]``
-     - out
-     - north
-     - 49 to 97
-     - x = 824.16 to 1,042.08
-   * - ``apb_pready``
-     - out
-     - north
-     - 72
-     - x = 959.52
-   * - ``apb_pslverr``
-     - out
-     - north
-     - 81
-     - x = 1,006.56
-   * - ``test_mode``
-     - in
-     - north
-     - 75
-     - x = 972.00
-   * - ``scan_en``
-     - in
-     - north
-     - 103
-     - x = 2,309.28
-   * - ``scan_in[8:0]``
-     - in
-     - north
-     - 6 to 101
-     - x = 189.60 to 1,679.52 (each chain in Scan)
-   * - ``scan_out[8:0]``
-     - out
-     - north
-     - 14 to 102
-     - x = 268.32 to 1,939.68 (each chain in Scan)
+.. include:: integration_tables.rst
+   :start-after: .. part: edges
+   :end-before: .. part: supply-pins
 
 Supply
 ------
@@ -236,45 +33,18 @@ The block has one supply domain, ``VDD`` and ``VSS``. The SRAMs' ``VDD!`` and ``
 Supply pins
 ~~~~~~~~~~~
 
-The block's supply pins are its vertical TopMetal1 straps and the two TopMetal1 sides of its core ring. The straps are 2.2 um wide and run the whole height of the block. They come in pairs, ``VSS`` to the west and ``VDD`` to the east, 2.2 um apart (4.4 um from centre to centre), at a pitch of 75.6 um. The first ``VSS`` strap is centred 13.6 um east of the core's west edge, at x = 31.36.
+.. include:: integration_tables.rst
+   :start-after: .. part: supply-pins
+   :end-before: .. part: keep-outs
 
-.. list-table:: TopMetal1 supply pins
-   :header-rows: 1
-
-   * - net
-     - shapes
-     - centre x (um)
-     - width (um)
-     - y (um)
-   * - ``VSS``
-     - 32 straps
-     - 31.36 + 75.6 n, n = 0 to 31 (last 2,374.96)
-     - 2.2
-     - 2.40 to 1,494.48
-   * - ``VDD``
-     - 31 straps
-     - 35.76 + 75.6 n, n = 0 to 30 (last 2,303.76)
-     - 2.2
-     - 2.40 to 1,494.48
-   * - ``VDD``
-     - ring, west and east sides
-     - 3.76 and 2,392.40
-     - 5.0
-     - 2.40 to 1,494.48
-   * - ``VSS``
-     - ring, west and east sides
-     - 10.76 and 2,385.40
-     - 5.0
-     - 9.40 to 1,487.48
-
-Below the pins the ring closes on Metal5 (``VDD`` at y = 2.40 to 7.40 and 1,489.48 to 1,494.48, ``VSS`` at y = 9.40 to 14.40 and 1,482.48 to 1,487.48). Metal1 rails join the straps of their net through stacked vias. Over the standard cells, 1.0 um Metal5 straps lie over every eighth pair of rails, on rails of their own net, and join TopMetal1 at each crossing (:doc:`implementation`, Power grid). Over the SRAMs a Metal5 grid (2.0 um straps at a 16 um pitch) joins the macros' Metal4 supply pins to the TopMetal1 straps. The chip sees Metal5 in the block only as obstruction.
+Metal1 rails join the straps of their net through stacked vias. Over the standard cells, 1.0 um Metal5 straps lie over every eighth pair of rails, on rails of their own net, and join TopMetal1 at each crossing (:doc:`implementation`, Power grid). Over the SRAMs a Metal5 grid (2.0 um straps at a 16 um pitch) joins the macros' Metal4 supply pins to the TopMetal1 straps. The chip sees Metal5 in the block only as obstruction.
 
 Chip straps and feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The chip supplies the block through TopMetal2 straps that cross the block's TopMetal1 straps. The static IR-drop analysis of sign-off (``[power]`` in ``signoff/jessore_pdet.toml`` and ``signoff/jessore_pdet_b.toml``, written by ``scripts/feed_points.tcl``) assumes horizontal TopMetal2 straps in ``VDD`` and ``VSS`` pairs at the block's pitch of 75.6 um, 4.4 um apart. It feeds the grid at each crossing of such a strap with a TopMetal1 strap of the same net, which puts the ``VDD`` feed points at y = 33.60 + 75.6 n and the ``VSS`` feed points at y = 38.00 + 75.6 n in block coordinates. A chip grid at another pitch or position must have the analysis repeated with feed points of its own.
 
-The lists in both sign-off configurations hold every such crossing on the frozen outline, 618 on ``VDD`` and 638 on ``VSS``.
+The lists in both sign-off configurations hold every such crossing on the frozen outline, 620 on ``VDD`` and 640 on ``VSS``. The lists of release-1.0 held 618 and 638: the script printed them among the tool's own messages, which split two entries of each net, (489.36, 865.20) and (1,925.76, 1,167.60) on ``VDD`` and (484.96, 869.60) and (1,921.36, 1,172.00) on ``VSS``. It now writes them to a file of their own (``make feed-points``).
 
 .. list-table:: Supply figures
    :header-rows: 1
@@ -283,89 +53,23 @@ The lists in both sign-off configurations hold every such crossing on the frozen
      - revision A
      - revision B
    * - static IR drop, ``VDD`` / ``VSS`` (limit 3% each)
-     - 0.125% / 0.133% (1.49 mV / 1.60 mV), release-1.0
-     - 0.130% / 0.139% (1.56 mV / 1.67 mV), release-1.0
+     - 0.124% / 0.133% (1.49 mV / 1.60 mV), route-6
+     - 0.130% / 0.139% (1.56 mV / 1.66 mV), route-6
    * - power, sustained workload, typical corner
-     - 60.03 mW, release-1.0
-     - 62.51 mW, release-1.0
+     - 60.04 mW, route-6
+     - 62.52 mW, route-6
    * - standard-cell power, idle with the clock running
-     - 4.548 mW (7.3% of the workload window's), release-1.0
-     - 4.715 mW (7.2%), release-1.0
+     - 4.544 mW (7.3% of the workload window's), route-6
+     - 4.711 mW (7.2%), route-6
 
-In release-1.0 the worst drop of revision A lies at ``clkbuf_5_24_0_clk_fft`` near (1,590, 522) um on ``VDD`` and at ``clkbuf_4_8_0_clk_replay`` near (1,656, 1,137) um on ``VSS``.
+In route-6 the worst drop of both revisions lies at ``clkbuf_3_6_0_clk_fft`` near (1,590, 521) um on ``VDD`` and at ``clkbuf_4_8_0_clk_replay`` near (1,656, 1,137) um on ``VSS``.
 
 Halo and keep-outs
 ------------------
 
-The database sets no halo on the block or on its macros, and it holds no routing obstructions. The keep-outs inside the block are placement blockages around the SRAMs, which matter to the chip only as the places where the block has no standard cells.
-
-* Each SRAM has a soft placement blockage 40 um wide around it, clipped to the core.
-* SRAMs in a row stand 40 um apart with a hard placement blockage in the gap (7 gaps).
-* Rows are cut for 40 um to the west and east of each SRAM and for one row height (3.78 um) above and below it.
-
-.. list-table:: SRAM macros
-   :header-rows: 1
-
-   * - instance
-     - macro
-     - orientation
-     - lower left (um)
-     - upper right (um)
-   * - ``u_dechirp.u_table.u_macro``
-     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-     - MX
-     - (476.10, 18.90)
-     - (892.74, 137.68)
-   * - ``u_fft.u_store0.u_macro``
-     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
-     - MX
-     - (932.74, 18.90)
-     - (1,635.57, 155.87)
-   * - ``u_fft.u_store1.u_macro``
-     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
-     - MX
-     - (1,675.57, 18.90)
-     - (2,378.40, 155.87)
-   * - ``u_fft.u_store2.u_macro``
-     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
-     - R0
-     - (932.74, 375.87)
-     - (1,635.57, 512.84)
-   * - ``u_fft.u_store3.u_macro``
-     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
-     - R0
-     - (1,675.57, 375.87)
-     - (2,378.40, 512.84)
-   * - ``u_peak.u_hist1.u_macro``
-     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-     - MX
-     - (1,048.48, 1,007.86)
-     - (1,465.12, 1,126.64)
-   * - ``u_replay.u_bank2.u_macro``
-     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
-     - MX
-     - (1,505.12, 935.30)
-     - (1,921.76, 1,126.64)
-   * - ``u_replay.u_bank3.u_macro``
-     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
-     - MX
-     - (1,961.76, 935.30)
-     - (2,378.40, 1,126.64)
-   * - ``u_peak.u_hist0.u_macro``
-     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-     - R0
-     - (1,048.48, 1,359.20)
-     - (1,465.12, 1,477.98)
-   * - ``u_replay.u_bank0.u_macro``
-     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
-     - R0
-     - (1,505.12, 1,286.64)
-     - (1,921.76, 1,477.98)
-   * - ``u_replay.u_bank1.u_macro``
-     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
-     - R0
-     - (1,961.76, 1,286.64)
-     - (2,378.40, 1,477.98)
+.. include:: integration_tables.rst
+   :start-after: .. part: keep-outs
+   :end-before: .. part: chains
 
 Clocks and resets
 -----------------
@@ -506,68 +210,17 @@ Budgets are given as the share of the period taken outside the block, that is th
      - 8.0 ns in shift
      - 8.0 ns in shift
 
-In scan shift the functional ports keep their percentages of the 20 ns clocks. The worst output path met its budget with 1.901 ns to spare at the slow corner in revision A and with 1.727 ns in revision B (``rpl_data[5]`` in both, release-1.0).
+In scan shift the functional ports keep their percentages of the 20 ns clocks. In ``func`` the worst output path meets its budget with 1.908 ns to spare at the slow corner in revision A and with 1.734 ns in revision B (``rpl_data[5]`` in both, route-6).
 
 Scan
 ----
 
 Eight chains shift on ``clk`` and one on ``apb_pclk``, stitched by location after placement. The scan flops are ``sg13g2_sdfrbpq``, which have an asynchronous reset. Each ``scan_out`` pin leaves through an AND gate (``sg13g2_and2_1``) with ``scan_en``, so it is 0 whenever ``scan_en`` is low. ``scan_en`` is also the scan enable of every clock gate and opens all of them while it is high. Each chain runs down the west half of its strip of the core and back up the east half, which brings both of its ends near the north edge.
 
-.. list-table:: Chains (lengths of release-1.0)
-   :header-rows: 1
+.. include:: integration_tables.rst
+   :start-after: .. part: chains
 
-   * - chain
-     - clock
-     - ``scan_in`` x (um)
-     - ``scan_out`` x (um)
-     - flops
-   * - 0
-     - ``clk``
-     - 189.60
-     - 268.32
-     - 710
-   * - 1
-     - ``clk``
-     - 355.68
-     - 432.48
-     - 711
-   * - 2
-     - ``clk``
-     - 517.92
-     - 579.36
-     - 711
-   * - 3
-     - ``clk``
-     - 685.92
-     - 704.16
-     - 711
-   * - 4
-     - ``clk``
-     - 797.28
-     - 985.44
-     - 711
-   * - 5
-     - ``clk``
-     - 991.20
-     - 1,250.40
-     - 711
-   * - 6
-     - ``clk``
-     - 1,297.44
-     - 1,457.76
-     - 711
-   * - 7
-     - ``clk``
-     - 1,679.52
-     - 1,939.68
-     - 711
-   * - 8
-     - ``apb_pclk``
-     - 425.76
-     - 856.80
-     - 87
-
-The chains hold all 5,774 scan flops. In release-1.0 the scan shift simulation shifted all nine chains of both revisions, and each measured length equals its traced length.
+In route-6 the scan shift simulation shifted all nine chains of both revisions, and each measured length equals its traced length.
 
 Test controller
 ~~~~~~~~~~~~~~~
@@ -619,14 +272,14 @@ The SRAMs sit inside the wrappers ``pdet_sram_1p512x32``, ``pdet_sram_1p256x32``
 Revision B
 ----------
 
-Revision B is revision A's routed database with setup and hold repair only. RTL, SRAM placement, pins, power grid and clock gates are those of revision A. The frozen check in revision B's sign-off of release-1.0 found no change of logic, pins, pin order, outline or clock tree against revision A's database. ``apb_pclk``, the shift mode at 20 ns, the port budgets in percent and the limits are the same as in revision A.
+Revision B is revision A's routed database with slew, capacitance, setup and hold repair only. RTL, SRAM placement, pins, power grid and clock gates are those of revision A. The frozen check in revision B's sign-off of route-6 found no change of logic, pins, pin order, outline or clock tree against revision A's database. ``apb_pclk``, the shift mode at 20 ns, the port budgets in percent and the limits are the same as in revision A.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - revision A (release-1.0)
-     - revision B (release-1.0)
+     - revision A (route-6)
+     - revision B (route-6)
    * - ``clk`` period in ``func``
      - 8.68 ns
      - 8.333 ns
@@ -634,31 +287,34 @@ Revision B is revision A's routed database with setup and hold repair only. RTL,
      - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 30 checks (``frozen`` included)
    * - setup slack, slow corner, ``func``
-     - +0.117 ns
-     - +0.133 ns
+     - +0.386 ns
+     - +0.213 ns
    * - hold slack, worst corner
      - +0.055 ns (fast)
-     - +0.054 ns (fast)
+     - +0.055 ns (fast)
    * - output setup slack, slow corner
-     - 1.901 ns
-     - 1.727 ns
+     - 1.908 ns
+     - 1.734 ns
+   * - worst slew and capacitance against their limits, any corner
+     - 82.0% (``u_replay.u_bank3.u_macro/A_MEN``, slow), 73.9% (``u_peak.u_hist1.u_macro/A_DOUT[16]``, slow)
+     - the same pins and figures
    * - cells changed by the revision's ECO stage
-     - 8 added, 1 resized against the base run
-     - 2 resized against revision A (0.003%), 64 nets routed again
+     - 8 hold buffers added against the base run
+     - none: revision A meets 8.333 ns with its margins, and the stage found nothing to repair
    * - cell area
-     - 937,119 um2
-     - 937,132 um2
+     - 938,047 um2
+     - 938,047 um2
    * - power, sustained workload, typical corner
-     - 60.03 mW
-     - 62.51 mW
+     - 60.04 mW
+     - 62.52 mW
    * - static IR drop, ``VDD`` / ``VSS``
-     - 0.125% / 0.133%
+     - 0.124% / 0.133%
      - 0.130% / 0.139%
 
 Views
 -----
 
-``make views`` builds the views of both revisions from their routed databases, revision A into ``build/views/a`` and revision B into ``build/views/b``, and reads each view back in OpenROAD, OpenSTA or KLayout. ``make views-selftest`` shows that the check rejects a truncated Liberty model and an abstract without its supply pins. The corners are those of the PDK's libraries: slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V, -40 °C for the cells and -55 °C for the SRAMs).
+``make views`` builds the views of both revisions from their routed databases, revision A into ``build/views/a`` and revision B into ``build/views/b``, and reads each view back in OpenROAD, OpenSTA or KLayout. The abstract is also routed to in a test top (``pin_access``, see Pin access). ``make views-selftest`` shows that the check rejects a truncated Liberty model, an abstract without its supply pins and an abstract whose obstructions cover the pins. The corners are those of the PDK's libraries: slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V, -40 °C for the cells and -55 °C for the SRAMs).
 
 .. list-table::
    :header-rows: 1
@@ -668,7 +324,7 @@ Views
    * - ``jessore_pdet.gds``
      - copy of the flow's ``6_final.gds``
    * - ``jessore_pdet.lef``
-     - ``write_abstract_lef -bloat_occupied_layers`` on ``6_final.odb``
+     - ``scripts/views/abstract_lef.tcl`` on ``6_final.odb``, obstructions with pin windows (see Abstract)
    * - ``jessore_pdet.v``
      - ``write_verilog`` with the fill cells left out
    * - ``jessore_pdet_pg.v``
@@ -680,7 +336,76 @@ Views
    * - ``jessore_pdet_func.sdc``, ``_shift.sdc``
      - ``write_sdc`` after ``constraints/jessore_pdet.sdc`` was read on the database with propagated clocks and the SPEF of all three corners
 
-The abstract covers each layer from Metal1 to TopMetal1 with one obstruction the size of the outline, which also lies over the signal pins and the straps. A tool that refuses pin access under an obstruction needs cut-outs there. The Liberty models hold the ``func`` mode only, and shift-mode timing is in the SDC. The SDC refers its port delays to register clock pins inside the block (``-reference_pin``), so it serves the flat netlist and not the Liberty model.
+The Liberty models hold the ``func`` mode only, and shift-mode timing is in the SDC. The SDC refers its port delays to register clock pins inside the block (``-reference_pin``), so it serves the flat netlist and not the Liberty model.
+
+Abstract
+~~~~~~~~
+
+The abstract holds the outline, the 284 signal pins with their direction and the ``VDD`` (``USE POWER``) and ``VSS`` (``USE GROUND``) pins as the TopMetal1 straps and ring sides. Each layer from Metal1 to TopMetal1 is covered by obstructions except for a window around each pin. Inside a window every shape of another net stays covered, whether it is a signal wire, a special wire or a shape of a cell or SRAM, so a route in the window cannot short to the block. Wire of the pin's own net inside its window is given as further geometry of the pin. A pin in the abstract can therefore reach up to 1.72 um into the die, and a few take a jog of their wire onto the next track or a via enclosure on the layer above. Metal1 and Metal5 have no windows and stay covered whole. TopMetal2 and the cut layers carry no obstructions. A via of the chip that keeps the metal spacing to the covered enclosures of the block's cuts also keeps the cut spacing (0.22 um) to the cuts.
+
+.. list-table:: Pin windows
+   :header-rows: 1
+
+   * - pins
+     - layers opened
+     - window
+   * - west and east signal pins
+     - Metal3 and Metal4
+     - the pin grown by 0.60 um on each side, from the die edge to 1.0 um past the pin
+   * - north signal pins
+     - Metal2 and Metal3
+     - the pin grown by 0.60 um on each side, from the die edge to 1.0 um past the pin
+   * - ``VDD`` and ``VSS`` straps and ring sides
+     - TopMetal1
+     - the strap grown by 1.64 um on every side, within the die
+
+The side clearance of 0.60 um is the largest spacing in the Metal1 to Metal5 spacing tables, so a wire on the pin's track keeps its spacing to the obstruction whatever width the router takes the obstruction to have. The 1.0 um past the pin leaves room for a via on the pin's innermost track with its enclosure and that spacing. The layer above the pin is opened as well, because a via that a router drops onto the pin from that layer needs its upper enclosure free. The strap clearance is the TopMetal1 spacing. The windows of neighbouring pins (0.84 um apart at the least) merge, as do the two straps of a pair.
+
+In both revisions of route-6 the windows hold 82 covered rectangles of other nets (7 on Metal2, 47 on Metal3 and 28 on Metal4). They are the wires of neighbouring pins where these jog near the edge, and the ``VDD`` via stacks of the ring beside the west and east pins. The TopMetal1 windows hold nothing but the supply pins.
+
+Pin access
+~~~~~~~~~~
+
+``pin_access`` (``scripts/views/check_access.tcl``) places the abstract as a fixed macro in a test top and routes to it in OpenROAD. The test top is 40.56 um wider than the block on the west and east and 40.32 um on the north and south, with rows of ``CoreSite`` and the tracks of ``flow/tracks.tcl``. The block therefore lies on the top's Metal3 tracks but half a pitch (0.24 um) off its Metal2 and Metal4 tracks, as a chip grid need not line up with the block, and the routes have to run into the pin windows instead of stopping at the edge. A top-level pin on the same edge and layer lies in line with each signal pin, and a net joins the two. ``global_route`` and ``detailed_route`` run on Metal2 to Metal5. A macro grid of ``pdngen`` lays TopMetal2 stripes over the block at the positions of the IR-drop analysis (2.2 um wide, ``VDD`` at y = 33.60 + 75.6 n and ``VSS`` at y = 38.00 + 75.6 n) and joins them to TopMetal1.
+
+The check passes only if all of the following hold:
+
+* every net is connected, traced through its own wire and via enclosures from the top pin to the block pin,
+* the detailed router reports no violation,
+* no route comes closer to an obstruction of the block than the layer's minimum spacing (0.21 um on Metal2 to Metal5),
+* every strap and ring side of the block takes at least one TopVia2 whose TopMetal1 enclosure lies at least 1.64 um from the block's TopMetal1 obstructions.
+
+The spacing to the obstructions is measured by the check itself, because the detailed router accepts a route that ends on a pin under an obstruction and reports no violation.
+
+.. list-table:: Pin access on the routed databases of route-6
+   :header-rows: 1
+
+   * - abstract
+     - nets connected
+     - violations
+     - nets against an obstruction
+     - straps with a clear TopVia2
+     - time
+   * - revision A
+     - 284 of 284
+     - 0
+     - 0
+     - ``VDD`` 33 of 33, ``VSS`` 34 of 34
+     - 20 s
+   * - revision B
+     - 284 of 284
+     - 0
+     - 0
+     - ``VDD`` 33 of 33, ``VSS`` 34 of 34
+     - 18 s
+   * - abstract of the kind of release-1.0, from revision A (``write_abstract_lef -bloat_occupied_layers``)
+     - 284 of 284
+     - 0
+     - 284
+     - ``VDD`` 0 of 33, ``VSS`` 0 of 34
+     - 6 s
+
+The self-test writes an abstract of the old kind with ``write_abstract_lef -bloat_occupied_layers`` from the same database, and the check must fail on ``pin_access`` alone. The times are those of route-6, where the machine was shared with other runs.
 
 Limits not met
 --------------
@@ -695,5 +420,5 @@ One limit of the plan is not met. It is listed in ``signoff/pending``, and it do
      - reached
    * - cell count
      - about 31,000 cells (29,000 to 35,000)
-     - 61,279 routed and 57,827 placed at ``LANES`` = 3, the smallest allowed (release-1.0). The FFT (about 12,000 cells), the dechirper (7,000) and the event FIFO (3,000) are each two to six times their estimates, and no function was cut. The count stays under the sign-off ceiling of 62,000 cells.
+     - 61,333 routed and 57,838 placed at ``LANES`` = 3, the smallest allowed (route-6). The FFT (about 12,000 cells), the dechirper (7,000) and the event FIFO (3,000) are each two to six times their estimates, and no function was cut. The count stays under the sign-off ceiling of 62,000 cells.
 

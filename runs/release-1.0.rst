@@ -124,8 +124,8 @@ Own checks and views
    b scan-shift PASS 9 chains, scan flops 5774, in chains 5774
    b scan-shift-selftest PASS scan shift selftest: the check failed on chain 4 alone, as it must
    b idle-power PASS idle over workload, standard cells: 7.2% (limit 15%)
-   views check: all 12 views read back in /var/cache/jessore-release/build/views/a (28 s)
-   views check: all 12 views read back in /var/cache/jessore-release/build/views/b (28 s)
+   views check: all 12 views read back in build/views/a (28 s)
+   views check: all 12 views read back in build/views/b (28 s)
    views selftest: the check rejected an abstract without its VDD and VSS pins, as it must
 
 The routed timing of the own checks reads the flow's extraction at nominal
@@ -147,13 +147,14 @@ with ``RELEASE CHECKS FAIL``:
 
 Every check had passed. The summary looked for the views check's line with
 a relative path (``in build/views/a``), and the check printed an absolute
-one. Commit ``9d17908`` fixes the pattern. The fixed summary, run on the
+one under the release clone. Paths in the quoted lines are shown relative
+to the project. Commit ``9d17908`` fixes the pattern. The fixed summary, run on the
 release run's own logs without running anything again, ends:
 
 .. code-block:: text
 
-   a views check: all 12 views read back in /var/cache/jessore-release/build/views/a (28 s)
-   b views check: all 12 views read back in /var/cache/jessore-release/build/views/b (28 s)
+   a views check: all 12 views read back in build/views/a (28 s)
+   b views check: all 12 views read back in build/views/b (28 s)
    views self-test: views selftest: the check rejected an abstract without its VDD and VSS pins, as it must
    RELEASE CHECKS PASS
 

@@ -1,32 +1,32 @@
 name,figure,value
 jessore_pdet,bench_agc_latency_cycles,7
 jessore_pdet,bench_cycles_per_adc_sample,12
-jessore_pdet,cell_area_um2,937119
+jessore_pdet,cell_area_um2,938047
 jessore_pdet,core_area_um2,3.44436e+06
 jessore_pdet,die_area_um2,3.58676e+06
 jessore_pdet,excepted_endpoints,6024
 jessore_pdet,exceptions,11
-jessore_pdet,hold_slack_ns,0.054581
+jessore_pdet,hold_slack_ns,0.055303
 jessore_pdet,max_delays_ns,53.68
 jessore_pdet,period_ns,8.68
-jessore_pdet,power_mw,60.0338
-jessore_pdet,setup_slack_ns,0.116525
+jessore_pdet,power_mw,60.042
+jessore_pdet,setup_slack_ns,0.386052
 jessore_pdet,synth_cells,94717
 jessore_pdet,timed_endpoints,28256
-jessore_pdet,wire_length_um,3.3894e+06
+jessore_pdet,wire_length_um,3.38908e+06
 jessore_pdet_b,bench_agc_latency_cycles,7
 jessore_pdet_b,bench_cycles_per_adc_sample,12
-jessore_pdet_b,cell_area_um2,937132
+jessore_pdet_b,cell_area_um2,938047
 jessore_pdet_b,core_area_um2,3.44436e+06
 jessore_pdet_b,die_area_um2,3.58676e+06
-jessore_pdet_b,eco_changed_pct,0.00326861
+jessore_pdet_b,eco_changed_pct,0
 jessore_pdet_b,excepted_endpoints,6024
 jessore_pdet_b,exceptions,11
-jessore_pdet_b,hold_slack_ns,0.0544
+jessore_pdet_b,hold_slack_ns,0.055185
 jessore_pdet_b,max_delays_ns,53.333
 jessore_pdet_b,period_ns,8.333
-jessore_pdet_b,power_mw,62.5086
-jessore_pdet_b,setup_slack_ns,0.132874
+jessore_pdet_b,power_mw,62.5171
+jessore_pdet_b,setup_slack_ns,0.212786
 jessore_pdet_b,synth_cells,94717
 jessore_pdet_b,timed_endpoints,28256
-jessore_pdet_b,wire_length_um,3.38941e+06
+jessore_pdet_b,wire_length_um,3.38908e+06

@@ -24,3 +24,6 @@ route-5c,global route,8.333,-0.107,-2.310,0.100,0,,,,,2396.16 x 1496.88,global-r
 route-5d,detailed route,8.333,0.099,0.000,0.010,0,,61282,,,2396.16 x 1496.88,flow's extraction; two post-route repair rounds; sign-off at 8.68 ns: setup -0.0008 ns (rpl_ready) and 4410 M3.d markers at the rail stacks
 route-5e,timing ECO reva,8.68,0.117,0.000,0.055,,,61279,937119,52.0,2396.16 x 1496.88,revision A: 8 added; 1 resized; Metal3 pads of 4507 rail stacks enlarged; setup and hold from sign-off
 route-5f,timing ECO revb,8.333,0.133,0.000,0.054,,,61279,937132,52.0,2396.16 x 1496.88,revision B from reva: 2 resized (0.003%); setup and hold from sign-off
+route-6d,detailed route,8.333,0.214,0.000,0.009,0,0,61325,,,2396.16 x 1496.88,timed as sign-off times it (slow x1.12 / fast x0.88 SPEF); three repair rounds to slew 82.0% and capacitance 73.9%; sign-off DRC of the base run alone: 0 markers
+route-6e,timing ECO reva,8.68,0.386,0.000,0.055,,,61333,938047,52.0,2396.16 x 1496.88,revision A: 8 hold buffers added; setup and hold from sign-off
+route-6f,timing ECO revb,8.333,0.213,0.000,0.055,,,61333,938047,52.0,2396.16 x 1496.88,revision B from reva: no change (0%); setup and hold from sign-off
