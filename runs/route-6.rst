@@ -260,6 +260,65 @@ found every verdict it looks for:
    ...
    RELEASE CHECKS PASS
 
+Against release-1.0
+-------------------
+
+.. list-table:: Figures of release-1.0 (commit ``86a8d01``) and of route-6
+   :header-rows: 1
+
+   * - figure
+     - release-1.0
+     - route-6
+   * - setup slack, slow, ``func``, revision A at 8.68 ns
+     - +0.117 ns
+     - +0.386 ns
+   * - setup slack, slow, ``func``, revision B at 8.333 ns
+     - +0.133 ns
+     - +0.213 ns
+   * - hold slack, fast, revision A / B
+     - +0.055 / +0.054 ns
+     - +0.055 / +0.055 ns
+   * - worst slew against its limit, revision A
+     - 99.6% (``_117855_/A``, 0.996 of 1.0 ns, slow)
+     - 82.0% (``u_replay.u_bank3.u_macro/A_MEN``, 0.488 of 0.595 ns, slow)
+   * - worst slew against its limit, revision B
+     - 91.7% (``u_fft.u_store2.u_macro/B_ADDR[3]``, 0.546 of 0.595 ns, slow)
+     - 82.0% (the same pin as revision A)
+   * - worst capacitance against its limit
+     - 83.3% on an SRAM ``A_DOUT[16]``, slow (``scripts/electrical_margin`` on release-1.0's databases; not in the release record)
+     - 73.9% (``u_peak.u_hist1.u_macro/A_DOUT[16]``, 47.3 of 64 fF, slow), both revisions
+   * - power, workload, typical, A / B
+     - 60.03 / 62.51 mW
+     - 60.04 / 62.52 mW
+   * - static IR drop ``VDD`` / ``VSS``, revision A
+     - 0.125% / 0.133%, 618 and 638 feed points
+     - 0.124% / 0.133%, 620 and 640 feed points
+   * - static IR drop ``VDD`` / ``VSS``, revision B
+     - 0.130% / 0.139%
+     - 0.130% / 0.139%
+   * - sign-off DRC on the base run's own database
+     - 4,410 M3.d markers at the rail stacks (route-5, which release-1.0 rebuilt; DRC stopped once the other decks were read)
+     - 0 markers, 862 rules
+   * - cells changed by ``reva``
+     - 8 added, 1 resized, and 4,507 Metal3 pads enlarged
+     - 8 added
+   * - cells changed by ``revb``
+     - 2 resized (0.003%)
+     - none (0%); 58 nets with changed wiring
+   * - cells, revision A
+     - 61,279
+     - 61,333
+   * - own abstract: pins reachable (``pin_access``)
+     - 284 nets against an obstruction, 0 of 67 straps fed
+     - 0 nets against an obstruction, 67 of 67 straps fed
+
+Setup rose because the base run now repairs against sign-off's scaled
+parasitics and so closes 8.333 ns on its own, where before it closed
+8.333 ns only on nominal capacitance. Revision A has 54 more cells, from
+the repair rounds after detailed routing, which now go on to 85% of the
+slew and capacitance limits (round 1 added, resized or moved 221 cells,
+where route-5's first round did so to 120).
+
 Not run
 -------
 
