@@ -361,7 +361,7 @@ The abstract holds the outline, the 284 signal pins with their direction and the
 
 The side clearance of 0.60 um is the largest spacing in the Metal1 to Metal5 spacing tables, so a wire on the pin's track keeps its spacing to the obstruction whatever width the router takes the obstruction to have. The 1.0 um past the pin leaves room for a via on the pin's innermost track with its enclosure and that spacing. The layer above the pin is opened as well, because a via that a router drops onto the pin from that layer needs its upper enclosure free. The strap clearance is the TopMetal1 spacing. The windows of neighbouring pins (0.84 um apart at the least) merge, as do the two straps of a pair.
 
-In both revisions of route-6 the windows hold 82 covered rectangles of other nets (7 on Metal2, 47 on Metal3 and 28 on Metal4). They are the wires of neighbouring pins where these jog near the edge, and the ``VDD`` via stacks of the ring beside the west and east pins. The TopMetal1 windows hold nothing but the supply pins.
+In both revisions of route-6 the windows hold 82 covered rectangles of other nets (7 on Metal2, 47 on Metal3 and 28 on Metal4). They are the wires of neighbouring pins where these jog near the edge, and the ``VDD`` via stacks of the ring beside the west and east pins. The TopMetal1 windows hold nothing but the supply pins, and no cell or SRAM lies near a window, so the covering of cell and SRAM shapes has not run on this design.
 
 Pin access
 ~~~~~~~~~~
