@@ -25,7 +25,8 @@ Against run route-5 and release-1.0 the run changes four things:
 Times, at 8 threads: synthesis to global route 30 minutes, detailed
 routing with its repair 94 minutes (the first detailed route 26 minutes,
 the three repair rounds 46), the base run to GDS 2 hours 8 minutes, the
-``reva`` stage 16 minutes and the ``revb`` stage 21 minutes. The sign-offs
+``reva`` stage 16 minutes and the ``revb`` stage 21 minutes. A CI run shared
+the machine during placement. The sign-offs
 ran with 5 cores each, side by side with sign-off's DRC of the base run and
 with the figure runs below.
 
