@@ -27,3 +27,5 @@ route-5f,timing ECO revb,8.333,0.133,0.000,0.054,,,61279,937132,52.0,2396.16 x 1
 route-6d,detailed route,8.333,0.214,0.000,0.009,0,0,61325,,,2396.16 x 1496.88,timed as sign-off times it (slow x1.12 / fast x0.88 SPEF); three repair rounds to slew 82.0% and capacitance 73.9%; sign-off DRC of the base run alone: 0 markers
 route-6e,timing ECO reva,8.68,0.386,0.000,0.055,,,61333,938047,52.0,2396.16 x 1496.88,revision A: 8 hold buffers added; setup and hold from sign-off
 route-6f,timing ECO revb,8.333,0.213,0.000,0.055,,,61333,938047,52.0,2396.16 x 1496.88,revision B from reva: no change (0%); setup and hold from sign-off
+release-1.1a,timing ECO reva,8.68,0.386,0.000,0.055,,,61333,938047,52.0,2396.16 x 1496.88,release 1.1 (make signoff of 8962be1 in a fresh clone): databases equal to route-6's; SIGNOFF PASS 30 checks; base run DRC 0 markers
+release-1.1b,timing ECO revb,8.333,0.213,0.000,0.055,,,61333,938047,52.0,2396.16 x 1496.88,release 1.1: revision B from reva with no change (0%); SIGNOFF PASS 31 checks
