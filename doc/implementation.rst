@@ -200,7 +200,7 @@ Global routing's estimate misses the detours that detailed routing takes round t
 
 Each round repairs slew and capacitance with a 25% margin, then setup and hold. ``repair_design`` finds a long routed net over its margin but does not buffer it, since it estimates the wire of a net it would rebuffer without a route (``EST-0027``). In route-5 a ``sg13g2_nand2_2`` drove 0.20 pF over 480 um to two loads and reached 0.996 ns of slew at sign-off's slow corner. Every signal net that still has an input above 85% of its slew limit (1.0 ns, or 0.595 ns on an SRAM pin) therefore gets a ``sg13g2_buf_8`` beside its driver for all of its loads, and an SRAM output that loads more than 48 fF gets a ``sg13g2_buf_4`` beside its pin. The new and resized cells are legalized, the wires of every net whose pins changed or moved are taken off and routed again with antenna repair, and the wires are extracted again. Rounds repeat, up to three, while a pin is above 85% of a slew or capacitance limit or hold is missed. The rule for the hand-off is 90% at every corner (``scripts/electrical_margin``), which leaves room for the ECO stages' own rerouting.
 
-In run route-6 the routed base run read -0.167 ns at 8.333 ns before repair, timed as sign-off times it, where route-5 had read +0.104 ns on the nominal extraction. Three rounds (221, 30 and 3 cells added, resized or moved) left setup at +0.214 ns, hold at +9 ps and the worst input at 82.0% of its slew limit (``u_replay.u_bank3.u_macro/A_MEN``). The rounds cost 46 minutes of the 94 that detailed routing took, since each reroute runs the router's passes over the whole block. On revision A's database the flow's routed timing and sign-off's agree within 1 ps at every corner in both modes (``runs/route-6.rst``).
+In run route-6 the routed base run read -0.167 ns at 8.333 ns before repair, timed as sign-off times it, where route-5 had read +0.104 ns on the nominal extraction. Three rounds (221, 30 and 3 cells added, resized or moved) left setup at +0.214 ns, hold at +9 ps and the worst input at 82.0% of its slew limit (``u_replay.u_bank3.u_macro/A_MEN``). The rounds cost 46 minutes of the 94 that detailed routing took, since each reroute runs the router's passes over the whole block. On revision A's database the flow's routed timing and sign-off's agree within 1 ps at every corner in both modes (``runs/route-6.rst``). Release 1.1 rebuilt the same database; its rounds name their worst input, which after rounds 1 and 2 was a data input of the FFT store ``u_fft.u_store3`` (``B_DIN[15]`` at 142.6% and ``B_DIN[6]`` at 132.2% of its slew limit), and the flow's routed timing agrees with sign-off's within 1 ps on both revisions of the release (``runs/release-1.1.rst``).
 
 Routing
 -------
@@ -283,9 +283,9 @@ In idle, every gate is closed, and the power is that of the ``clk`` trunk and ro
 Results on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The own checks of run route-6 ran the check on both revisions' routed databases, each with the typical-corner parasitics that its sign-off extracted, and every pin was annotated in both windows of both.
+The own checks of release 1.1 ran the check on both revisions' routed databases, each with the typical-corner parasitics that its sign-off extracted, and every pin was annotated in both windows of both.
 
-.. list-table:: Idle power, typical corner, route-6
+.. list-table:: Idle power, typical corner, release-1.1
    :header-rows: 1
 
    * - revision

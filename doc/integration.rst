@@ -1,9 +1,9 @@
 Jessore-PDET integration
 ========================
 
-``jessore_pdet`` is delivered to the chip as one flat hard block in IHP SG13G2, built from ``sg13g2_stdcell`` cells and eleven SRAM macros of the PDK. It comes in two revisions with the same outline, pins, power grid and clock tree. Revision A runs ``clk`` at 8.68 ns (115.2 MHz) and is the base run's routed database after the timing ECO stage ``reva``. Revision B runs ``clk`` at 8.333 ns (120 MHz) and is revision A's routed database after the timing ECO stage ``revb`` (both ``eco/timing_eco.tcl``). Both come from run route-6 (``runs/route-6.rst``). The function is specified in :doc:`specification` and the ports and registers in :doc:`interface`.
+``jessore_pdet`` is delivered to the chip as one flat hard block in IHP SG13G2, built from ``sg13g2_stdcell`` cells and eleven SRAM macros of the PDK. It comes in two revisions with the same outline, pins, power grid and clock tree. Revision A runs ``clk`` at 8.68 ns (115.2 MHz) and is the base run's routed database after the timing ECO stage ``reva``. Revision B runs ``clk`` at 8.333 ns (120 MHz) and is revision A's routed database after the timing ECO stage ``revb`` (both ``eco/timing_eco.tcl``). Both come from release 1.1 (``runs/release-1.1.rst``), which rebuilt the databases of run route-6 (``runs/route-6.rst``) exactly. The function is specified in :doc:`specification` and the ports and registers in :doc:`interface`.
 
-Coordinates are given in micrometres in the block's frame, with the origin at the lower-left corner of the die. The outline, pin, supply, keep-out and chain tables below are written by ``scripts/integration_tables.tcl`` from revision A's routed database of run route-6 (``make integration-tables RELEASE_RUN=route-6``, into ``doc/integration_tables.rst``). The outline and pins hold for both revisions, because the frozen check in revision B's sign-off finds no change of outline, pins or pin order. The ECO stages leave the SRAMs and the power grid as they are.
+Coordinates are given in micrometres in the block's frame, with the origin at the lower-left corner of the die. The outline, pin, supply, keep-out and chain tables below are written by ``scripts/integration_tables.tcl`` from revision A's routed database of release 1.1 (``make integration-tables RELEASE_RUN=release-1.1``, into ``doc/integration_tables.rst``). The outline and pins hold for both revisions, because the frozen check in revision B's sign-off finds no change of outline, pins or pin order. The ECO stages leave the SRAMs and the power grid as they are.
 
 Outline
 -------
@@ -53,16 +53,16 @@ The lists in both sign-off configurations hold every such crossing on the frozen
      - revision A
      - revision B
    * - static IR drop, ``VDD`` / ``VSS`` (limit 3% each)
-     - 0.124% / 0.133% (1.49 mV / 1.60 mV), route-6
-     - 0.130% / 0.139% (1.56 mV / 1.66 mV), route-6
+     - 0.124% / 0.133% (1.49 mV / 1.60 mV), release-1.1
+     - 0.130% / 0.139% (1.56 mV / 1.67 mV), release-1.1
    * - power, sustained workload, typical corner
-     - 60.04 mW, route-6
-     - 62.52 mW, route-6
+     - 60.04 mW, release-1.1
+     - 62.52 mW, release-1.1
    * - standard-cell power, idle with the clock running
-     - 4.544 mW (7.3% of the workload window's), route-6
-     - 4.711 mW (7.2%), route-6
+     - 4.544 mW (7.3% of the workload window's), release-1.1
+     - 4.711 mW (7.2%), release-1.1
 
-In route-6 the worst drop of both revisions lies at ``clkbuf_3_6_0_clk_fft`` near (1,590, 521) um on ``VDD`` and at ``clkbuf_4_8_0_clk_replay`` near (1,656, 1,137) um on ``VSS``.
+In release-1.1 the worst drop of both revisions lies at ``clkbuf_5_24_0_clk_fft`` near (1,590, 522) um on ``VDD`` and at ``clkbuf_4_8_0_clk_replay`` near (1,656, 1,137) um on ``VSS``.
 
 Halo and keep-outs
 ------------------
@@ -210,7 +210,7 @@ Budgets are given as the share of the period taken outside the block, that is th
      - 8.0 ns in shift
      - 8.0 ns in shift
 
-In scan shift the functional ports keep their percentages of the 20 ns clocks. In ``func`` the worst output path meets its budget with 1.908 ns to spare at the slow corner in revision A and with 1.734 ns in revision B (``rpl_data[5]`` in both, route-6).
+In scan shift the functional ports keep their percentages of the 20 ns clocks. In ``func`` the worst output path meets its budget with 1.908 ns to spare at the slow corner in revision A and with 1.734 ns in revision B (``rpl_data[5]`` in both, release-1.1).
 
 Scan
 ----
@@ -220,7 +220,7 @@ Eight chains shift on ``clk`` and one on ``apb_pclk``, stitched by location afte
 .. include:: integration_tables.rst
    :start-after: .. part: chains
 
-In route-6 the scan shift simulation shifted all nine chains of both revisions, and each measured length equals its traced length.
+In release-1.1 the scan shift simulation shifted all nine chains of both revisions, and each measured length equals its traced length.
 
 Test controller
 ~~~~~~~~~~~~~~~
@@ -272,20 +272,20 @@ The SRAMs sit inside the wrappers ``pdet_sram_1p512x32``, ``pdet_sram_1p256x32``
 Revision B
 ----------
 
-Revision B is revision A's routed database with slew, capacitance, setup and hold repair only. RTL, SRAM placement, pins, power grid and clock gates are those of revision A. The frozen check in revision B's sign-off of route-6 found no change of logic, pins, pin order, outline or clock tree against revision A's database. ``apb_pclk``, the shift mode at 20 ns, the port budgets in percent and the limits are the same as in revision A.
+Revision B is revision A's routed database with slew, capacitance, setup and hold repair only. RTL, SRAM placement, pins, power grid and clock gates are those of revision A. The frozen check in revision B's sign-off of release-1.1 found no change of logic, pins, pin order, outline or clock tree against revision A's database. ``apb_pclk``, the shift mode at 20 ns, the port budgets in percent and the limits are the same as in revision A.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - revision A (route-6)
-     - revision B (route-6)
+     - revision A (release-1.1)
+     - revision B (release-1.1)
    * - ``clk`` period in ``func``
      - 8.68 ns
      - 8.333 ns
    * - sign-off
-     - SIGNOFF PASS, 29 checks
-     - SIGNOFF PASS, 30 checks (``frozen`` included)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks (``frozen`` included)
    * - setup slack, slow corner, ``func``
      - +0.386 ns
      - +0.213 ns
@@ -361,7 +361,7 @@ The abstract holds the outline, the 284 signal pins with their direction and the
 
 The side clearance of 0.60 um is the largest spacing in the Metal1 to Metal5 spacing tables, so a wire on the pin's track keeps its spacing to the obstruction whatever width the router takes the obstruction to have. The 1.0 um past the pin leaves room for a via on the pin's innermost track with its enclosure and that spacing. The layer above the pin is opened as well, because a via that a router drops onto the pin from that layer needs its upper enclosure free. The strap clearance is the TopMetal1 spacing. The windows of neighbouring pins (0.84 um apart at the least) merge, as do the two straps of a pair.
 
-In both revisions of route-6 the windows hold 82 covered rectangles of other nets (7 on Metal2, 47 on Metal3 and 28 on Metal4). They are the wires of neighbouring pins where these jog near the edge, and the ``VDD`` via stacks of the ring beside the west and east pins. The TopMetal1 windows hold nothing but the supply pins, and no cell or SRAM lies near a window, so the covering of cell and SRAM shapes has not run on this design.
+In both revisions of release-1.1 the windows hold 82 covered rectangles of other nets (7 on Metal2, 47 on Metal3 and 28 on Metal4). They are the wires of neighbouring pins where these jog near the edge, and the ``VDD`` via stacks of the ring beside the west and east pins. The TopMetal1 windows hold nothing but the supply pins, and no cell or SRAM lies near a window, so the covering of cell and SRAM shapes has not run on this design.
 
 Pin access
 ~~~~~~~~~~
@@ -377,7 +377,7 @@ The check passes only if all of the following hold:
 
 The spacing to the obstructions is measured by the check itself, because the detailed router accepts a route that ends on a pin under an obstruction and reports no violation.
 
-.. list-table:: Pin access on the routed databases of route-6
+.. list-table:: Pin access on the routed databases of release-1.1
    :header-rows: 1
 
    * - abstract
@@ -391,13 +391,13 @@ The spacing to the obstructions is measured by the check itself, because the det
      - 0
      - 0
      - ``VDD`` 33 of 33, ``VSS`` 34 of 34
-     - 20 s
+     - 12 s
    * - revision B
      - 284 of 284
      - 0
      - 0
      - ``VDD`` 33 of 33, ``VSS`` 34 of 34
-     - 18 s
+     - 12 s
    * - abstract of the kind of release-1.0, from revision A (``write_abstract_lef -bloat_occupied_layers``)
      - 284 of 284
      - 0
@@ -405,7 +405,7 @@ The spacing to the obstructions is measured by the check itself, because the det
      - ``VDD`` 0 of 33, ``VSS`` 0 of 34
      - 6 s
 
-The self-test writes an abstract of the old kind with ``write_abstract_lef -bloat_occupied_layers`` from the same database, and the check must fail on ``pin_access`` alone. The times are those of route-6, where the machine was shared with other runs.
+The self-test writes an abstract of the old kind with ``write_abstract_lef -bloat_occupied_layers`` from the same database, and the check must fail on ``pin_access`` alone. The times are those of release 1.1.
 
 Limits not met
 --------------
@@ -420,5 +420,5 @@ One limit of the plan is not met. It is listed in ``signoff/pending``, and it do
      - reached
    * - cell count
      - about 31,000 cells (29,000 to 35,000)
-     - 61,333 routed and 57,838 placed at ``LANES`` = 3, the smallest allowed (route-6). The FFT (about 12,000 cells), the dechirper (7,000) and the event FIFO (3,000) are each two to six times their estimates, and no function was cut. The count stays under the sign-off ceiling of 62,000 cells.
+     - 61,333 routed and 57,838 placed at ``LANES`` = 3, the smallest allowed (release-1.1). The FFT (about 12,000 cells), the dechirper (7,000) and the event FIFO (3,000) are each two to six times their estimates, and no function was cut. The count stays under the sign-off ceiling of 62,000 cells.
 

@@ -4,59 +4,56 @@ Jessore-PDET is the multiprotocol preamble detector of a sub-GHz smart-meter rec
 
 ![routed revision A: SRAMs in olive, standard cells in grey, clock-tree buffers in cyan, and a ruler from the clk pin to the clock root](runs/routed.png)
 
-The picture is revision A of run route-6: the eleven SRAMs (olive), the standard cells (grey), the clock-tree buffers (cyan) and a ruler from the `clk` pin on the west edge to the clock root, where the twelve clock gates sit.
+The picture is revision A of run route-6, whose database release 1.1 rebuilt exactly: the eleven SRAMs (olive), the standard cells (grey), the clock-tree buffers (cyan) and a ruler from the `clk` pin on the west edge to the clock root, where the twelve clock gates sit.
 
 The specification is in `doc/` (reStructuredText): `specification.rst` (the design), `interface.rst` (ports, registers, event records, replay rules), `implementation.rst` (memories, budgets, floorplan, power grid, timing ECOs, idle power), `verification.rst` (model, cases, testbench, scan shift), `design_review.rst` (review findings and the tests that cover them) and `integration.rst` (the reference for the chip team: outline, pins, supply, clocks and resets, budgets, scan, views). Run records are under `runs/`, with one table of runs in `runs/table.csv`.
 
 ## Status
 
-Release 1.0 is commit `86a8d01`, recorded in `runs/release-1.0.rst`: one `make signoff` in a fresh clone with an empty `build/` rebuilt both revisions from the RTL to GDS and ended SIGNOFF PASS for both. It remains the last release.
+Release 1.1 is commit `8962be1`, recorded in `runs/release-1.1.rst`: one `make signoff` in a fresh clone with an empty `build/` and the lock beside it rebuilt both revisions from the RTL to GDS, exited 0 and ended RELEASE CHECKS PASS. Its sign-off ended SIGNOFF PASS for revision A (`signoff/jessore_pdet.toml`, 30 checks passed, `lock` compared, 8.68 ns) and for revision B (`signoff/jessore_pdet_b.toml`, 31 checks passed with `frozen` and `lock`, 8.333 ns); both `record` checks passed against `runs/signoff.csv` (17 of 17 and 18 of 18), sign-off's DRC passed on the base run's own database, and every own check and view passed on both databases. The release rebuilt the databases of run route-6 (`runs/route-6.rst`, flow of commit `beb2baf`) exactly. Against release 1.0 (commit `86a8d01`, `runs/release-1.0.rst`) it brings the hand-off corrections: rail stacks drawn legal in the floorplan step, post-route repair and both ECO stages timed as sign-off times each corner, slew and capacitance repaired to 85% of their limits, an abstract with pin access, and own checks for slew and capacitance margin and per-corner routed timing (table in `runs/release-1.1.rst`, Against release-1.0).
 
-Run route-6 (`runs/route-6.rst`, flow of commit `beb2baf`) rebuilt the whole flow from an empty `build/` in the working copy with the hand-off corrections of release 1.1: rail stacks drawn legal in the floorplan step, post-route repair and both ECO stages timed as sign-off times each corner, slew and capacitance repaired to 85% of their limits, an abstract with pin access, and the own checks for slew and capacitance margin and per-corner routed timing. Its whole sign-off ended SIGNOFF PASS for revision A (`signoff/jessore_pdet.toml`, 30 checks passed, `lock` compared, 8.68 ns) and for revision B (`signoff/jessore_pdet_b.toml`, 31 checks passed with `frozen` and `lock`, 8.333 ns), sign-off's DRC passed on the base run's own database, and every own check and view passed on both databases. `runs/signoff.csv` holds its figures (renewed with `--record`; both whole sign-offs then passed `record`, 17 of 17 and 18 of 18). Release 1.1, one `make signoff` of this commit in a fresh clone with the lock beside it, has not been run: it takes about four and a half hours here, and it is the next step.
-
-The RTL is frozen at commit `3d7266f` (see `doc/specification.rst`, RTL freeze). The base run closes revision A on its own figures; revision A is the base run with its ECO stage at 8.68 ns (`make reva`: 8 hold buffers added), and revision B is revision A after the ECO stage at 120 MHz (`make revb`), which found nothing to repair. Every figure below comes from run route-6 unless a row names another run.
+The RTL is frozen at commit `3d7266f` (see `doc/specification.rst`, RTL freeze). The base run closes revision A on its own figures; revision A is the base run with its ECO stage at 8.68 ns (`make reva`: 8 hold buffers added), and revision B is revision A after the ECO stage at 120 MHz (`make revb`), which found nothing to repair. Every figure below comes from release 1.1 unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| whole sign-off, revision A at 8.68 ns | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (`lock` compared) | route-6 |
-| whole sign-off, revision B at 8.333 ns | SIGNOFF PASS, at most 2% of instances changed | SIGNOFF PASS, 31 checks passed; 0 cells changed (0%); `frozen`: 0 changes of logic, pins, pin order, outline and clock tree, 58 nets with changed wiring | route-6 |
-| sign-off's layout checks on the base run alone | 0 markers | `drc` PASS, 862 KLayout rules, 0 markers | route-6 |
-| throughput | one ADC sample every 12 cycles, nothing dropped | 12 cycles | `test=workload`, route-6 |
+| whole sign-off, revision A at 8.68 ns | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (`lock` compared) | release-1.1 |
+| whole sign-off, revision B at 8.333 ns | SIGNOFF PASS, at most 2% of instances changed | SIGNOFF PASS, 31 checks passed; 0 cells changed (0%); `frozen`: 0 changes of logic, pins, pin order, outline and clock tree, 58 nets with changed wiring | release-1.1 |
+| sign-off's layout checks on the base run alone | 0 markers | `drc` PASS, 862 KLayout rules, 0 markers | release-1.1 |
+| throughput | one ADC sample every 12 cycles, nothing dropped | 12 cycles | `test=workload`, release-1.1 |
 | AGC latency, pins to pins | at most 7 cycles | 7 cycles | same |
-| testbench on RTL and both netlists | every run passes | 12 of 12 items on RTL, gatesim 16 of 16 | route-6 |
-| line and branch coverage | 90% | 98.9% of lines, 98.6% of branches | route-6 |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20; six survivors, each reasoned in `doc/verification.rst` | route-6 |
-| netlist against RTL (`rtl`) and synthesized netlist (`equiv`) | proved | both pass; 3 of 19,841 points rest on random runs | route-6 |
-| cells | about 31,000 (29,000 to 35,000) | 57,838 placed, 61,333 routed, at `LANES` = 3 (open, see below) | route-6 |
-| utilization | 52% | 52.0% routed | own checks, route-6 |
+| testbench on RTL and both netlists | every run passes | 12 of 12 items on RTL, gatesim 16 of 16 | release-1.1 |
+| line and branch coverage | 90% | 98.9% of lines, 98.6% of branches | release-1.1 |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20; six survivors, each reasoned in `doc/verification.rst` | release-1.1 |
+| netlist against RTL (`rtl`) and synthesized netlist (`equiv`) | proved | both pass; 3 of 19,841 points rest on random runs | release-1.1 |
+| cells | about 31,000 (29,000 to 35,000) | 57,838 placed, 61,333 routed, at `LANES` = 3 (open, see below) | release-1.1 |
+| utilization | 52% | 52.0% routed | own checks, release-1.1 |
 | aspect ratio, outline | 1.6:1, die at most 3,590,000 um2 | 1.601:1, die 2,396.16 x 1,496.88 um (3,586,764 um2) | same |
-| routed setup slack, slow corner, `func` | met at 8.68 ns (A) and 8.333 ns (B) | A +0.386 ns at 8.68 ns; B +0.213 ns at 8.333 ns | route-6 |
-| routed hold, both modes | met at every corner | A +0.055 ns, B +0.055 ns (fast corner) | route-6 |
-| flow's routed timing against sign-off's | within 20 ps, or the difference explained | within 1 ps in setup and hold at every corner, both modes, both revisions (`scripts/timing_compare.py`) | route-6 |
-| slew and capacitance margin | no pin above 90% of its limit at any corner, both revisions | worst slew 82.0% (`u_replay.u_bank3.u_macro/A_MEN`, 0.488 of 0.595 ns, slow), worst capacitance 73.9% (`u_peak.u_hist1.u_macro/A_DOUT[16]`, 47.3 of 64 fF, slow), the same in both revisions; fanout 8 of 8; clock pins at most 69.6 ps (typical) | route-6, own check `electrical-margin` |
-| DRC (KLayout) and LVS | no marker, clean | 0 markers (862 KLayout rules), LVS clean, both revisions | route-6 |
-| router violations and antennas | none | 0 and 0, both revisions | route-6 |
-| core power grid | Metal1 rails, Metal5 and TopMetal1 straps | Metal5 straps over every eighth rail pair, 4,507 rail stacks with Metal3 pads of 0.70 x 0.21 um from the floorplan step | `doc/implementation.rst`, Power grid; route-6 |
-| static IR drop | within 3% per rail | A 0.124% on VDD, 0.133% on VSS; B 0.130% and 0.139% (620 and 640 feed points) | route-6 |
-| power, sustained workload (typical corner) | | A 60.04 mW, B 62.52 mW | route-6 |
-| scan chains | 8 on `clk`, 1 on `apb_pclk`, every chain shifts | all 5,774 scan flops in 9 chains; shift passes on both revisions and its self-test fails chain 4 alone | own checks, route-6 |
-| idle standard-cell power | at most 15% of the workload's, in both revisions | A 7.3% (4.544 against 62.461 mW), B 7.2% at 8.333 ns (4.711 against 65.061 mW), typical corner, sign-off's parasitics | own checks, route-6 |
-| SRAM clock lead (finding R8) | about 0.8 ns slow, 0.4 ns fast | 0.69 to 0.98 ns slow, 0.31 to 0.43 ns fast, all 22 inside the window, both revisions | own checks, route-6 |
-| hand-off views | every view of both revisions reads back, pins reachable | all 13 views of each revision read back; `pin_access` routes all 284 nets and feeds all 67 straps with 0 violations; the self-test rejects the abstract of release 1.0, one without supply pins and a truncated Liberty model | `make views`, route-6 |
+| routed setup slack, slow corner, `func` | met at 8.68 ns (A) and 8.333 ns (B) | A +0.386 ns at 8.68 ns; B +0.213 ns at 8.333 ns | release-1.1 |
+| routed hold, both modes | met at every corner | A +0.055 ns, B +0.055 ns (fast corner) | release-1.1 |
+| flow's routed timing against sign-off's | within 20 ps, or the difference explained | within 1 ps in setup and hold at every corner, both modes, both revisions (`scripts/timing_compare.py`) | release-1.1 |
+| slew and capacitance margin | no pin above 90% of its limit at any corner, both revisions | worst slew 82.0% (`u_replay.u_bank3.u_macro/A_MEN`, 0.488 of 0.595 ns, slow), worst capacitance 73.9% (`u_peak.u_hist1.u_macro/A_DOUT[16]`, 47.3 of 64 fF, slow), the same in both revisions; fanout 8 of 8; clock pins at most 69.6 ps (typical) | release-1.1, own check `electrical-margin` |
+| DRC (KLayout) and LVS | no marker, clean | 0 markers (862 KLayout rules), LVS clean, both revisions | release-1.1 |
+| router violations and antennas | none | 0 and 0, both revisions | release-1.1 |
+| core power grid | Metal1 rails, Metal5 and TopMetal1 straps | Metal5 straps over every eighth rail pair, 4,507 rail stacks with Metal3 pads of 0.70 x 0.21 um from the floorplan step | `doc/implementation.rst`, Power grid; release-1.1 |
+| static IR drop | within 3% per rail | A 0.124% on VDD, 0.133% on VSS; B 0.130% and 0.139% (620 and 640 feed points) | release-1.1 |
+| power, sustained workload (typical corner) | | A 60.04 mW, B 62.52 mW | release-1.1 |
+| scan chains | 8 on `clk`, 1 on `apb_pclk`, every chain shifts | all 5,774 scan flops in 9 chains; shift passes on both revisions and its self-test fails chain 4 alone | own checks, release-1.1 |
+| idle standard-cell power | at most 15% of the workload's, in both revisions | A 7.3% (4.544 against 62.461 mW), B 7.2% at 8.333 ns (4.711 against 65.061 mW), typical corner, sign-off's parasitics | own checks, release-1.1 |
+| SRAM clock lead (finding R8) | about 0.8 ns slow, 0.4 ns fast | 0.69 to 0.98 ns slow, 0.31 to 0.43 ns fast, all 22 inside the window, both revisions | own checks, release-1.1 |
+| hand-off views | every view of both revisions reads back, pins reachable | all 13 views of each revision read back; `pin_access` routes all 284 nets and feeds all 67 straps with 0 violations; the self-test rejects the abstract of release 1.0, one without supply pins and a truncated Liberty model | `make views`, release-1.1 |
 
 Closed: specification, reference model, full RTL with all units and all 11 SRAMs (frozen at `3d7266f`), the testbench with coverage and mutants in CI, constraints for `func` and `shift` with the test controller's rule for the flow mode's multicycle (`doc/specification.rst`, Scan), the flow from RTL to GDS with scan, the Metal5 core grid with legal rail stacks from the floorplan step, clock tree, repair after routing timed as sign-off times it and with slew and capacitance margin, the timing ECO stages of revision A and revision B, the whole sign-off of both revisions, the hand-off views with pin access in the abstract, and the project's own scripts for the floorplan, four-state reset, scan shift, idle power, routed timing per corner, slew and capacitance margin and SRAM clock lead.
 
 Open:
 
-- Release 1.1: one `make signoff` of the final commit in a fresh clone with an empty `build/` and the lock beside it, recorded in `runs/release-1.1.rst` with a comparison against release 1.0. Run route-6 ran every part of it in the working copy; the clean run itself has not been made.
 - Listed in `signoff/pending`: the design is about twice the planned cell count (61,333 routed cells against about 31,000). Every unit came out larger than its estimate (the FFT about 12,000 cells, the dechirper 7,000, the event FIFO 3,000), and `LANES` is already at its minimum of 3.
 
 Weaknesses found and listed:
 
 - A replay request that waits for unwritten samples keeps the replay gate open (2 to 5 mW).
 - Six mutants survive, each named in `doc/verification.rst` with why no test at the pins can show it. The testbench reaches no state inside the design, because sign-off runs it on the netlists too.
-- The three repair rounds after detailed routing take 46 minutes, since each reroute runs the router's passes over the whole block. After the first and second rounds one input still read 142.6% and 132.2% of its slew limit; the rounds did not yet name their worst pin, so which pin it was is not known (`runs/route-6.rst`).
-- The pin-access check routes to every pin and strap, but its routes end on the pins' own layer, so a via dropped onto a pin from the layer above is not exercised. The detailed router warns 180 times that no track passes through the centre of a pin (DRT-0422) and still routes every one. The covering of cell and SRAM shapes inside a pin window has found none to cover in this design, so that path of the abstract writer has not run on real data.
+- The three repair rounds after detailed routing take 46 minutes in route-6, since each reroute runs the router's passes over the whole block. After the first and second rounds a data input of the FFT store `u_fft.u_store3` still read 142.6% (`B_DIN[15]`) and 132.2% (`B_DIN[6]`) of its slew limit, which the third round mended (`runs/release-1.1.rst`, Flow).
+- The pin-access check routes to every pin and strap, but its routes end on the pins' own layer, so a via dropped onto a pin from the layer above is not exercised. The detailed router warns 103 times, once for each of the 103 Metal2 pins, that no track passes through the centre of the pin (DRT-0422), since the test top lies half a pitch off the block's Metal2 tracks on purpose; it still routes every one. The covering of cell and SRAM shapes inside a pin window has found none to cover in this design, so that path of the abstract writer has not run on real data.
 - The slew and capacitance margin check judges the 6,629 pins that STA leaves out of its capacitance check (constant nets and unloaded outputs) by the project's own Liberty reading alone.
 - Fanout is at its limit of 8 on some nets (sign-off's `electrical`, 8 of at most 8).
 
