@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 SIGNOFF ?= signoff
 
-BUILD := $(CURDIR)/build
+BUILD ?= $(CURDIR)/build
 FLOW_WORK := $(BUILD)/flow
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/jessore_pdet/base
 REPORTS := $(FLOW_WORK)/reports
@@ -16,7 +16,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
 	OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(shell command -v yosys)
 
-.PHONY: synth floorplan place early timing picture check-floorplan check-floorplan-selftest \
+.PHONY: unit-size synth floorplan place early timing picture check-floorplan check-floorplan-selftest \
 	flow-ci ci clean cts route gds signoff own-checks check-floorplan-routed sram-offset routed-timing routed-picture
 
 synth:
@@ -199,3 +199,19 @@ revb-signoff: revb
 feed-points:
 	FEED_DB=$(REVA)/6_final.odb FEED_OUT=$(BUILD)/feed_points.toml $(OPENROAD_RUN) scripts/feed_points.tcl
 	@echo "lists in $(BUILD)/feed_points.toml"
+
+# cells, cell area and flip-flops of every unit: the flow's own synthesis
+# with the same mapping and the hierarchy kept, for the count only (variant
+# units), and the operators and registers of each unit from Yosys's coarse
+# netlist of the same RTL
+UNITS := $(FLOW_WORK)/results/ihp-sg13g2/jessore_pdet/units
+SG13_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+UNIT_LIBS := $(SG13_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach m,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(SG13_LIB)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+unit-size:
+	$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 synth
+	python3 scripts/unit_size/unit_size.py $(UNITS)/1_2_yosys.v $(UNIT_LIBS) --csv $(BUILD)/unit_size.csv
+	yosys -q -p "read_rtlil $(UNITS)/1_1_yosys_canonicalize.rtlil; hierarchy -top jessore_pdet; proc; opt; wreduce; alumacc; opt -full; memory -nomap; opt_clean; write_json $(BUILD)/rtl_coarse.json"
+	python3 scripts/unit_size/rtl_ops.py $(BUILD)/rtl_coarse.json --csv $(BUILD)/rtl_ops.csv
+	@column -t -s, $(BUILD)/unit_size.csv
+	@column -t -s, $(BUILD)/rtl_ops.csv
