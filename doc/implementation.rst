@@ -191,6 +191,122 @@ Synthesis
 
 The flow's Yosys script maps the RTL flat, with the area script of ABC. Every flip-flop cell carries the ``keep`` attribute from the moment the RTL is read (``flow/synth_keep.tcl``), so synthesis merges no two registers that hold equal values, such as the lanes' interval bits, duplicated valid stages and the sign bits of saturated sums. Each register of the RTL then has a flip-flop of its own name in the netlist, and the comparison with the RTL proves every next state without a list of merged registers. Flip-flops are still enable-folded, and those with a constant value are still removed. With the merged registers kept, the scan flops rose from 5,747 (run route-2) to 5,760 (run route-3).
 
+Size by unit
+~~~~~~~~~~~~
+
+``make unit-size`` runs the flow's own synthesis again with the hierarchy kept (variant ``units``, same mapping and ABC script) and counts every unit's cells, cell area and flip-flops through its submodules (``scripts/unit_size/unit_size.py``). ABC's buffers are counted apart, since the floorplan step removes them, and the SRAM wrappers' read registers count with the unit that holds the wrapper. A second pass reads Yosys's coarse netlist of the same RTL and gives each unit's register bits, register-array bits, multipliers, adders and mux bits (``scripts/unit_size/rtl_ops.py``), which name the cause of a large unit. With the hierarchy kept, synthesis gives 47,525 cells without buffers, against 44,733 for the flat netlist that the flow places, so the table gives each unit's share rather than its placed count.
+
+.. list-table:: Cells by unit, release 1.1 RTL (commit ``8962be1``), hierarchy kept, typical-corner areas
+   :header-rows: 1
+
+   * - unit
+     - estimate
+     - cells
+     - ratio
+     - flip-flops
+     - cell area (um2)
+     - cause of the excess
+   * - ``u_fft``
+     - 5,000
+     - 10,215
+     - 2.04
+     - 880
+     - 132,675
+     - twelve 16 x 6 partial products of the twiddle multiply (1,152 multiplier bits, 2,161 XOR cells) with 256 pipeline flip-flops, and 862 register bits in all
+   * - ``u_dechirp``
+     - 2,000
+     - 8,340
+     - 4.17
+     - 547
+     - 100,034
+     - its own complex multiply, two Booth carry-save products of 16 x 16 bits (1,373 XOR cells, 1,486 mux bits of row selects) with 132 flip-flops of sum and carry, the four decimated words (128 bits) and 44 adders of the scheduler and loader (557 bits, 32-bit sample indices)
+   * - ``u_event``
+     - 1,000
+     - 3,372
+     - 3.37
+     - 671
+     - 57,676
+     - the record FIFO, eight 64-bit entries in flip-flops (512 bits), with the 64-bit head and spare registers and a 64-bit read mux of eight (280 mux cells)
+   * - ``u_peak``
+     - 1,500
+     - 3,708
+     - 2.47
+     - 461
+     - 52,005
+     - 461 register bits, of which 66 are the two history banks' read registers, one multiply (136 bits) and 13 adders (186 bits)
+   * - ``u_replay``
+     - 1,500
+     - 3,011
+     - 2.01
+     - 581
+     - 49,628
+     - 581 flip-flops, of which 132 are the four banks' read registers and 194 bits the spill registers, and 16 adders of 32-bit sample indices
+   * - ``u_regs``, ``u_apb``
+     - 2,000
+     - 3,019
+     - 1.51
+     - 581
+     - 48,654
+     - the register map's 579 register bits and the 32-bit read mux (875 mux bits)
+   * - ``u_freq_disc``
+     - 1,500
+     - 2,212
+     - 1.47
+     - 158
+     - 25,885
+     -
+   * - ``g_lane[0..2].u_lane``
+     - 1,900 each
+     - 1,851 each
+     - 0.97
+     - 331 each
+     - 30,424 each
+     -
+   * - ``u_chan_filter``
+     - 3,000
+     - 2,599
+     - 0.87
+     - 341
+     - 37,540
+     -
+   * - ``u_mixer``
+     - 2,000
+     - 2,270
+     - 1.14
+     - 118
+     - 25,715
+     -
+   * - ``u_agc``
+     - 2,000
+     - 1,748
+     - 0.87
+     - 199
+     - 23,654
+     -
+   * - ``u_dsss``
+     - 2,200
+     - 1,326
+     - 0.60
+     - 254
+     - 21,700
+     -
+   * - ``u_power``
+     - 300
+     - 145
+     - 0.48
+     - 38
+     - 3,007
+     -
+   * - total
+     - 29,700
+     - 47,525
+     - 1.60
+     - 5,822
+     - 669,500
+     -
+
+The placed netlist of release 1.1 has 13,105 cells more than the flat synthesized one (44,733 to 57,838). Of these, 5,665 are tie cells (4,356 ``sg13g2_tiehi`` and 1,309 ``sg13g2_tielo``), because the floorplan step gives every tied pin a tie cell of its own: the reset pins of about 4,000 flip-flops without a reset and the SRAMs' BIST, mask and delay pins. The rest are buffers: 278 at the ports and 5,876 from ``repair_design`` in placement, which found 687 nets over the fanout limit of 8, 868 over their slew limit and 82 over their capacitance limit. Scan enable alone reaches 5,774 flip-flops.
+
 Timing repair
 -------------
 
