@@ -81,6 +81,7 @@ class Case:
         self.length = 0
         self.keep = None
         self.regs = []
+        self.history = False
 
     def gap(self, samples):
         self.add(np.zeros(samples, dtype=complex), 0.0)
@@ -301,8 +302,55 @@ def case_chirp_tail():
     return case
 
 
+def constant_table(cos, sin):
+    # every word alike, so that each table read carries gain sqrt(2) and the FFT sums grow
+    return [(model.ADDR_TABLE + 4 * k, ((cos & 0xFFFF) << 16) | (sin & 0xFFFF)) for k in range(256)]
+
+
+def chirp_full(name, seed, dsel, symbols, table, amplitude):
+    # SF7, SF8 and SF9 together, each window load meeting the transforms of the others
+    case = Case(name, seed=seed, noise=20.0)
+    case.history = True
+    case.gap(8 * 8 * dsel)
+    for sf, count, start_bin in zip((7, 8, 9), symbols, (21, 77, 301)):
+        case.add(chirp_wave(sf, dsel, count, start_bin=start_bin), amplitude)
+    case.gap(8 * 16 * dsel)
+    case.regs = common_regs(1024, chirp_threshold=8, repeats=2) + table + [
+        (model.ADDR_CTRL, model.ctrl_word(chirp_sf=7, dsel=dsel))]
+    return case
+
+
+def case_chirp_full_d1():
+    return chirp_full("chirp_full_d1", 1101, 1, (2, 2, 2), constant_table(32767, 32767), 6000)
+
+
+def case_chirp_full_d2():
+    return chirp_full("chirp_full_d2", 1102, 2, (2, 1, 1), constant_table(32767, -32767), 6000)
+
+
+def case_chirp_full_d4():
+    # one SF9 window, with the SF7 and SF8 chirps laid over its symbol
+    case = Case("chirp_full_d4", seed=1104, noise=20.0)
+    case.history = True
+    case.gap(8 * 32)
+    start = case.length
+    case.add(chirp_wave(9, 4, 1, start_bin=301), 4000)
+    case.add(chirp_wave(7, 4, 2, start_bin=21), 4000, at=start)
+    case.add(chirp_wave(8, 4, 1, start_bin=77), 4000, at=start + 2 * 512 * 8)
+    case.gap(8 * 96)
+    case.regs = common_regs(1024, chirp_threshold=8, repeats=2) + constant_table(32767, 32767) + [
+        (model.ADDR_CTRL, model.ctrl_word(chirp_sf=7, dsel=4))]
+    return case
+
+
+def case_chirp_std_d2():
+    # the specified table at the largest amplitude that the adc takes unclipped
+    return chirp_full("chirp_std_d2", 1105, 2, (2, 1, 1), table_regs(), 2047)
+
+
 CASES = [case_workload, case_agc, case_fsk_only, case_dsss_only, case_dsss_slow, case_chirp_sf7,
-         case_chirp_d1, case_chirp_tail]
+         case_chirp_d1, case_chirp_tail, case_chirp_full_d1, case_chirp_full_d2, case_chirp_full_d4,
+         case_chirp_std_d2]
 
 
 # output
@@ -329,6 +377,16 @@ def write_case(case, result, adc, directory):
     write_lines(os.path.join(directory, "events.hex"), ["%016x" % word for word in result["events"]])
     write_lines(os.path.join(directory, "agc.hex"),
                 ["%06x%02x" % (number, code) for number, code in result["agc"]])
+    if case.history:
+        write_lines(os.path.join(directory, "hist.hex"), history_lines(result["windows"]))
+
+
+def history_lines(windows):
+    # the words held after the last window: the bin history keeps 64 windows of each SF
+    held = {}
+    for window in windows:
+        held[window["address"]] = window
+    return ["%02x%08x%08x" % (address, held[address]["h0"], held[address]["h1"]) for address in sorted(held)]
 
 
 def summary(name, adc, result):

@@ -183,6 +183,10 @@ EXPECTED = {
     "chirp_sf7": {"fsk": set(), "dsss": 0, "chirp": {7}},
     "chirp_d1": {"fsk": set(), "dsss": 0, "chirp": {7, 8}},
     "chirp_tail": {"fsk": set(), "dsss": 0, "chirp": {8}},
+    "chirp_full_d1": {"fsk": set(), "dsss": 0, "chirp": {7, 8, 9}},
+    "chirp_full_d2": {"fsk": set(), "dsss": 0, "chirp": {7, 8}},
+    "chirp_full_d4": {"fsk": set(), "dsss": 0, "chirp": {7}},
+    "chirp_std_d2": {"fsk": set(), "dsss": 0, "chirp": {7, 8}},
 }
 
 
@@ -222,7 +226,10 @@ def check_committed():
             adc = case.adc()
             result = model.run({"regs": case.regs, "adc": adc})
             gen_cases.write_case(case, result, adc, os.path.join(scratch, case.name))
-            for name in ("meta.hex", "regs.hex", "adc.hex", "chan.hex", "events.hex", "agc.hex"):
+            names = ["meta.hex", "regs.hex", "adc.hex", "chan.hex", "events.hex", "agc.hex"]
+            if case.history:
+                names.append("hist.hex")
+            for name in names:
                 assert filecmp.cmp(os.path.join(scratch, case.name, name),
                                    os.path.join(committed, case.name, name), shallow=False), (case.name, name)
 

@@ -87,6 +87,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops after floorplanning and stitched into chains after global placement"
 
+# chirp path at full scale, loads against transforms on the table, core reset inside a load
+[[extra_bench]]
+top = "pdet_chirp_tb"
+files = ["tests/pdet_chirp_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=full +case=chirp_full_d1", "+test=full +case=chirp_full_d2", "+test=full +case=chirp_full_d4",
+            "+test=reset_in_load +load=1 +stall=40", "+test=reset_in_load +load=2 +stall=40"]
+
 # record fields that the format leaves at 0: kinds are 1 to 3 and sources 0 to 3
 [[allow]]
 what = "constant_output"
