@@ -39,7 +39,9 @@ export DONT_USE_CELLS = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sd
 # floorplan
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+# ties shared by up to eight pins (flow/ties.tcl), then scan flops
+export SKIP_REPAIR_TIE_FANOUT = 1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
@@ -47,7 +49,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_post.tcl
 export TARGET_UTILIZATION = 52
 export TARGET_ASPECT_RATIO = 1.6
-export PLACEMENT_GROWTH = 1.15
+# standard-cell area from synthesis with scan to placement: port buffers,
+# shared ties and repair (run placement-3: 729,716 to 794,466 um2)
+export PLACEMENT_GROWTH = 1.09
 # standard-cell area from placement to the routed database: clock tree,
 # hold and slew repair (run route-2: 835,000 to 938,067 um2)
 export ROUTE_GROWTH = 1.12

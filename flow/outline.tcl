@@ -53,7 +53,7 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 # The outline was frozen with the RTL. A netlist that moves the measured
 # outline keeps the frozen one, and the report shows both.
 set measured_die [format "%.2f x %.2f" $die_width $die_height]
-if {[info exists ::env(FROZEN_DIE)]} {
+if {[info exists ::env(FROZEN_DIE)] && $::env(FROZEN_DIE) ne ""} {
   lassign $::env(FROZEN_DIE) die_width die_height
   set core_width [expr {$die_width - 2 * $margin_x}]
   set core_height [expr {$die_height - 2 * $margin_y}]
