@@ -18,11 +18,16 @@ module pdet_event #(
 
   localparam int DEPTH = 8;
 
+  // bits only the chirp record sets
+  localparam logic [63:0] CHIRP_ONLY = 64'h00ff_ff00_0000_0000;
+  localparam int          STORED     = 61;
+
   logic               awake;
   logic [SOURCES-1:0] first;
   logic [63:0]        record;
+  logic [STORED-1:0]  entry;
   logic               push;
-  logic [63:0]        fifo [DEPTH];
+  logic [STORED-1:0]  fifo [DEPTH];
   logic [2:0]         write_pointer;
   logic [2:0]         read_pointer;
   logic [3:0]         fifo_count;
@@ -32,7 +37,8 @@ module pdet_event #(
   logic               head_load;
   logic               evt_valid_next;
   logic               spare_valid;
-  logic [63:0]        spare_data;
+  logic [STORED-1:0]  spare_data;
+  logic [STORED-1:0]  head_data;
   logic [3:0]         drop_count;
   logic [16:0]        drop_sum;
 
@@ -56,14 +62,21 @@ module pdet_event #(
   always_comb begin
     record = '0;
     for (int source = 0; source < SOURCES; source++) begin
-      record = record | (src_data[source] & {64{first[source]}});
+      if (source == SOURCES - 1) begin
+        record = record | (src_data[source] & {64{first[source]}});
+      end else begin
+        record = record | (src_data[source] & {64{first[source]}} & ~CHIRP_ONLY);
+      end
     end
   end
+
+  // kinds 1 to 3 and sub-fields up to 5 leave bits 63, 62 and 59 at 0
+  assign entry = {record[61:60], record[58:0]};
 
   // record fifo
   always_ff @(posedge clk) begin
     if (push) begin
-      fifo[write_pointer] <= record;
+      fifo[write_pointer] <= entry;
     end
   end
 
@@ -94,15 +107,17 @@ module pdet_event #(
     if (!rst_n) begin
       evt_valid   <= 1'b0;
       spare_valid <= 1'b0;
-      evt_data    <= '0;
+      head_data   <= '0;
     end else begin
       evt_valid   <= evt_valid_next;
       spare_valid <= evt_valid && !take && (spare_valid || move);
       if (head_load) begin
-        evt_data <= spare_valid ? spare_data : fifo[read_pointer];
+        head_data <= spare_valid ? spare_data : fifo[read_pointer];
       end
     end
   end
+
+  assign evt_data = {2'b00, head_data[60:59], 1'b0, head_data[58:0]};
 
   always_ff @(posedge clk) begin
     if (move) begin

@@ -71,8 +71,10 @@ module pdet_peak
   logic [16:0] mag_b;
   logic [8:0]  index_a;
   logic [8:0]  index_b;
-  logic        take_a;
-  logic        take_b;
+  logic        pick_b;
+  logic [16:0] pick_mag;
+  logic [8:0]  pick_index;
+  logic        take;
   logic [16:0] best_mag;
   logic [8:0]  best_index;
   logic [25:0] mag_sum;
@@ -253,17 +255,16 @@ module pdet_peak
   end
 
   // strongest bin, first in arrival order on a tie
-  assign take_b = (mag_b > mag_a) && (mag_first || (mag_b > best_mag));
-  assign take_a = !take_b && (mag_first || (mag_a > best_mag));
+  assign pick_b     = mag_b > mag_a;
+  assign pick_mag   = pick_b ? mag_b : mag_a;
+  assign pick_index = pick_b ? index_b : index_a;
+  assign take       = mag_first || (pick_mag > best_mag);
 
   always_ff @(posedge clk) begin
     if (mag_valid) begin
-      if (take_b) begin
-        best_mag   <= mag_b;
-        best_index <= index_b;
-      end else if (take_a) begin
-        best_mag   <= mag_a;
-        best_index <= index_a;
+      if (take) begin
+        best_mag   <= pick_mag;
+        best_index <= pick_index;
       end
       mag_sum <= (mag_first ? 26'd0 : mag_sum) + 26'(mag_a) + 26'(mag_b);
     end
@@ -287,13 +288,17 @@ module pdet_peak
     end
   end
 
+  // the sum and the sf hold until the next window's first bin, long after decide3
+  always_comb begin
+    case (window_sf)
+      2'd0:    noise_floor = mag_sum[23:7];
+      2'd1:    noise_floor = mag_sum[24:8];
+      default: noise_floor = mag_sum[25:9];
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (decide1) begin
-      case (window_sf)
-        2'd0:    noise_floor <= mag_sum[23:7];
-        2'd1:    noise_floor <= mag_sum[24:8];
-        default: noise_floor <= mag_sum[25:9];
-      endcase
       threshold_q      <= threshold;
       run_if_candidate <= link ? prev_run_next : 4'd1;
     end

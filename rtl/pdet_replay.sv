@@ -42,11 +42,13 @@ module pdet_replay (
   logic               accept;
   logic [31:0]        req_start;
   logic [11:0]        req_count;
-  logic [31:0]        queue_start [2];
-  logic [11:0]        queue_count [2];
+  logic [31:0]        older_start;
+  logic [11:0]        older_count;
   logic [1:0]         queue_tail;
   logic [1:0]         queue_head;
   logic               queue_filled;
+  logic               first_slot;
+  logic               head_older;
   logic               awake;
   logic [1:0]         window_hold;
 
@@ -213,12 +215,16 @@ module pdet_replay (
     if (!rst_n) begin
       accept        <= 1'b0;
       queue_tail    <= '0;
+      first_slot    <= 1'b0;
       req_pending   <= 1'b0;
       rpl_req_ready <= 1'b0;
     end else begin
       accept <= rpl_req_valid & rpl_req_ready;
       if (accept) begin
         queue_tail <= queue_tail + 2'd1;
+      end
+      if (accept & ~queue_filled) begin
+        first_slot <= queue_tail[0];
       end
       req_pending <= rpl_req_valid | accept | queue_filled;
 
@@ -249,19 +255,25 @@ module pdet_replay (
     end
   end
 
+  // The pins load only while ready is high, so a second request of a burst
+  // waits in them. The first one moves to the older entry as it is accepted
+  // into the empty queue.
   always_ff @(posedge clk) begin
-    req_start <= rpl_req_start;
-    req_count <= rpl_req_count;
-    if (accept) begin
-      queue_start[queue_tail[0]] <= req_start;
-      queue_count[queue_tail[0]] <= req_count;
+    if (rpl_req_ready) begin
+      req_start <= rpl_req_start;
+      req_count <= rpl_req_count;
+    end
+    if (accept & ~queue_filled) begin
+      older_start <= req_start;
+      older_count <= req_count;
     end
   end
 
   // take-up, once the last word of the previous stream is in the output stage
   assign take_up     = queue_filled & ~setup & ~active & ~|flight_valid;
-  assign head_start  = queue_start[queue_head[0]];
-  assign head_count  = queue_count[queue_head[0]];
+  assign head_older  = queue_head[0] == first_slot;
+  assign head_start  = head_older ? older_start : req_start;
+  assign head_count  = head_older ? older_count : req_count;
   assign head_offset = head_start - write_count;
 
   // issue
