@@ -16,6 +16,7 @@
     "rtl/pdet_fsk_lane.sv",
     "rtl/pdet_dsss_corr.sv",
     "rtl/pdet_replay.sv",
+    "rtl/pdet_cmul.sv",
     "rtl/pdet_dechirp.sv",
     "rtl/pdet_fft.sv",
     "rtl/pdet_peak.sv",

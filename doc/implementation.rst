@@ -49,7 +49,10 @@ SRAM input hold
   The macros need up to 1.03 ns of hold on their data pins at the slow corner (two-port ``B_DIN``) and 0.85 ns on address pins, and 0.40 ns and 0.34 ns at the fast corner. A register beside the macro, clocked like the macro, gives far less than that. The SRAM clock pins are therefore clocked about 0.8 ns (slow) and 0.4 ns (fast) ahead of the registers that drive and capture them, by a separate branch of the tree, with delay cells only where the offset is not reached. The lead costs the input paths the same 0.8 ns of setup, which the address and data registers can afford because they are loaded straight from a register stage.
 
 FFT butterfly
-  A 16x16 multiply is about one period at the slow corner. Each of the four partial products of the complex multiply is split over two stages, followed by the add and subtract stage and the halving and saturation stage. With the store read and the twiddle read, about seven cycles pass from read address to write, and the FFT stalls at each stage boundary until the previous stage's writes have completed.
+  A 16x16 multiply is about one period at the slow corner. The complex multiply runs in the shared unit ``u_cmul``, an operand register followed by a radix-4 Booth carry-save stage, and the FFT adds the sum and carry words with its rounding term in the next stage. The add and subtract stage and the halving and saturation stage follow. With the store read and the twiddle read, about seven cycles pass from read address to write, and the FFT stalls at each stage boundary until the previous stage's writes have completed.
+
+Shared multiplier
+  The dechirper and the FFT present their operand three edges after their table grant, together with the table word, so the one table grant a cycle gives each owner its own multiplier cycle. The product returns two edges later with its owner. A dechirped point reaches ``load_data`` six edges after its table grant. The unit runs on the dechirper's clock, whose gate is also open while the FFT is busy.
 
 Channel filter
   One 14x10 multiply and the 27-bit add into the head of the ring take one cycle, once for each of I and Q at every step. Both the tap and the sample of the next step are registered a cycle early, so that the path starts at registers and not at the step counter. With the sample chosen through the counter, the path took 8.5 ns at the slow corner after the tree (run route-3, 0.9 ns short at 8.333 ns on global-route parasitics); with the sample registered, the selection and its fan-out (0.8 ns) leave it.

@@ -52,6 +52,9 @@ All datapath units run on ``clk``. ADC samples arrive at most once every 12 cycl
    * - dechirper
      - ``pdet_dechirp``
      - window scheduler, window loads, downchirp multiply, table port
+   * - complex multiplier
+     - ``pdet_cmul``
+     - ``x * conj(w)`` for the dechirper and the FFT, one product a cycle
    * - FFT
      - ``pdet_fft``
      - in-place radix-2 FFT, FFT store

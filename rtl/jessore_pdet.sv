@@ -143,6 +143,12 @@ module jessore_pdet
   logic [9:0]       twiddle_angle;
   logic             twiddle_grant;
   logic [31:0]      twiddle_data;
+  logic             cmul_request [2];
+  logic [31:0]      cmul_operand [2];
+  logic             product_valid;
+  logic             product_owner;
+  logic [65:0]      product_re;
+  logic [65:0]      product_im;
   logic             fft_buffer_free [2];
   logic             bin_valid;
   logic             bin_first;
@@ -358,6 +364,11 @@ module jessore_pdet
     .twiddle_angle   (twiddle_angle),
     .twiddle_grant   (twiddle_grant),
     .twiddle_data    (twiddle_data),
+    .cmul_request    (cmul_request[0]),
+    .cmul_operand    (cmul_operand[0]),
+    .product_valid   (product_valid && !product_owner),
+    .product_re      (product_re),
+    .product_im      (product_im),
     .table_req       (table_req),
     .table_write     (table_write),
     .table_addr      (table_addr),
@@ -367,6 +378,20 @@ module jessore_pdet
     .missed          (chirp_missed),
     .missed_clear    (chirp_missed_clear),
     .busy            (dechirp_busy)
+  );
+
+  // one multiplier for both owners, on the dechirper's clock, which also runs
+  // while the FFT is busy
+  pdet_cmul u_cmul (
+    .clk           (clk_dechirp),
+    .rst_n         (core_rst_n),
+    .request       (cmul_request),
+    .operand       (cmul_operand),
+    .twiddle       (twiddle_data),
+    .product_valid (product_valid),
+    .product_owner (product_owner),
+    .product_re    (product_re),
+    .product_im    (product_im)
   );
 
   pdet_fft u_fft (
@@ -385,7 +410,10 @@ module jessore_pdet
     .twiddle_read    (twiddle_read),
     .twiddle_angle   (twiddle_angle),
     .twiddle_grant   (twiddle_grant),
-    .twiddle_data    (twiddle_data),
+    .cmul_request    (cmul_request[1]),
+    .cmul_operand    (cmul_operand[1]),
+    .product_re      (product_re),
+    .product_im      (product_im),
     .bin_valid       (bin_valid),
     .bin_first       (bin_first),
     .bin_last        (bin_last),

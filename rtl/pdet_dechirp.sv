@@ -26,6 +26,12 @@ module pdet_dechirp (
   output logic         twiddle_grant,
   output logic [31:0]  twiddle_data,
 
+  output logic         cmul_request,
+  output logic [31:0]  cmul_operand,
+  input  logic         product_valid,
+  input  logic [65:0]  product_re,
+  input  logic [65:0]  product_im,
+
   input  logic         table_req,
   input  logic         table_write,
   input  logic [7:0]   table_addr,
@@ -100,13 +106,6 @@ module pdet_dechirp (
   logic [15:0]        quad_im;
 
   // multiply
-  logic [15:0]        x_re;
-  logic [15:0]        x_im;
-  logic [15:0]        chirp_re;
-  logic [15:0]        chirp_im;
-  logic               product_valid;
-  logic [65:0]        re_save;
-  logic [65:0]        im_save;
   logic [17:0]        re_sum;
   logic [17:0]        im_sum;
   logic [8:0]         out_point;
@@ -279,18 +278,16 @@ module pdet_dechirp (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_valid   <= '0;
-      point_valid   <= '0;
-      product_valid <= 1'b0;
-      load_write    <= 1'b0;
-      tail          <= 1'b0;
-      job_start     <= 1'b0;
+      group_valid <= '0;
+      point_valid <= '0;
+      load_write  <= 1'b0;
+      tail        <= 1'b0;
+      job_start   <= 1'b0;
     end else begin
-      group_valid   <= {group_valid[0], group_ok};
-      point_valid   <= {point_valid[1:0], point_ok};
-      product_valid <= point_valid[2];
-      load_write    <= product_valid;
-      tail          <= product_valid & out_last;
+      group_valid <= {group_valid[0], group_ok};
+      point_valid <= {point_valid[1:0], point_ok};
+      load_write  <= product_valid;
+      tail        <= product_valid & out_last;
       if (tail) begin
         job_start <= 1'b1;
       end else if (job_ready) begin
@@ -319,55 +316,6 @@ module pdet_dechirp (
     end
   end
 
-  // downchirp multiply
-  // the Booth rows of both products are reduced to a registered sum and carry
-  // word, and the add, rounding and saturation follow in the next stage
-  // every row has its sign bit flipped, and the constant row holds the
-  // correction -2^17 * 21845 mod 2^33 with the rounding term and the last two
-  // negation bits at bit 14
-  function automatic logic [17:0] booth_row(input logic [15:0] multiplicand, input logic [2:0] digit,
-                                            input logic negate);
-    logic        one;
-    logic        two;
-    logic        neg;
-    logic [16:0] magnitude;
-    one       = digit[1] ^ digit[0];
-    two       = (digit[2] & ~digit[1] & ~digit[0]) | (~digit[2] & digit[1] & digit[0]);
-    neg       = digit[2] ^ negate;
-    magnitude = one ? {multiplicand[15], multiplicand} : two ? {multiplicand, 1'b0} : 17'd0;
-    booth_row = {neg, magnitude ^ {17{neg}}};
-  endfunction
-
-  function automatic logic [65:0] carry_save(input logic [15:0] left, input logic [15:0] left_by,
-                                             input logic [15:0] right, input logic [15:0] right_by,
-                                             input logic right_negate);
-    logic [32:0] rows [47];
-    logic [17:0] left_row;
-    logic [17:0] right_row;
-    logic        left_neg;
-    logic        right_neg;
-    left_neg  = 1'b0;
-    right_neg = 1'b0;
-    for (int k = 0; k < 8; k++) begin
-      left_row    = booth_row(left, {left_by[2*k+1], left_by[2*k], k == 0 ? 1'b0 : left_by[2*k-1]}, 1'b0);
-      right_row   = booth_row(right, {right_by[2*k+1], right_by[2*k], k == 0 ? 1'b0 : right_by[2*k-1]},
-                              right_negate);
-      rows[2*k]   = (33'({~left_row[16], left_row[15:0]}) << (2*k)) | (k == 0 ? 33'd0 : 33'(left_neg) << (2*k - 2));
-      rows[2*k+1] = (33'({~right_row[16], right_row[15:0]}) << (2*k)) | (k == 0 ? 33'd0 : 33'(right_neg) << (2*k - 2));
-      left_neg    = left_row[17];
-      right_neg   = right_row[17];
-    end
-    rows[16] = 33'h155560000 | {17'd0, left_neg | right_neg, ~(left_neg ^ right_neg), 14'd0};
-
-    // three rows into two until two are left
-    for (int step = 0; step < 15; step++) begin
-      rows[17 + 2*step] = rows[3*step] ^ rows[3*step+1] ^ rows[3*step+2];
-      rows[18 + 2*step] = ((rows[3*step] & rows[3*step+1]) | (rows[3*step] & rows[3*step+2])
-                         | (rows[3*step+1] & rows[3*step+2])) << 1;
-    end
-    carry_save = {rows[45], rows[46]};
-  endfunction
-
   function automatic logic [15:0] sat16(input logic [17:0] value);
     if (value[17] != value[16] || value[17] != value[15]) begin
       sat16 = {value[17], {15{~value[17]}}};
@@ -376,20 +324,14 @@ module pdet_dechirp (
     end
   endfunction
 
-  // the chirp value is held at zero between points, because twiddle_data
-  // changes with every FFT read and would toggle the multiplier
-  assign x_re     = decimated[point_phase[2]][31:16];
-  assign x_im     = decimated[point_phase[2]][15:0];
-  assign chirp_re = point_valid[2] ? twiddle_data[31:16] : 16'd0;
-  assign chirp_im = point_valid[2] ? twiddle_data[15:0] : 16'd0;
+  // downchirp multiply
+  // the point meets its chirp value three edges after the table grant, and
+  // the product returns two edges later as sum and carry words
+  assign cmul_request = point_valid[2];
+  assign cmul_operand = decimated[point_phase[2]];
 
-  always_ff @(posedge clk) begin
-    re_save <= carry_save(x_re, chirp_re, x_im, chirp_im, 1'b0);
-    im_save <= carry_save(x_im, chirp_re, x_re, chirp_im, 1'b1);
-  end
-
-  assign re_sum = 18'((re_save[65:33] + re_save[32:0]) >> 15);
-  assign im_sum = 18'((im_save[65:33] + im_save[32:0]) >> 15);
+  assign re_sum = 18'((product_re[65:33] + product_re[32:0] + 33'd16384) >> 15);
+  assign im_sum = 18'((product_im[65:33] + product_im[32:0] + 33'd16384) >> 15);
 
   function automatic logic [8:0] bitrev(input logic [8:0] value, input logic [1:0] sf);
     logic [8:0] reversed;

@@ -17,7 +17,11 @@ module pdet_fft (
   output logic        twiddle_read,
   output logic [9:0]  twiddle_angle,
   input  logic        twiddle_grant,
-  input  logic [31:0] twiddle_data,
+
+  output logic        cmul_request,
+  output logic [31:0] cmul_operand,
+  input  logic [65:0] product_re,
+  input  logic [65:0] product_im,
 
   output logic        bin_valid,
   output logic        bin_first,
@@ -77,31 +81,9 @@ module pdet_fft (
   logic [2:0]         swap;
   logic [31:0]        bank_data [2];
   logic [31:0]        operand_a;
-  logic [31:0]        operand_b;
-  logic [31:0]        twiddle;
-  logic signed [15:0] b_re;
-  logic signed [15:0] b_im;
-  logic signed [5:0]  cos_top;
-  logic signed [5:0]  cos_mid;
-  logic signed [5:0]  cos_bottom;
-  logic signed [5:0]  sin_top;
-  logic signed [5:0]  sin_mid;
-  logic signed [5:0]  sin_bottom;
-  logic signed [21:0] re_cos_top;
-  logic signed [20:0] re_cos_mid;
-  logic signed [20:0] re_cos_bottom;
-  logic signed [21:0] im_sin_top;
-  logic signed [20:0] im_sin_mid;
-  logic signed [20:0] im_sin_bottom;
-  logic signed [21:0] im_cos_top;
-  logic signed [20:0] im_cos_mid;
-  logic signed [20:0] im_cos_bottom;
-  logic signed [21:0] re_sin_top;
-  logic signed [20:0] re_sin_mid;
-  logic signed [20:0] re_sin_bottom;
   logic [31:0]        a_product;
-  logic signed [32:0] rotated_re;
-  logic signed [32:0] rotated_im;
+  logic [32:0]        rotated_re;
+  logic [32:0]        rotated_im;
   logic signed [17:0] t_re;
   logic signed [17:0] t_im;
   logic [31:0]        a_rotated;
@@ -256,55 +238,26 @@ module pdet_fft (
     end
   end
 
-  // operands and twiddle meet three edges after the grant
+  // operands and twiddle meet three edges after the grant, and operand b
+  // leaves for the multiplier
   assign bank_data[0] = job_buffer_q ? store_rdata[2] : store_rdata[0];
   assign bank_data[1] = job_buffer_q ? store_rdata[3] : store_rdata[1];
 
+  assign cmul_request = valid[2];
+  assign cmul_operand = swap[2] ? bank_data[0] : bank_data[1];
+
   always_ff @(posedge clk) begin
     operand_a <= swap[2] ? bank_data[1] : bank_data[0];
-    operand_b <= swap[2] ? bank_data[0] : bank_data[1];
-    if (valid[2]) begin
-      twiddle <= twiddle_data;
-    end
+    a_product <= operand_a;
   end
 
-  // first half of the multiply, twiddle split into a signed top slice and two unsigned 5-bit slices
-  assign b_re       = operand_b[31:16];
-  assign b_im       = operand_b[15:0];
-  assign cos_top    = twiddle[31:26];
-  assign cos_mid    = {1'b0, twiddle[25:21]};
-  assign cos_bottom = {1'b0, twiddle[20:16]};
-  assign sin_top    = twiddle[15:10];
-  assign sin_mid    = {1'b0, twiddle[9:5]};
-  assign sin_bottom = {1'b0, twiddle[4:0]};
+  // product two edges later, with the rounding term
+  assign rotated_re = product_re[65:33] + product_re[32:0] + 33'd16384;
+  assign rotated_im = product_im[65:33] + product_im[32:0] + 33'd16384;
 
   always_ff @(posedge clk) begin
-    re_cos_top    <= b_re * cos_top;
-    re_cos_mid    <= b_re * cos_mid;
-    re_cos_bottom <= b_re * cos_bottom;
-    im_sin_top    <= b_im * sin_top;
-    im_sin_mid    <= b_im * sin_mid;
-    im_sin_bottom <= b_im * sin_bottom;
-    im_cos_top    <= b_im * cos_top;
-    im_cos_mid    <= b_im * cos_mid;
-    im_cos_bottom <= b_im * cos_bottom;
-    re_sin_top    <= b_re * sin_top;
-    re_sin_mid    <= b_re * sin_mid;
-    re_sin_bottom <= b_re * sin_bottom;
-    a_product     <= operand_a;
-  end
-
-  // second half of the multiply, partial products and rounding
-  assign rotated_re = (33'(re_cos_top) <<< 10) + (33'(re_cos_mid) <<< 5) + 33'(re_cos_bottom)
-                    + (33'(im_sin_top) <<< 10) + (33'(im_sin_mid) <<< 5) + 33'(im_sin_bottom)
-                    + 33'sd16384;
-  assign rotated_im = (33'(im_cos_top) <<< 10) + (33'(im_cos_mid) <<< 5) + 33'(im_cos_bottom)
-                    - (33'(re_sin_top) <<< 10) - (33'(re_sin_mid) <<< 5) - 33'(re_sin_bottom)
-                    + 33'sd16384;
-
-  always_ff @(posedge clk) begin
-    t_re      <= 18'(rotated_re >>> 15);
-    t_im      <= 18'(rotated_im >>> 15);
+    t_re      <= 18'(rotated_re >> 15);
+    t_im      <= 18'(rotated_im >> 15);
     a_rotated <= a_product;
   end
 
