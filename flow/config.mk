@@ -55,8 +55,8 @@ export PLACEMENT_GROWTH = 1.09
 # standard-cell area from placement to the routed database: clock tree,
 # hold and slew repair (run route-2: 835,000 to 938,067 um2)
 export ROUTE_GROWTH = 1.12
-# outline frozen with the rtl (commit 3d7266f, run route-4)
-export FROZEN_DIE = 2396.16 1496.88
+# outline frozen with the rtl of release 2.0 (commit 1210c99, run placement-4)
+export FROZEN_DIE = 2287.68 1428.84
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl

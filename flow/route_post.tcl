@@ -82,10 +82,14 @@ proc repair_round {round} {
   set block [ord::get_db_block]
   set before [netlist_state]
 
+  # Nets measured over 85% get their buffer before repair_design, which
+  # splits a long routed net from estimates with sg13g2_buf_1 cells. In
+  # release 1.1 the last of two such cells drove 196 um to
+  # u_fft.u_store3.u_macro/B_DIN[15], which read 142.6% once rerouted.
   global_route -start_incremental
+  buffer_slow_nets $round 0.85
   log_cmd repair_design -verbose -slew_margin 25 -cap_margin 25
   buffer_sram_outputs $round
-  buffer_slow_nets $round 0.85
   if {[sta::worst_slack -max] < 0} {
     repair_timing_helper -setup -skip_buffering
   }
