@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began. Each finding was shown with a concrete failing case, and the plan was changed for every one. A second review of the plan added cases S1 to S5. The test or run named last covers the finding: runs are the testbench's (``+test=NAME``), and flow runs are recorded under ``runs/``.
+The plan was reviewed against the requirements before design work began. Each finding was shown with a concrete failing case, and the plan was changed for every one. A second review of the plan added cases S1 to S5, and a review of the plan for release 2.0 added A1 to A3. The test or run named last covers the finding: runs are the testbench's (``+test=NAME``), and flow runs are recorded under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,18 @@ The plan was reviewed against the requirements before design work began. Each fi
      - serious
      - An 8-entry FIFO. The newest record of a detector is dropped, and a sticky ``STATUS.evt_overflow`` with ``EVT_DROPS`` counts the loss.
      - ``test=overflow``
+   * - A1
+     - A multiplier that drops the top bit of a 17-bit pre-adder sum a + b shows only when a and b share a sign and their sum passes 32,767, which the locked cases may never reach, and a locked testbench cannot take the better test that a surviving mutant needs.
+     - serious
+     - The testbench and its cases stay locked, and the tests of the new logic go into a second testbench of the same top, which counts for coverage and mutants.
+     - ``pdet_chirp_tb``: full-scale chirps at D = 1, 2 and 4, loads granted in the cycle after an FFT grant, core resets inside a load (:doc:`verification`, Chirp bench)
+   * - A2
+     - A new outline places every SRAM, pin and strap again, so a revision B built on it is no ECO of release 1.1's revision A.
+     - serious
+     - Release 2.0 replaces release 1.1 as a whole, both revisions, with revision B the timing ECO of release 2.0's revision A; pins keep their sides and order, and release 1.1 stays buildable from its commit.
+     - revision B's ``frozen`` check against release 2.0's revision A, and the integration tables from release 2.0's database (not yet run)
+   * - A3
+     - Idle power is the trunk, the gates' clock pins and the always-clocked logic, which the recovery hardly touches, so the idle ratio rises as workload power falls.
+     - minor
+     - The idle ratio is measured after each recovery change, and the trunk and the always-clocked logic are candidates too.
+     - ``make idle-power`` on the database of run placement-4 and in release 2.0

@@ -97,38 +97,49 @@ In ``shift`` the scan inputs and outputs get 40% of the 20 ns shift period each 
 Floorplan
 ---------
 
-The outline is computed by ``flow/outline.tcl`` from the synthesized cell area, at 52% utilization (standard cells and SRAMs over the core area, without fill or taps) on the routed database and an aspect ratio of 1.6:1. ABC's buffers are removed before the area is measured, because the floorplan step removes them too. The scan flops' extra area is added, then the growth from that netlist to the placed cells (port buffers, ties and repair, ``PLACEMENT_GROWTH`` = 1.15, run placement-2) and from the placed to the routed cells (clock tree, hold and slew repair, ``ROUTE_GROWTH`` = 1.12, run route-2: 835,000 to 938,067 um2). ``make check-floorplan`` judges a placed database by its utilization projected with ``ROUTE_GROWTH``, and ``make check-floorplan-routed`` the routed database by its own. The macro places and blockages are computed by ``flow/floorplan.tcl``.
+The outline is computed by ``flow/outline.tcl`` from the synthesized cell area, at 52% utilization (standard cells and SRAMs over the core area, without fill or taps) on the routed database and an aspect ratio of 1.6:1. ABC's buffers are removed before the area is measured, because the floorplan step removes them too. The scan flops' extra area is added, then the growth from that netlist to the placed cells (port buffers, ties and repair, ``PLACEMENT_GROWTH`` = 1.09, run placement-3; 1.15 in release 1.1, run placement-2) and from the placed to the routed cells (clock tree, hold and slew repair, ``ROUTE_GROWTH`` = 1.12, run route-2: 835,000 to 938,067 um2). ``make check-floorplan`` judges a placed database by its utilization projected with ``ROUTE_GROWTH``, and ``make check-floorplan-routed`` the routed database by its own. The macro places and blockages are computed by ``flow/floorplan.tcl``.
+
+The floorplan step ties up to eight pins, the fanout limit, to one tie cell (``flow/ties.tcl``), in name order, so that a group holds bits of one register or one macro. The stock repair gives every tied pin a cell of its own, which in release 1.1 made 5,656 tie cells for the reset pins of about 4,000 flip-flops without a reset and the SRAMs' BIST, mask and delay pins. The one tie that drives the constant output ports keeps them, because a port cannot be moved to another net in that step.
 
 .. list-table:: Outline
    :header-rows: 1
 
    * - figure
      - run placement-2
-     - run route-4
+     - run route-4 (release 1.1)
+     - run placement-4 (release 2.0)
    * - standard-cell area after synthesis, without ABC buffers
      - 644,353 um2
      - 645,818 um2
+     - 557,968 um2
    * - scan flop increase
      - 83,419 um2
      - 83,898 um2
+     - 79,355 um2
    * - growth allowed for
      - 1.15 (to placement)
      - 1.288 (1.15 x 1.12, to routing)
+     - 1.221 (1.09 x 1.12, to routing)
    * - SRAM area
+     - 852,412 um2
      - 852,412 um2
      - 852,412 um2
    * - core
      - 2,292.48 x 1,417.50 um
      - 2,360.64 x 1,459.08 um
+     - 2,252.16 x 1,391.04 um
    * - die
      - 2,328.00 x 1,455.30 um (1.600:1)
      - 2,396.16 x 1,496.88 um (1.601:1)
+     - 2,287.68 x 1,428.84 um (1.601:1)
    * - placed cells and their area
      - 58,313 cells, 836,783 um2 (52.0%)
      - 57,792 cells, 833,457 um2 (48.9%)
+     - 44,038 cells, 692,972 um2 (49.3%)
    * - routed cells and their area
      - 61,495 cells, 938,067 um2 (55.1%, run route-2)
      - 61,188 cells, 935,931 um2 (51.9%)
+     - not yet routed
 
 The main flow runs from west to east. The front end on the west feeds the discriminator, the lanes and the DSSS correlator, and writes the replay buffer. The FFT store sits as a sandwich on the south edge: F0 and F1 on the edge (MX, pins up), F2 and F3 above them (R0, pins down), with a 220 um channel between the rows for the butterfly, the FFT addressing and the port muxes. The table T sits at the west end of that channel. The replay buffer forms a second sandwich on the north edge at the east: R0 and R1 on the edge (R0, pins down), R2 and R3 below them (MX, pins up), with a 160 um channel for the bank registers, the read mux and the replay output, whose ``rpl_*`` pins sit at the channel's east mouth. The bin history H0 and H1 takes the west end of these rows. The middle band between the sandwiches faces only pinless macro edges and holds the dechirper, the scheduler, the event arbiter with ``evt_*`` at its east mouth, and the clock root with every clock gate.
 
@@ -193,6 +204,8 @@ Synthesis
 ---------
 
 The flow's Yosys script maps the RTL flat, with the area script of ABC. Every flip-flop cell carries the ``keep`` attribute from the moment the RTL is read (``flow/synth_keep.tcl``), so synthesis merges no two registers that hold equal values, such as the lanes' interval bits, duplicated valid stages and the sign bits of saturated sums. Each register of the RTL then has a flip-flop of its own name in the netlist, and the comparison with the RTL proves every next state without a list of merged registers. Flip-flops are still enable-folded, and those with a constant value are still removed. With the merged registers kept, the scan flops rose from 5,747 (run route-2) to 5,760 (run route-3).
+
+ABC's area script stays for release 2.0. On the release 2.0 RTL the speed script (``ABC_AREA`` = 0) mapped 4% fewer cells for 6% more area, and placed gave more cells (44,483 against 44,038), more area and 66 endpoints up to 0.721 ns short in the channel filter, where the area script misses only the port paths that the tree closes. Yosys's Booth mapping (``-booth``) saved 157 cells (0.4%), within the spread between runs, on the few small multipliers left outside ``u_cmul`` (run placement-4).
 
 Size by unit
 ~~~~~~~~~~~~
@@ -310,6 +323,42 @@ Size by unit
 
 The placed netlist of release 1.1 has 13,105 cells more than the flat synthesized one (44,733 to 57,838). Of these, 5,665 are tie cells (4,356 ``sg13g2_tiehi`` and 1,309 ``sg13g2_tielo``), because the floorplan step gives every tied pin a tie cell of its own: the reset pins of about 4,000 flip-flops without a reset and the SRAMs' BIST, mask and delay pins. The rest are buffers: 278 at the ports and 5,876 from ``repair_design`` in placement, which found 687 nets over the fanout limit of 8, 868 over their slew limit and 82 over their capacitance limit. Scan enable alone reaches 5,774 flip-flops.
 
+Release 2.0 changes every unit above 1.5 times its estimate, or gives the reason for none. Each change is measured with ``make unit-size`` and passes the locked testbench and the chirp bench unchanged (run placement-4). The count moves by about 25 cells between runs of the same RTL.
+
+.. list-table:: Units above 1.5 times their estimate, release 1.1 and release 2.0 (cells, hierarchy kept)
+   :header-rows: 1
+
+   * - unit
+     - release 1.1
+     - release 2.0
+     - change, or reason for none
+   * - ``u_fft``, ``u_dechirp``, ``u_cmul``
+     - 18,555
+     - 12,750
+     - One complex multiplier, ``u_cmul``, serves both (Timing budgets, Shared multiplier). The FFT loses its twelve partial products and their pipeline, the dechirper its Booth products.
+   * - ``u_event``
+     - 3,372
+     - 3,178
+     - The FIFO and the output stage store the 61 bits that a record can set (bits 63, 62 and 59 are 0 in every record), and bits 55 to 40 come only from the chirp source. Ten records of 61 bits with their write enables and the read mux of eight remain, about 2,000 cells, which the fixed depth and format need without an SRAM.
+   * - ``u_peak``
+     - 3,708
+     - 3,676
+     - The noise floor is selected from the window sum by the SF instead of registered, since both hold from the decision until the next window's first bin, and the strongest bin is found with two comparators instead of three. The record registers stay, because a record can wait longer than a window, and the 17 x 8 multiply cannot be made serial without changing the latency at the pins.
+   * - ``u_replay``
+     - 3,011
+     - 2,927
+     - The two-entry request queue becomes one entry beside the pin registers, which load only while ``rpl_req_ready`` is high. The output stage, the write word kept across a reset and the setup registers are needed by the specification or by timing.
+   * - ``u_regs``, ``u_apb``
+     - 3,019
+     - 3,039
+     - None. The register map's registers, their write enables and the read mux remain. A decode on fewer address bits measured 3 cells more, and the table and unit address copies are needed while a table request waits across an APB reset.
+   * - ``u_freq_disc``
+     - 2,212
+     - 2,212
+     - None, at 1.47 times its estimate. Its multiply is already bit-serial, and a smaller loop would make the discriminator slower at the pins.
+
+With the hierarchy kept the units total 41,417 cells, against 47,525 in release 1.1 and 29,700 in the estimates. Flat, synthesis gives 37,186 cells without ABC's buffers (44,722 in release 1.1), and placement 44,038 with 669 tie cells (run placement-4).
+
 Timing repair
 -------------
 
@@ -317,7 +366,7 @@ After the tree the constraints are read again with propagated clocks, because th
 
 Global routing's estimate misses the detours that detailed routing takes round the SRAM rows: in run route-2, 78 pins came out over the 1.0 ns slew limit at the slow corner (up to 1.5 ns, on port buffers 150 to 250 um from their pins and on flops that drive SRAM pins across a row) and one SRAM output over its 64 fF, although repair at global route had met both with 20% to spare. After detailed routing, ``flow/route_post.tcl`` therefore repairs against the routed wires, timed as sign-off times them. The wires are extracted once with the platform's rules (the same rules and via resistances that sign-off uses), and the slow and fast corners read that SPEF with its capacitance unit at 1.12 and 0.88 (``flow/extract.tcl``). The constraints are then read again, so that the port budgets count from the clock arrivals on the extracted tree. Until run route-5 the flow read the nominal SPEF at both corners with the constraints read before it, and its last slack was 0.25 ns above sign-off's at the slow corner.
 
-Each round repairs slew and capacitance with a 25% margin, then setup and hold. ``repair_design`` finds a long routed net over its margin but does not buffer it, since it estimates the wire of a net it would rebuffer without a route (``EST-0027``). In route-5 a ``sg13g2_nand2_2`` drove 0.20 pF over 480 um to two loads and reached 0.996 ns of slew at sign-off's slow corner. Every signal net that still has an input above 85% of its slew limit (1.0 ns, or 0.595 ns on an SRAM pin) therefore gets a ``sg13g2_buf_8`` beside its driver for all of its loads, and an SRAM output that loads more than 48 fF gets a ``sg13g2_buf_4`` beside its pin. The new and resized cells are legalized, the wires of every net whose pins changed or moved are taken off and routed again with antenna repair, and the wires are extracted again. Rounds repeat, up to three, while a pin is above 85% of a slew or capacitance limit or hold is missed. The rule for the hand-off is 90% at every corner (``scripts/electrical_margin``), which leaves room for the ECO stages' own rerouting.
+Each round repairs slew and capacitance with a 25% margin, then setup and hold. ``repair_design`` finds a long routed net over its margin but does not buffer it, since it estimates the wire of a net it would rebuffer without a route (``EST-0027``). In route-5 a ``sg13g2_nand2_2`` drove 0.20 pF over 480 um to two loads and reached 0.996 ns of slew at sign-off's slow corner. Every signal net that still has an input above 85% of its slew limit (1.0 ns, or 0.595 ns on an SRAM pin) therefore gets a ``sg13g2_buf_8`` beside its driver for all of its loads, and an SRAM output that loads more than 48 fF gets a ``sg13g2_buf_4`` beside its pin. The new and resized cells are legalized, the wires of every net whose pins changed or moved are taken off and routed again with antenna repair, and the wires are extracted again. Rounds repeat, up to three, while a pin is above 85% of a slew or capacitance limit or hold is missed. Since release 2.0 the nets measured over 85% are buffered before ``repair_design`` runs, because ``repair_design`` splits a long routed net from estimates with ``sg13g2_buf_1`` cells. In release 1.1 round 1 put two of them on the net of ``u_fft.u_store3.u_macro/B_DIN[15]``, whose driver stood 441 um from the pin, and the last drove 196 um to the pin, which read 142.6% of its limit once rerouted. Round 2 then gave that net a ``sg13g2_buf_8``. The net of ``B_DIN[6]`` was split the same way, read 132.2% after round 2 and got its ``sg13g2_buf_8`` in round 3. The rule for the hand-off is 90% at every corner (``scripts/electrical_margin``), which leaves room for the ECO stages' own rerouting.
 
 In run route-6 the routed base run read -0.167 ns at 8.333 ns before repair, timed as sign-off times it, where route-5 had read +0.104 ns on the nominal extraction. Three rounds (221, 30 and 3 cells added, resized or moved) left setup at +0.214 ns, hold at +9 ps and the worst input at 82.0% of its slew limit (``u_replay.u_bank3.u_macro/A_MEN``). The rounds cost 46 minutes of the 94 that detailed routing took, since each reroute runs the router's passes over the whole block. On revision A's database the flow's routed timing and sign-off's agree within 1 ps at every corner in both modes (``runs/route-6.rst``). Release 1.1 rebuilt the same database; its rounds name their worst input, which after rounds 1 and 2 was a data input of the FFT store ``u_fft.u_store3`` (``B_DIN[15]`` at 142.6% and ``B_DIN[6]`` at 132.2% of its slew limit), and the flow's routed timing agrees with sign-off's within 1 ps on both revisions of the release (``runs/release-1.1.rst``).
 

@@ -12,7 +12,9 @@ The specification is in `doc/` (reStructuredText): `specification.rst` (the desi
 
 Release 1.1 is commit `8962be1`, recorded in `runs/release-1.1.rst`: one `make signoff` in a fresh clone with an empty `build/` and the lock beside it rebuilt both revisions from the RTL to GDS, exited 0 and ended RELEASE CHECKS PASS. Its sign-off ended SIGNOFF PASS for revision A (`signoff/jessore_pdet.toml`, 30 checks passed, `lock` compared, 8.68 ns) and for revision B (`signoff/jessore_pdet_b.toml`, 31 checks passed with `frozen` and `lock`, 8.333 ns); both `record` checks passed against `runs/signoff.csv` (17 of 17 and 18 of 18), sign-off's DRC passed on the base run's own database, and every own check and view passed on both databases. The release rebuilt the databases of run route-6 (`runs/route-6.rst`, flow of commit `beb2baf`) exactly. Against release 1.0 (commit `86a8d01`, `runs/release-1.0.rst`) it brings the hand-off corrections: rail stacks drawn legal in the floorplan step, post-route repair and both ECO stages timed as sign-off times each corner, slew and capacitance repaired to 85% of their limits, an abstract with pin access, and own checks for slew and capacitance margin and per-corner routed timing (table in `runs/release-1.1.rst`, Against release-1.0).
 
-The RTL is frozen at commit `3d7266f` (see `doc/specification.rst`, RTL freeze). The base run closes revision A on its own figures; revision A is the base run with its ECO stage at 8.68 ns (`make reva`: 8 hold buffers added), and revision B is revision A after the ECO stage at 120 MHz (`make revb`), which found nothing to repair. Every figure below comes from release 1.1 unless a row names another run.
+Release 2.0, the area recovery, is not yet signed off, and release 1.1 stays the signed-off design until it is. Its RTL is frozen at commit `1210c99` (`doc/specification.rst`, RTL freeze): one complex multiplier for the dechirper and the FFT, a narrower event FIFO and a smaller peak finder and replay queue, with the function unchanged under the locked testbench and a second testbench for the new logic (`tests/pdet_chirp_tb.sv`). The floorplan step now ties up to eight pins to one tie cell. Placed, the design has 44,038 cells (57,838 in release 1.1) on a die of 2,287.68 x 1,428.84 um, and after the clock tree and its repair it meets setup at 8.333 ns with +0.029 ns and hold with +0.091 ns (`runs/placement-4.rst`, cells by unit in `runs/area-1.rst` and `doc/implementation.rst`, Size by unit). The main branch builds release 2.0, and `runs/signoff.csv` still holds release 1.1's figures, so `make signoff` on it fails sign-off's `record` check until a run with `SIGNOFF_ARGS=--record` renews them. Release 1.1 is rebuilt by `make signoff` in a checkout of commit `8962be1`.
+
+The RTL of release 1.1 is frozen at commit `3d7266f`. Its base run closes revision A on its own figures; revision A is the base run with its ECO stage at 8.68 ns (`make reva`: 8 hold buffers added), and revision B is revision A after the ECO stage at 120 MHz (`make revb`), which found nothing to repair. Every figure below comes from release 1.1 unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -46,13 +48,15 @@ Closed: specification, reference model, full RTL with all units and all 11 SRAMs
 
 Open:
 
-- Listed in `signoff/pending`: the design is about twice the planned cell count (61,333 routed cells against about 31,000). Every unit came out larger than its estimate (the FFT about 12,000 cells, the dechirper 7,000, the event FIFO 3,000), and `LANES` is already at its minimum of 3.
+- Listed in `signoff/pending`: the design is above the planned cell count. Release 1.1 routes 61,333 cells, and release 2.0 places 44,038 (run placement-4) against about 31,000 (29,000 to 35,000 accepted). The three attempts and what limits the count are in the pending row and in `doc/implementation.rst`, Size by unit.
+- Release 2.0: routing, both revisions' ECO stages and sign-off, the own checks and views, the idle ratio, the integration tables from its database, and the release run itself.
 
 Weaknesses found and listed:
 
 - A replay request that waits for unwritten samples keeps the replay gate open (2 to 5 mW).
-- Six mutants survive, each named in `doc/verification.rst` with why no test at the pins can show it. The testbench reaches no state inside the design, because sign-off runs it on the netlists too.
-- The three repair rounds after detailed routing take 46 minutes in route-6, since each reroute runs the router's passes over the whole block. After the first and second rounds a data input of the FFT store `u_fft.u_store3` still read 142.6% (`B_DIN[15]`) and 132.2% (`B_DIN[6]`) of its slew limit, which the third round mended (`runs/release-1.1.rst`, Flow).
+- Six mutants survive in release 1.1 and four in release 2.0's RTL, each named in `doc/verification.rst` with why no test at the pins can show it. The testbench reaches no state inside the design, because sign-off runs it on the netlists too.
+- The three repair rounds after detailed routing take 46 minutes in route-6, since each reroute runs the router's passes over the whole block. After the first and second rounds a data input of the FFT store `u_fft.u_store3` still read 142.6% (`B_DIN[15]`) and 132.2% (`B_DIN[6]`) of its slew limit, which the third round mended (`runs/release-1.1.rst`, Flow). The cause was `repair_design` splitting those long nets with `sg13g2_buf_1` cells from estimates in round 1; since release 2.0 the nets measured over 85% are buffered before it runs (`doc/implementation.rst`, Timing repair), which no routed run has tried yet.
+- The chirp bench cannot reach the dechirper's saturation or a product sum of 2^31 or more from the pins, and the model's table lookup returns +32,768 where the specification negates -32,768 to itself (`doc/verification.rst`, Chirp bench).
 - The pin-access check routes to every pin and strap, but its routes end on the pins' own layer, so a via dropped onto a pin from the layer above is not exercised. The detailed router warns 103 times, once for each of the 103 Metal2 pins, that no track passes through the centre of the pin (DRT-0422), since the test top lies half a pitch off the block's Metal2 tracks on purpose; it still routes every one. The covering of cell and SRAM shapes inside a pin window has found none to cover in this design, so that path of the abstract writer has not run on real data.
 - The slew and capacitance margin check judges the 6,629 pins that STA leaves out of its capacitance check (constant nets and unloaded outputs) by the project's own Liberty reading alone.
 - Fanout is at its limit of 8 on some nets (sign-off's `electrical`, 8 of at most 8).
