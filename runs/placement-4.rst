@@ -112,4 +112,37 @@ the changes to the event, peak and replay units). Only the Booth rows get fewer,
 compression tree stays about as large, and the pre-adder adds 36
 flip-flops, so it is not taken and its placed timing was not run.
 
-Not run here: routing, sign-off and the idle ratio of this database.
+Idle ratio
+----------
+
+``make idle-power`` on this run's tree database, with placement
+parasitics, first read 73.6% with negative workload power in some
+branches. OpenSTA's VCD reader took the identifier of a testbench real
+variable, ``#2$`` after the value ``r907031.356``, for a timestamp, so the
+values after it in the first block were dated 2 ps and 8,355 constant pins
+read a duty of 12.3. The script now drops real variables from the dump
+before it is read (``scripts/idle_power/run.sh``). Release 1.1's
+identifiers happened not to start with ``#``. Measured again:
+
+.. list-table:: Idle power after the tree, typical corner, placement parasitics
+   :header-rows: 1
+
+   * - database
+     - idle (mW)
+     - workload window (mW)
+     - ratio
+   * - release 1.1, ``4_cts.odb``
+     - 4.092
+     - 57.361
+     - 7.1%
+   * - placement-4, ``4_cts.odb``
+     - 4.100
+     - 54.538
+     - 7.5%
+
+Idle power is the ``clk`` trunk with the gates' clock pins (3.58 mW) and
+the ``apb_pclk`` branch (0.32 mW), which the recovery leaves as they were,
+while the workload window falls by 5%. The ratio stays well under the 15%
+limit (finding A3).
+
+Not run here: routing and sign-off of this database.

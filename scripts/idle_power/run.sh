@@ -73,6 +73,14 @@ for run in idle workload; do
   fi
 done
 [ $status -eq 0 ] || { echo "IDLE POWER FAIL: simulation"; exit 1; }
+
+# The testbench's real variables leave the dump. OpenSTA's reader takes the
+# identifier after a real value for a timestamp when it starts with '#', so
+# "r907031.356 #2$" set the time to 2 ps for the rest of the first block and
+# gave 8,355 constant pins a duty of 12.3.
+for run in idle workload; do
+  sed -i -e '/^ *\$var real /d' -e '/^r/d' "$out/$run.vcd"
+done
 simulated=$(date +%s)
 
 # power of each window
