@@ -106,4 +106,4 @@ The plan was reviewed against the requirements before design work began. Each fi
      - Idle power is the trunk, the gates' clock pins and the always-clocked logic, which the recovery hardly touches, so the idle ratio rises as workload power falls.
      - minor
      - The idle ratio is measured after each recovery change, and the trunk and the always-clocked logic are candidates too.
-     - ``make idle-power`` on the database of run placement-4 and in release 2.0
+     - ``make idle-power`` after the tree: 7.5% on run placement-4 against 7.1% for release 1.1's RTL; on the routed revisions of release 2.0 in its own checks

@@ -391,6 +391,8 @@ Idle power
 
 The idle target of :doc:`specification` (clock running, no strobes) is measured on the gate-level netlist of a database, with the method of the sign-off power figure. The activity comes from the testbench's own runs on the netlist, and power is reported at the typical corner (``typ_1p20V_25C``) in the ``func`` mode of the SDC, with its loads, drivers and clock periods. ``scripts/idle_power/run.sh`` writes the netlist, builds it in Verilator with the testbench and ``scripts/idle_power/power_top.sv``, and runs ``test=idle`` and ``test=workload`` at the period of ``clk`` in ``design.json`` (8.68 ns), or at ``POWER_PERIOD`` (8.333 ns for revision B, whose idle limit holds after the ECO too). ``power_top.sv`` instantiates the testbench, dumps a VCD of ``dut`` over one window of each run and ends the run with the window. The testbench files are not changed.
 
+Verilator traces the testbench's real variables too, and OpenSTA's VCD reader takes the identifier after a real value for a timestamp when it starts with ``#``, which dated the rest of the first block at 2 ps on the tree database of run placement-4 and gave 8,355 constant pins a duty of 12.3 (73.6% instead of 7.5%). The script therefore drops real variables from both dumps before they are read.
+
 .. list-table:: Activity windows
    :header-rows: 1
 
