@@ -57,7 +57,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# the weakest buffers are barred, as in the repair rounds (flow/route_post.tcl)
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 15 -cap_margin 15
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 buffer_slow_nets eco 0.85
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning \
   -max_buffer_percent 1 -verbose

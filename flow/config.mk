@@ -39,9 +39,7 @@ export DONT_USE_CELLS = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sd
 # floorplan
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
-# ties shared by up to eight pins (flow/ties.tcl), then scan flops
-export SKIP_REPAIR_TIE_FANOUT = 1
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
@@ -60,7 +58,8 @@ export FROZEN_DIE = 2287.68 1428.84
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+# ties shared by nearby pins (flow/ties.tcl), then port buffers
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/clock_root.tcl

@@ -82,13 +82,17 @@ proc repair_round {round} {
   set block [ord::get_db_block]
   set before [netlist_state]
 
-  # Nets measured over 85% get their buffer before repair_design, which
-  # splits a long routed net from estimates with sg13g2_buf_1 cells. In
-  # release 1.1 the last of two such cells drove 196 um to
-  # u_fft.u_store3.u_macro/B_DIN[15], which read 142.6% once rerouted.
+  # repair_design splits a long routed net from estimates, and with
+  # sg13g2_buf_1 the last piece came out over the limit once routed: 196 um
+  # to u_fft.u_store3.u_macro/B_DIN[15] at 142.6% in release 1.1, and 330 to
+  # 470 um to three sram data pins at up to 188% in run route-7. The weakest
+  # buffers are barred while it runs, and nets measured over 85% are
+  # buffered first.
   global_route -start_incremental
   buffer_slow_nets $round 0.85
+  set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
   log_cmd repair_design -verbose -slew_margin 25 -cap_margin 25
+  unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
   buffer_sram_outputs $round
   if {[sta::worst_slack -max] < 0} {
     repair_timing_helper -setup -skip_buffering

@@ -1,55 +1,60 @@
-# Tie cells are shared by up to eight pins, the fanout limit, where the
-# stock repair gives every tied pin a cell of its own: about 4,000 reset
-# pins of flip-flops without a reset and the srams' bist, mask and delay
-# pins (5,665 tie cells in release 1.1). Pins are grouped in name order, so
-# that a group holds bits of one register or one macro and its tie is
-# placed among them.
+# Tie cells shared by nearby pins (after global placement)
+#
+# The floorplan step gives every tied pin a tie cell of its own (5,656 in
+# release 1.1): the reset pins of flip-flops without a reset and the srams'
+# bist, mask and delay pins. Here the pins of each tie kind are binned on a
+# 40 um grid by their placed position, and up to eight pins of a bin, the
+# fanout limit, share one tie, which moves to their centre. Ties that drive
+# ports keep them. Grouping by name instead (run route-7) gave tie nets up
+# to 1.6 mm long and one of 413 fF.
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set bin [expr {40 * $dbu}]
 
-foreach {cell port} [list {*}$::env(TIEHI_CELL_AND_PORT) {*}$::env(TIELO_CELL_AND_PORT)] {
+foreach {cell port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   set master [$db findMaster $cell]
-  set loads {}
-  set ties {}
+  set bins [dict create]
+  set before 0
   foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $master} continue
-    lappend ties $inst
+    incr before
     set net [[$inst findITerm $port] getNet]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
     foreach iterm [$net getITerms] {
       if {[$iterm getInst] eq $inst} continue
-      lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      dict lappend bins "[expr {$x / $bin}] [expr {$y / $bin}]" [list $inst $iterm $x $y]
     }
   }
 
-  # a tie that drives ports keeps them, since a port cannot be moved to
-  # another net here (ORD-2008)
-  foreach load $loads {
-    [lindex $load 1] disconnect
-  }
-  set kept 0
-  foreach inst $ties {
-    set net [[$inst findITerm $port] getNet]
-    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
-      incr kept
-      continue
+  set after $before
+  dict for {key loads} $bins {
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+      set group [lrange $loads $first [expr {$first + 7}]]
+      lassign [lindex $group 0] keeper
+      set net [[$keeper findITerm $port] getNet]
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load tie iterm x y
+        incr sum_x $x
+        incr sum_y $y
+        if {$tie eq $keeper} continue
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        if {[llength [$old getITerms]] == 1} {
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $old
+          incr after -1
+        }
+      }
+      set count [llength $group]
+      $keeper setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     }
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} {
-      odb::dbNet_destroy $net
-    }
   }
-
-  set loads [lsort -dictionary -index 0 $loads]
-  set count 0
-  for {set first 0} {$first < [llength $loads]} {incr first 8} {
-    set tie [odb::dbInst_create $block $master "${cell}_$count"]
-    set net [odb::dbNet_create $block "${cell}_net_$count"]
-    [$tie findITerm $port] connect $net
-    foreach load [lrange $loads $first [expr {$first + 7}]] {
-      [lindex $load 1] connect $net
-    }
-    incr count
-  }
-  utl::info FLW 912 "[llength $loads] pins tied by $count $cell cells, [llength $ties] before, $kept kept for ports"
+  utl::info FLW 912 "$cell: $before tie cells merged into $after"
 }

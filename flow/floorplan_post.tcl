@@ -1,2 +1,0 @@
-source $::env(FLOW_DIR)/ties.tcl
-source $::env(FLOW_DIR)/scan_swap.tcl
