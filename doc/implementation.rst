@@ -99,7 +99,7 @@ Floorplan
 
 The outline is computed by ``flow/outline.tcl`` from the synthesized cell area, at 52% utilization (standard cells and SRAMs over the core area, without fill or taps) on the routed database and an aspect ratio of 1.6:1. ABC's buffers are removed before the area is measured, because the floorplan step removes them too. The scan flops' extra area is added, then the growth from that netlist to the placed cells (port buffers, ties and repair, ``PLACEMENT_GROWTH`` = 1.09, run placement-3; 1.15 in release 1.1, run placement-2) and from the placed to the routed cells (clock tree, hold and slew repair, ``ROUTE_GROWTH`` = 1.12, run route-2: 835,000 to 938,067 um2). ``make check-floorplan`` judges a placed database by its utilization projected with ``ROUTE_GROWTH``, and ``make check-floorplan-routed`` the routed database by its own. The macro places and blockages are computed by ``flow/floorplan.tcl``.
 
-The floorplan step ties up to eight pins, the fanout limit, to one tie cell (``flow/ties.tcl``), in name order, so that a group holds bits of one register or one macro. The stock repair gives every tied pin a cell of its own, which in release 1.1 made 5,656 tie cells for the reset pins of about 4,000 flip-flops without a reset and the SRAMs' BIST, mask and delay pins. The one tie that drives the constant output ports keeps them, because a port cannot be moved to another net in that step.
+Tie cells are shared by nearby pins after global placement (``flow/ties.tcl``): the pins of each tie kind are binned on a 40 um grid by position, and up to eight pins of a bin, the fanout limit, share one tie at their centre. The floorplan step's stock repair gives every tied pin a cell of its own, which in release 1.1 left 5,656 tie cells for the reset pins of about 4,000 flip-flops without a reset and the SRAMs' BIST, mask and delay pins. Release 2.0 places 1,207 (run placement-5). Grouping in name order at the floorplan step, before any pin had a position, gave tie nets up to 1.6 mm long in run route-7, one of them 413 fF.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -357,7 +357,7 @@ Release 2.0 changes every unit above 1.5 times its estimate, or gives the reason
      - 2,212
      - None, at 1.47 times its estimate. Its multiply is already bit-serial, and a smaller loop would make the discriminator slower at the pins.
 
-With the hierarchy kept the units total 41,417 cells, against 47,525 in release 1.1 and 29,700 in the estimates. Flat, synthesis gives 37,186 cells without ABC's buffers (44,722 in release 1.1), and placement 44,038 with 669 tie cells (run placement-4).
+With the hierarchy kept the units total 41,417 cells, against 47,525 in release 1.1 and 29,700 in the estimates. Flat, synthesis gives 37,186 cells without ABC's buffers (44,722 in release 1.1), and placement 44,771 with 1,207 tie cells (run placement-5).
 
 Timing repair
 -------------
@@ -366,7 +366,7 @@ After the tree the constraints are read again with propagated clocks, because th
 
 Global routing's estimate misses the detours that detailed routing takes round the SRAM rows: in run route-2, 78 pins came out over the 1.0 ns slew limit at the slow corner (up to 1.5 ns, on port buffers 150 to 250 um from their pins and on flops that drive SRAM pins across a row) and one SRAM output over its 64 fF, although repair at global route had met both with 20% to spare. After detailed routing, ``flow/route_post.tcl`` therefore repairs against the routed wires, timed as sign-off times them. The wires are extracted once with the platform's rules (the same rules and via resistances that sign-off uses), and the slow and fast corners read that SPEF with its capacitance unit at 1.12 and 0.88 (``flow/extract.tcl``). The constraints are then read again, so that the port budgets count from the clock arrivals on the extracted tree. Until run route-5 the flow read the nominal SPEF at both corners with the constraints read before it, and its last slack was 0.25 ns above sign-off's at the slow corner.
 
-Each round repairs slew and capacitance with a 25% margin, then setup and hold. ``repair_design`` finds a long routed net over its margin but does not buffer it, since it estimates the wire of a net it would rebuffer without a route (``EST-0027``). In route-5 a ``sg13g2_nand2_2`` drove 0.20 pF over 480 um to two loads and reached 0.996 ns of slew at sign-off's slow corner. Every signal net that still has an input above 85% of its slew limit (1.0 ns, or 0.595 ns on an SRAM pin) therefore gets a ``sg13g2_buf_8`` beside its driver for all of its loads, and an SRAM output that loads more than 48 fF gets a ``sg13g2_buf_4`` beside its pin. The new and resized cells are legalized, the wires of every net whose pins changed or moved are taken off and routed again with antenna repair, and the wires are extracted again. Rounds repeat, up to three, while a pin is above 85% of a slew or capacitance limit or hold is missed. Since release 2.0 the nets measured over 85% are buffered before ``repair_design`` runs, because ``repair_design`` splits a long routed net from estimates with ``sg13g2_buf_1`` cells. In release 1.1 round 1 put two of them on the net of ``u_fft.u_store3.u_macro/B_DIN[15]``, whose driver stood 441 um from the pin, and the last drove 196 um to the pin, which read 142.6% of its limit once rerouted. Round 2 then gave that net a ``sg13g2_buf_8``. The net of ``B_DIN[6]`` was split the same way, read 132.2% after round 2 and got its ``sg13g2_buf_8`` in round 3. The rule for the hand-off is 90% at every corner (``scripts/electrical_margin``), which leaves room for the ECO stages' own rerouting.
+Each round repairs slew and capacitance with a 25% margin, then setup and hold. ``repair_design`` finds a long routed net over its margin but does not buffer it, since it estimates the wire of a net it would rebuffer without a route (``EST-0027``). In route-5 a ``sg13g2_nand2_2`` drove 0.20 pF over 480 um to two loads and reached 0.996 ns of slew at sign-off's slow corner. Every signal net that still has an input above 85% of its slew limit (1.0 ns, or 0.595 ns on an SRAM pin) therefore gets a ``sg13g2_buf_8`` beside its driver for all of its loads, and an SRAM output that loads more than 48 fF gets a ``sg13g2_buf_4`` beside its pin. The new and resized cells are legalized, the wires of every net whose pins changed or moved are taken off and routed again with antenna repair, and the wires are extracted again. Rounds repeat, up to three, while a pin is above 85% of a slew or capacitance limit or hold is missed. Since release 2.0 the nets measured over 85% are buffered before ``repair_design`` runs, because ``repair_design`` splits a long routed net from estimates with ``sg13g2_buf_1`` cells. In release 1.1 round 1 put two of them on the net of ``u_fft.u_store3.u_macro/B_DIN[15]``, whose driver stood 441 um from the pin, and the last drove 196 um to the pin, which read 142.6% of its limit once rerouted. Round 2 then gave that net a ``sg13g2_buf_8``. The net of ``B_DIN[6]`` was split the same way, read 132.2% after round 2 and got its ``sg13g2_buf_8`` in round 3. Buffering the nets over 85% first did not end it: in run route-7 the rounds left ``u_replay.u_bank0.u_macro/A_DIN[10]`` at 188.0%, ``u_fft.u_store1.u_macro/B_DIN[30]`` at 114.8% and ``u_fft.u_store3.u_macro/B_DIN[0]`` at 126.8% after rounds 1, 2 and 3, and the ECO stage of revision A buffered the last. Each of these nets had been under 85% before round 1, and round 1's ``repair_design`` split it with a ``sg13g2_buf_1`` that then drove 330 to 470 um to the pin. The fix that follows is to keep ``repair_design`` in the rounds from the weakest buffers, which no run has tried yet. The rule for the hand-off is 90% at every corner (``scripts/electrical_margin``), which leaves room for the ECO stages' own rerouting.
 
 In run route-6 the routed base run read -0.167 ns at 8.333 ns before repair, timed as sign-off times it, where route-5 had read +0.104 ns on the nominal extraction. Three rounds (221, 30 and 3 cells added, resized or moved) left setup at +0.214 ns, hold at +9 ps and the worst input at 82.0% of its slew limit (``u_replay.u_bank3.u_macro/A_MEN``). The rounds cost 46 minutes of the 94 that detailed routing took, since each reroute runs the router's passes over the whole block. On revision A's database the flow's routed timing and sign-off's agree within 1 ps at every corner in both modes (``runs/route-6.rst``). Release 1.1 rebuilt the same database; its rounds name their worst input, which after rounds 1 and 2 was a data input of the FFT store ``u_fft.u_store3`` (``B_DIN[15]`` at 142.6% and ``B_DIN[6]`` at 132.2% of its slew limit), and the flow's routed timing agrees with sign-off's within 1 ps on both revisions of the release (``runs/release-1.1.rst``).
 

@@ -55,7 +55,7 @@ Weaknesses found and listed:
 
 - A replay request that waits for unwritten samples keeps the replay gate open (2 to 5 mW).
 - Six mutants survive in release 1.1 and four in release 2.0's RTL, each named in `doc/verification.rst` with why no test at the pins can show it. The testbench reaches no state inside the design, because sign-off runs it on the netlists too.
-- The three repair rounds after detailed routing take 46 minutes in route-6, since each reroute runs the router's passes over the whole block. After the first and second rounds a data input of the FFT store `u_fft.u_store3` still read 142.6% (`B_DIN[15]`) and 132.2% (`B_DIN[6]`) of its slew limit, which the third round mended (`runs/release-1.1.rst`, Flow). The cause was `repair_design` splitting those long nets with `sg13g2_buf_1` cells from estimates in round 1; since release 2.0 the nets measured over 85% are buffered before it runs (`doc/implementation.rst`, Timing repair), which no routed run has tried yet.
+- The three repair rounds after detailed routing take 46 minutes in route-6, since each reroute runs the router's passes over the whole block. After the first and second rounds a data input of the FFT store `u_fft.u_store3` still read 142.6% (`B_DIN[15]`) and 132.2% (`B_DIN[6]`) of its slew limit, which the third round mended (`runs/release-1.1.rst`, Flow). The cause was `repair_design` splitting those long nets with `sg13g2_buf_1` cells from estimates in round 1. Buffering the nets measured over 85% before it runs did not end it: in run route-7 each round still left one SRAM data input over its limit (up to 188.0%), each on a net that round 1's `repair_design` had split with a `sg13g2_buf_1` 330 to 470 um from the pin, and revision A's ECO stage buffered the last (`doc/implementation.rst`, Timing repair).
 - The chirp bench cannot reach the dechirper's saturation or a product sum of 2^31 or more from the pins, and the model's table lookup returns +32,768 where the specification negates -32,768 to itself (`doc/verification.rst`, Chirp bench).
 - The pin-access check routes to every pin and strap, but its routes end on the pins' own layer, so a via dropped onto a pin from the layer above is not exercised. The detailed router warns 103 times, once for each of the 103 Metal2 pins, that no track passes through the centre of the pin (DRT-0422), since the test top lies half a pitch off the block's Metal2 tracks on purpose; it still routes every one. The covering of cell and SRAM shapes inside a pin window has found none to cover in this design, so that path of the abstract writer has not run on real data.
 - The slew and capacitance margin check judges the 6,629 pins that STA leaves out of its capacitance check (constant nets and unloaded outputs) by the project's own Liberty reading alone.
