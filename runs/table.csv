@@ -33,3 +33,4 @@ area-1,synthesis (hierarchy kept),8.333,,,,,,47525,669500,,,cells by unit of the
 placement-3,detailed placement,8.333,-1.250,-4.881,,,,52547,794466,,2396.16 x 1496.88,release 1.1 rtl with ties shared by up to eight pins (708 tie cells against 5656)
 placement-4,clock tree,8.333,0.029,0.000,0.091,,,44038,692972,,2287.68 x 1428.84,release 2.0 rtl (1210c99) with shared ties; outline measured and frozen; setup and hold after the tree and its repair
 placement-5,detailed placement,8.333,-0.426,-1.551,,,,44771,699801,,2287.68 x 1428.84,release 2.0 rtl with ties merged by position after global placement (1207 tie cells, longest net 80 um)
+route-7a,timing ECO reva,8.68,0.493,0.000,0.055,,,47706,797438,52.7,2287.68 x 1428.84,release 2.0 rtl; SIGNOFF PASS 29 checks (record renewed); own electrical margin FAIL on name-ordered tie nets (137.7%)
