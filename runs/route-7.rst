@@ -113,3 +113,28 @@ The margin check fails on the tie nets that the name-order grouping made
 capacitance check, the project's check does not. Idle power is 4.867 mW
 against 59.401 mW in the workload window (release 1.1: 4.544 against
 62.461, 7.3%).
+
+Revision B
+----------
+
+``revb`` changed no cell (0 of 47,717). Its own checks on the revision B
+database at 8.333 ns, with the typical parasitics of its sign-off:
+
+.. code-block:: text
+
+   b floorplan PASS utilization 52.7% (target 52% +- 2.0)
+   b sram-offset PASS 22 leads, 0.31 to 0.95 ns
+   b timing-func PASS 8.333 ns: slow setup 0.320 hold 0.207 typ setup 1.744 hold 0.113 fast setup 2.530 hold 0.053
+   b timing-shift PASS 20.0 ns: slow setup 6.153 hold 0.207 typ setup 7.577 hold 0.113 fast setup 8.364 hold 0.053
+   b electrical-margin FAIL ELECTRICAL MARGIN FAIL worst slew 83.3% (u_fft.u_store3.u_macro/B_BIST_MEN, slow), worst cap 137.7% (sg13g2_tiehi_428/L_HI, slow)
+   b scan-shift PASS 9 chains, scan flops 5461, in chains 5461
+
+Not run or not finished
+-----------------------
+
+The make target's own run of revision B's sign-off, sign-off's layout
+checks on the base run alone (``base-drc``), the hand-off views and their
+self-test, and the make target's summary were stopped before they ended,
+because the flow had already changed (``runs/placement-5.rst``) and the
+session's time was short. No figure here comes from them. ``runs/signoff.csv``
+holds revision A's figures of this run.
