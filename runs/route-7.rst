@@ -117,8 +117,36 @@ against 59.401 mW in the workload window (release 1.1: 4.544 against
 Revision B
 ----------
 
-``revb`` changed no cell (0 of 47,717). Its own checks on the revision B
-database at 8.333 ns, with the typical parasitics of its sign-off:
+``revb`` changed no cell (0 of 47,717). Revision B's sign-off ran in the
+second clone from 03:36 to 04:54 UTC (DRC 4,425 s, 0 markers) and ended
+``SIGNOFF PASS jessore_pdet_b: 30 passed; not applicable: rebuilt, levels,
+faults, record``, with ``frozen`` at 0 changes of logic, pins, pin order,
+outline and clock tree against revision A.
+
+.. list-table:: Revision B at 8.333 ns, release 1.1 and route-7
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - route-7
+   * - setup, slow corner
+     - +0.213 ns
+     - +0.320 ns
+   * - hold, fast corner
+     - +0.055 ns
+     - +0.053 ns
+   * - workload power, typical corner
+     - 62.52 mW
+     - 59.55 mW
+   * - static IR drop, VSS and VDD
+     - 0.139% and 0.130%
+     - 0.127% (1.52 mV) and 0.123%
+   * - cells changed by the ECO stage
+     - 0
+     - 0
+
+Its own checks on the revision B database at 8.333 ns, with the typical
+parasitics of its sign-off:
 
 .. code-block:: text
 
@@ -133,8 +161,10 @@ Not run or not finished
 -----------------------
 
 The make target's own run of revision B's sign-off, sign-off's layout
-checks on the base run alone (``base-drc``), the hand-off views and their
-self-test, and the make target's summary were stopped before they ended,
+checks on the base run alone (``base-drc``), revision B's idle power, the
+hand-off views and their self-test, and the make target's summary were
+stopped before they ended,
 because the flow had already changed (``runs/placement-5.rst``) and the
 session's time was short. No figure here comes from them. ``runs/signoff.csv``
-holds revision A's figures of this run.
+holds both revisions' figures of this run, from the two sign-offs with
+``--record``.

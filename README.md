@@ -12,7 +12,7 @@ The specification is in `doc/` (reStructuredText): `specification.rst` (the desi
 
 Release 1.1 is commit `8962be1`, recorded in `runs/release-1.1.rst`: one `make signoff` in a fresh clone with an empty `build/` and the lock beside it rebuilt both revisions from the RTL to GDS, exited 0 and ended RELEASE CHECKS PASS. Its sign-off ended SIGNOFF PASS for revision A (`signoff/jessore_pdet.toml`, 30 checks passed, `lock` compared, 8.68 ns) and for revision B (`signoff/jessore_pdet_b.toml`, 31 checks passed with `frozen` and `lock`, 8.333 ns); both `record` checks passed against `runs/signoff.csv` (17 of 17 and 18 of 18), sign-off's DRC passed on the base run's own database, and every own check and view passed on both databases. The release rebuilt the databases of run route-6 (`runs/route-6.rst`, flow of commit `beb2baf`) exactly. Against release 1.0 (commit `86a8d01`, `runs/release-1.0.rst`) it brings the hand-off corrections: rail stacks drawn legal in the floorplan step, post-route repair and both ECO stages timed as sign-off times each corner, slew and capacitance repaired to 85% of their limits, an abstract with pin access, and own checks for slew and capacitance margin and per-corner routed timing (table in `runs/release-1.1.rst`, Against release-1.0).
 
-Release 2.0, the area recovery, is not yet signed off, and release 1.1 stays the signed-off design until it is. Its RTL is frozen at commit `1210c99` (`doc/specification.rst`, RTL freeze): one complex multiplier for the dechirper and the FFT, a narrower event FIFO and a smaller peak finder and replay queue, with the function unchanged under the locked testbench and a second testbench for the new logic (`tests/pdet_chirp_tb.sv`). Run route-7 (`runs/route-7.rst`, `make signoff SIGNOFF_ARGS=--record` of commit `9a6eb41` in a fresh clone) took this RTL through both revisions on a die of 2,287.68 x 1,428.84 um: revision A ended SIGNOFF PASS at 8.68 ns with 47,706 routed cells (61,333 in release 1.1), setup +0.493 ns, hold +0.055 ns, 57.18 mW and 0.122% of IR drop. Its own slew and capacitance check failed on tie nets of up to 1.6 mm, which the floorplan step had grouped in name order, so the ties are now merged by position after global placement (run placement-5: 44,771 placed cells, tie nets at most 80 um), and `repair_design` in the repair rounds and ECO stages no longer uses `sg13g2_buf_1` and `sg13g2_buf_2`, whose long pieces left an SRAM data input over its slew limit after each round. Neither change has been routed yet. The main branch builds release 2.0, and `runs/signoff.csv` holds route-7's figures, so `make signoff` of the present flow needs a run with `SIGNOFF_ARGS=--record` before a release can compare against it. Release 1.1 is rebuilt by `make signoff` in a checkout of commit `8962be1`.
+Release 2.0, the area recovery, is not yet signed off, and release 1.1 stays the signed-off design until it is. Its RTL is frozen at commit `1210c99` (`doc/specification.rst`, RTL freeze): one complex multiplier for the dechirper and the FFT, a narrower event FIFO and a smaller peak finder and replay queue, with the function unchanged under the locked testbench and a second testbench for the new logic (`tests/pdet_chirp_tb.sv`). Run route-7 (`runs/route-7.rst`, `make signoff SIGNOFF_ARGS=--record` of commit `9a6eb41` in a fresh clone) took this RTL through both revisions on a die of 2,287.68 x 1,428.84 um: revision A ended SIGNOFF PASS at 8.68 ns with 47,706 routed cells (61,333 in release 1.1), setup +0.493 ns, hold +0.055 ns, 57.18 mW and 0.122% of IR drop, and revision B, its ECO with no cell changed, SIGNOFF PASS at 8.333 ns with +0.320 ns, +0.053 ns and 59.55 mW. Its own slew and capacitance check failed on tie nets of up to 1.6 mm, which the floorplan step had grouped in name order, so the ties are now merged by position after global placement (run placement-5: 44,771 placed cells, tie nets at most 80 um), and `repair_design` in the repair rounds and ECO stages no longer uses `sg13g2_buf_1` and `sg13g2_buf_2`, whose long pieces left an SRAM data input over its slew limit after each round. Neither change has been routed yet. The main branch builds release 2.0, and `runs/signoff.csv` holds route-7's figures of both revisions, while the present flow differs from route-7's, so a run with `SIGNOFF_ARGS=--record` must renew them before a release can compare against them. Release 1.1 is rebuilt by `make signoff` in a checkout of commit `8962be1`.
 
 The RTL of release 1.1 is frozen at commit `3d7266f`. Its base run closes revision A on its own figures; revision A is the base run with its ECO stage at 8.68 ns (`make reva`: 8 hold buffers added), and revision B is revision A after the ECO stage at 120 MHz (`make revb`), which found nothing to repair. Every figure below comes from release 1.1 unless a row names another run.
 
