@@ -27,7 +27,7 @@ The RTL of release 1.1 is frozen at commit `3d7266f`. Its base run closes revisi
 | line and branch coverage | 90% | 98.9% of lines, 98.6% of branches | release-1.1 |
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20; six survivors, each reasoned in `doc/verification.rst` | release-1.1 |
 | netlist against RTL (`rtl`) and synthesized netlist (`equiv`) | proved | both pass; 3 of 19,841 points rest on random runs | release-1.1 |
-| cells | about 31,000 (29,000 to 35,000) | 57,838 placed, 61,333 routed, at `LANES` = 3 (open, see below) | release-1.1 |
+| cells | about 31,000 (29,000 to 35,000) | release 1.1: 57,838 placed, 61,333 routed; release 2.0's RTL: 47,706 routed (route-7), 44,771 placed with ties merged by position (placement-5); at `LANES` = 3 (open, see below) | release-1.1, route-7, placement-5 |
 | utilization | 52% | 52.0% routed | own checks, release-1.1 |
 | aspect ratio, outline | 1.6:1, die at most 3,590,000 um2 | 1.601:1, die 2,396.16 x 1,496.88 um (3,586,764 um2) | same |
 | routed setup slack, slow corner, `func` | met at 8.68 ns (A) and 8.333 ns (B) | A +0.386 ns at 8.68 ns; B +0.213 ns at 8.333 ns | release-1.1 |
