@@ -156,12 +156,13 @@ parasitics of its sign-off:
    b timing-shift PASS 20.0 ns: slow setup 6.153 hold 0.207 typ setup 7.577 hold 0.113 fast setup 8.364 hold 0.053
    b electrical-margin FAIL ELECTRICAL MARGIN FAIL worst slew 83.3% (u_fft.u_store3.u_macro/B_BIST_MEN, slow), worst cap 137.7% (sg13g2_tiehi_428/L_HI, slow)
    b scan-shift PASS 9 chains, scan flops 5461, in chains 5461
+   b idle-power PASS idle over workload, standard cells: 8.2% (limit 15%)
 
 Not run or not finished
 -----------------------
 
 The make target's own run of revision B's sign-off, sign-off's layout
-checks on the base run alone (``base-drc``), revision B's idle power, the
+checks on the base run alone (``base-drc``), the
 hand-off views and their self-test, and the make target's summary were
 stopped before they ended,
 because the flow had already changed (``runs/placement-5.rst``) and the
