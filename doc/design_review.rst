@@ -101,9 +101,9 @@ The plan was reviewed against the requirements before design work began. Each fi
      - A new outline places every SRAM, pin and strap again, so a revision B built on it is no ECO of release 1.1's revision A.
      - serious
      - Release 2.0 replaces release 1.1 as a whole, both revisions, with revision B the timing ECO of release 2.0's revision A; pins keep their sides and order, and release 1.1 stays buildable from its commit.
-     - revision B's ``frozen`` check against release 2.0's revision A, and the integration tables from release 2.0's database (not yet run)
+     - revision B's ``frozen`` check against release 2.0's revision A in the release run (``runs/release-2.0.rst``: 0 changes of logic, pins, pin order, outline and clock tree; 25 cells resized), and the integration tables written from release 2.0's database (``make integration-tables RELEASE_RUN=release-2.0``); every pin keeps its side and layer, but the pin placer gave another order on each edge than release 1.1's, which no run has held (open)
    * - A3
      - Idle power is the trunk, the gates' clock pins and the always-clocked logic, which the recovery hardly touches, so the idle ratio rises as workload power falls.
      - minor
      - The idle ratio is measured after each recovery change, and the trunk and the always-clocked logic are candidates too.
-     - ``make idle-power`` after the tree: 7.5% on run placement-4 against 7.1% for release 1.1's RTL; on the routed revisions of release 2.0 in its own checks
+     - ``make idle-power`` after the tree: 7.5% on run placement-4 against 7.1% for release 1.1's RTL; on the routed revisions of release 2.0, 7.4% in both in the release run's own checks (``runs/release-2.0.rst``), against 7.3% and 7.2% in release 1.1

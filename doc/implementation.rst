@@ -366,7 +366,7 @@ After the tree the constraints are read again with propagated clocks, because th
 
 Global routing's estimate misses the detours that detailed routing takes round the SRAM rows: in run route-2, 78 pins came out over the 1.0 ns slew limit at the slow corner (up to 1.5 ns, on port buffers 150 to 250 um from their pins and on flops that drive SRAM pins across a row) and one SRAM output over its 64 fF, although repair at global route had met both with 20% to spare. After detailed routing, ``flow/route_post.tcl`` therefore repairs against the routed wires, timed as sign-off times them. The wires are extracted once with the platform's rules (the same rules and via resistances that sign-off uses), and the slow and fast corners read that SPEF with its capacitance unit at 1.12 and 0.88 (``flow/extract.tcl``). The constraints are then read again, so that the port budgets count from the clock arrivals on the extracted tree. Until run route-5 the flow read the nominal SPEF at both corners with the constraints read before it, and its last slack was 0.25 ns above sign-off's at the slow corner.
 
-Each round repairs slew and capacitance with a 25% margin, then setup and hold. ``repair_design`` finds a long routed net over its margin but does not buffer it, since it estimates the wire of a net it would rebuffer without a route (``EST-0027``). In route-5 a ``sg13g2_nand2_2`` drove 0.20 pF over 480 um to two loads and reached 0.996 ns of slew at sign-off's slow corner. Every signal net that still has an input above 85% of its slew limit (1.0 ns, or 0.595 ns on an SRAM pin) therefore gets a ``sg13g2_buf_8`` beside its driver for all of its loads, and an SRAM output that loads more than 48 fF gets a ``sg13g2_buf_4`` beside its pin. The new and resized cells are legalized, the wires of every net whose pins changed or moved are taken off and routed again with antenna repair, and the wires are extracted again. Rounds repeat, up to three, while a pin is above 85% of a slew or capacitance limit or hold is missed. Since release 2.0 the nets measured over 85% are buffered before ``repair_design`` runs, because ``repair_design`` splits a long routed net from estimates with ``sg13g2_buf_1`` cells. In release 1.1 round 1 put two of them on the net of ``u_fft.u_store3.u_macro/B_DIN[15]``, whose driver stood 441 um from the pin, and the last drove 196 um to the pin, which read 142.6% of its limit once rerouted. Round 2 then gave that net a ``sg13g2_buf_8``. The net of ``B_DIN[6]`` was split the same way, read 132.2% after round 2 and got its ``sg13g2_buf_8`` in round 3. Buffering the nets over 85% first did not end it: in run route-7 the rounds left ``u_replay.u_bank0.u_macro/A_DIN[10]`` at 188.0%, ``u_fft.u_store1.u_macro/B_DIN[30]`` at 114.8% and ``u_fft.u_store3.u_macro/B_DIN[0]`` at 126.8% after rounds 1, 2 and 3, and the ECO stage of revision A buffered the last. Each of these nets had been under 85% before round 1, and round 1's ``repair_design`` split it with a ``sg13g2_buf_1`` that then drove 330 to 470 um to the pin. ``repair_design`` in the rounds and the ECO stages therefore runs with ``sg13g2_buf_1`` and ``sg13g2_buf_2`` barred. In run route-8 no SRAM data input was over its limit after either round (the worst input 83.1% after round 2, ``u_fft.u_store2.u_macro/B_DIN[5]``); round 1 left one port-buffer net at 165.0%, which round 2 buffered (``runs/route-8.rst``). The rule for the hand-off is 90% at every corner (``scripts/electrical_margin``), which leaves room for the ECO stages' own rerouting.
+Each round repairs slew and capacitance with a 25% margin, then setup and hold. ``repair_design`` finds a long routed net over its margin but does not buffer it, since it estimates the wire of a net it would rebuffer without a route (``EST-0027``). In route-5 a ``sg13g2_nand2_2`` drove 0.20 pF over 480 um to two loads and reached 0.996 ns of slew at sign-off's slow corner. Every signal net that still has an input above 85% of its slew limit (1.0 ns, or 0.595 ns on an SRAM pin) therefore gets a ``sg13g2_buf_8`` beside its driver for all of its loads, and an SRAM output that loads more than 48 fF gets a ``sg13g2_buf_4`` beside its pin. The new and resized cells are legalized, the wires of every net whose pins changed or moved are taken off and routed again with antenna repair, and the wires are extracted again. Rounds repeat, up to three, while a pin is above 85% of a slew or capacitance limit or hold is missed. Since release 2.0 the nets measured over 85% are buffered before ``repair_design`` runs, because ``repair_design`` splits a long routed net from estimates with ``sg13g2_buf_1`` cells. In release 1.1 round 1 put two of them on the net of ``u_fft.u_store3.u_macro/B_DIN[15]``, whose driver stood 441 um from the pin, and the last drove 196 um to the pin, which read 142.6% of its limit once rerouted. Round 2 then gave that net a ``sg13g2_buf_8``. The net of ``B_DIN[6]`` was split the same way, read 132.2% after round 2 and got its ``sg13g2_buf_8`` in round 3. Buffering the nets over 85% first did not end it: in run route-7 the rounds left ``u_replay.u_bank0.u_macro/A_DIN[10]`` at 188.0%, ``u_fft.u_store1.u_macro/B_DIN[30]`` at 114.8% and ``u_fft.u_store3.u_macro/B_DIN[0]`` at 126.8% after rounds 1, 2 and 3, and the ECO stage of revision A buffered the last. Each of these nets had been under 85% before round 1, and round 1's ``repair_design`` split it with a ``sg13g2_buf_1`` that then drove 330 to 470 um to the pin. ``repair_design`` in the rounds and the ECO stages therefore runs with ``sg13g2_buf_1`` and ``sg13g2_buf_2`` barred. In run route-8 no SRAM data input was over its limit after either round (the worst input 83.1% after round 2, ``u_fft.u_store2.u_macro/B_DIN[5]``); round 1 left one port-buffer net at 165.0%, which round 2 buffered (``runs/route-8.rst``). Round 1 had not repaired that net: the legalisation after its repair moved the unchanged port buffer of ``rpl_req_count[4]`` by 21 um, so the net was routed again, and the incremental global route took it 400 um to the west, through a gap in the replay buffer's inner SRAM row (256 fF of wire against 72 fF before), as the databases between the rounds of the release 2.0 run show. In a probe of round 1 on that database with every unchanged cell locked during the legalisation, as the ECO stages do, the net kept its wire, round 1 moved 196 cells instead of 378 and routed 433 nets again instead of 765, and its worst pin read 98.6% instead of 165.0%. The lock is not yet in the flow, since it changes the base run and both revisions (``runs/release-2.0.rst``, Why round 1 leaves a pin over its limit). The rule for the hand-off is 90% at every corner (``scripts/electrical_margin``), which leaves room for the ECO stages' own rerouting.
 
 In run route-6 the routed base run read -0.167 ns at 8.333 ns before repair, timed as sign-off times it, where route-5 had read +0.104 ns on the nominal extraction. Three rounds (221, 30 and 3 cells added, resized or moved) left setup at +0.214 ns, hold at +9 ps and the worst input at 82.0% of its slew limit (``u_replay.u_bank3.u_macro/A_MEN``). The rounds cost 46 minutes of the 94 that detailed routing took, since each reroute runs the router's passes over the whole block. On revision A's database the flow's routed timing and sign-off's agree within 1 ps at every corner in both modes (``runs/route-6.rst``). Release 1.1 rebuilt the same database; its rounds name their worst input, which after rounds 1 and 2 was a data input of the FFT store ``u_fft.u_store3`` (``B_DIN[15]`` at 142.6% and ``B_DIN[6]`` at 132.2% of its slew limit), and the flow's routed timing agrees with sign-off's within 1 ps on both revisions of the release (``runs/release-1.1.rst``).
 
@@ -453,9 +453,9 @@ In idle, every gate is closed, and the power is that of the ``clk`` trunk and ro
 Results on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The own checks of release 1.1 ran the check on both revisions' routed databases, each with the typical-corner parasitics that its sign-off extracted, and every pin was annotated in both windows of both.
+The own checks of each release run the check on both revisions' routed databases, each with the typical-corner parasitics that its sign-off extracted, and every pin was annotated in both windows of both in release 1.1 and in release 2.0 (``runs/release-2.0.rst``).
 
-.. list-table:: Idle power, typical corner, release-1.1
+.. list-table:: Idle power, typical corner, release-1.1 and release-2.0
    :header-rows: 1
 
    * - revision
@@ -464,17 +464,29 @@ The own checks of release 1.1 ran the check on both revisions' routed databases,
      - workload window (mW)
      - ratio
      - sign-off's workload power (mW)
-   * - A
+   * - A, release 1.1
      - 8.68 ns
      - 4.544
      - 62.461
      - 7.3%
      - 60.04
-   * - B
+   * - B, release 1.1
      - 8.333 ns
      - 4.711
      - 65.061
      - 7.2%
      - 62.52
+   * - A, release 2.0
+     - 8.68 ns
+     - 4.464
+     - 60.470
+     - 7.4%
+     - 58.20
+   * - B, release 2.0
+     - 8.333 ns
+     - 4.633
+     - 62.972
+     - 7.4%
+     - 60.61
 
 The SRAMs take 0.002 mW in idle in both revisions.

@@ -1,9 +1,9 @@
 Jessore-PDET integration
 ========================
 
-``jessore_pdet`` is delivered to the chip as one flat hard block in IHP SG13G2, built from ``sg13g2_stdcell`` cells and eleven SRAM macros of the PDK. It comes in two revisions with the same outline, pins, power grid and clock tree. Revision A runs ``clk`` at 8.68 ns (115.2 MHz) and is the base run's routed database after the timing ECO stage ``reva``. Revision B runs ``clk`` at 8.333 ns (120 MHz) and is revision A's routed database after the timing ECO stage ``revb`` (both ``eco/timing_eco.tcl``). Both come from release 1.1 (``runs/release-1.1.rst``), which rebuilt the databases of run route-6 (``runs/route-6.rst``) exactly. The function is specified in :doc:`specification` and the ports and registers in :doc:`interface`.
+``jessore_pdet`` is delivered to the chip as one flat hard block in IHP SG13G2, built from ``sg13g2_stdcell`` cells and eleven SRAM macros of the PDK. It comes in two revisions with the same outline, pins, power grid and clock tree. Revision A runs ``clk`` at 8.68 ns (115.2 MHz) and is the base run's routed database after the timing ECO stage ``reva``. Revision B runs ``clk`` at 8.333 ns (120 MHz) and is revision A's routed database after the timing ECO stage ``revb`` (both ``eco/timing_eco.tcl``). Both come from release 2.0 (``runs/release-2.0.rst``, commit ``55ece16``), whose sign-off figures equal those of run route-9 (``runs/route-9.rst``). Release 2.0 replaces release 1.1 as a whole: a smaller outline with the SRAMs, pins and straps placed again on it, the same pin sides and pin order. The function is specified in :doc:`specification` and the ports and registers in :doc:`interface`.
 
-Coordinates are given in micrometres in the block's frame, with the origin at the lower-left corner of the die. The outline, pin, supply, keep-out and chain tables below are written by ``scripts/integration_tables.tcl`` from revision A's routed database of release 1.1 (``make integration-tables RELEASE_RUN=release-1.1``, into ``doc/integration_tables.rst``). The outline and pins hold for both revisions, because the frozen check in revision B's sign-off finds no change of outline, pins or pin order. The ECO stages leave the SRAMs and the power grid as they are.
+Coordinates are given in micrometres in the block's frame, with the origin at the lower-left corner of the die. The outline, pin, supply, keep-out and chain tables below are written by ``scripts/integration_tables.tcl`` from revision A's routed database of release 2.0 (``make integration-tables RELEASE_RUN=release-2.0``, into ``doc/integration_tables.rst``). The outline and pins hold for both revisions, because the frozen check in revision B's sign-off finds no change of outline, pins or pin order. The ECO stages leave the SRAMs and the power grid as they are.
 
 Outline
 -------
@@ -44,7 +44,7 @@ Chip straps and feed points
 
 The chip supplies the block through TopMetal2 straps that cross the block's TopMetal1 straps. The static IR-drop analysis of sign-off (``[power]`` in ``signoff/jessore_pdet.toml`` and ``signoff/jessore_pdet_b.toml``, written by ``scripts/feed_points.tcl``) assumes horizontal TopMetal2 straps in ``VDD`` and ``VSS`` pairs at the block's pitch of 75.6 um, 4.4 um apart. It feeds the grid at each crossing of such a strap with a TopMetal1 strap of the same net, which puts the ``VDD`` feed points at y = 33.60 + 75.6 n and the ``VSS`` feed points at y = 38.00 + 75.6 n in block coordinates. A chip grid at another pitch or position must have the analysis repeated with feed points of its own.
 
-The lists in both sign-off configurations hold every such crossing on the frozen outline, 620 on ``VDD`` and 640 on ``VSS``. The lists of release-1.0 held 618 and 638: the script printed them among the tool's own messages, which split two entries of each net, (489.36, 865.20) and (1,925.76, 1,167.60) on ``VDD`` and (484.96, 869.60) and (1,921.36, 1,172.00) on ``VSS``. It now writes them to a file of their own (``make feed-points``).
+The lists in both sign-off configurations hold every such crossing on the frozen outline of release 2.0, 570 on ``VDD`` and 570 on ``VSS`` (620 and 640 on release 1.1's larger outline). ``make feed-points`` writes them to a file of their own.
 
 .. list-table:: Supply figures
    :header-rows: 1
@@ -53,16 +53,16 @@ The lists in both sign-off configurations hold every such crossing on the frozen
      - revision A
      - revision B
    * - static IR drop, ``VDD`` / ``VSS`` (limit 3% each)
-     - 0.124% / 0.133% (1.49 mV / 1.60 mV), release-1.1
-     - 0.130% / 0.139% (1.56 mV / 1.67 mV), release-1.1
+     - 0.120% / 0.116% (1.44 mV / 1.40 mV), release-2.0
+     - 0.125% / 0.121% (1.50 mV / 1.45 mV), release-2.0
    * - power, sustained workload, typical corner
-     - 60.04 mW, release-1.1
-     - 62.52 mW, release-1.1
+     - 58.20 mW, release-2.0
+     - 60.61 mW, release-2.0
    * - standard-cell power, idle with the clock running
-     - 4.544 mW (7.3% of the workload window's), release-1.1
-     - 4.711 mW (7.2%), release-1.1
+     - 4.464 mW (7.4% of the workload window's), release-2.0
+     - 4.633 mW (7.4%), release-2.0
 
-In release-1.1 the worst drop of both revisions lies at ``clkbuf_5_24_0_clk_fft`` near (1,590, 522) um on ``VDD`` and at ``clkbuf_4_8_0_clk_replay`` near (1,656, 1,137) um on ``VSS``.
+In release-2.0 the worst drop of both revisions lies at ``clkload136`` near (1,054, 861) um on ``VDD`` and at ``ANTENNA_31`` near (834, 699) um on ``VSS``.
 
 Halo and keep-outs
 ------------------
@@ -210,7 +210,7 @@ Budgets are given as the share of the period taken outside the block, that is th
      - 8.0 ns in shift
      - 8.0 ns in shift
 
-In scan shift the functional ports keep their percentages of the 20 ns clocks. In ``func`` the worst output path meets its budget with 1.908 ns to spare at the slow corner in revision A and with 1.734 ns in revision B (``rpl_data[5]`` in both, release-1.1).
+In scan shift the functional ports keep their percentages of the 20 ns clocks. In ``func`` the worst output path meets its budget with 2.228 ns to spare at the slow corner in revision A and with 2.053 ns in revision B (``rpl_data[13]`` in both, release-2.0).
 
 Scan
 ----
@@ -220,7 +220,7 @@ Eight chains shift on ``clk`` and one on ``apb_pclk``, stitched by location afte
 .. include:: integration_tables.rst
    :start-after: .. part: chains
 
-In release-1.1 the scan shift simulation shifted all nine chains of both revisions, and each measured length equals its traced length.
+In release-2.0 the scan shift simulation shifted all nine chains of both revisions (5,461 scan flops), and each measured length equals its traced length.
 
 Test controller
 ~~~~~~~~~~~~~~~
@@ -272,14 +272,14 @@ The SRAMs sit inside the wrappers ``pdet_sram_1p512x32``, ``pdet_sram_1p256x32``
 Revision B
 ----------
 
-Revision B is revision A's routed database with slew, capacitance, setup and hold repair only. RTL, SRAM placement, pins, power grid and clock gates are those of revision A. The frozen check in revision B's sign-off of release-1.1 found no change of logic, pins, pin order, outline or clock tree against revision A's database. ``apb_pclk``, the shift mode at 20 ns, the port budgets in percent and the limits are the same as in revision A.
+Revision B is revision A's routed database with slew, capacitance, setup and hold repair only. RTL, SRAM placement, pins, power grid and clock gates are those of revision A. The frozen check in revision B's sign-off of release-2.0 found no change of logic, pins, pin order, outline or clock tree against revision A's database; the ``revb`` stage resized 25 cells (0.05% of the instances). ``apb_pclk``, the shift mode at 20 ns, the port budgets in percent and the limits are the same as in revision A.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - revision A (release-1.1)
-     - revision B (release-1.1)
+     - revision A (release-2.0)
+     - revision B (release-2.0)
    * - ``clk`` period in ``func``
      - 8.68 ns
      - 8.333 ns
@@ -287,29 +287,29 @@ Revision B is revision A's routed database with slew, capacitance, setup and hol
      - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 31 checks (``frozen`` included)
    * - setup slack, slow corner, ``func``
-     - +0.386 ns
-     - +0.213 ns
+     - +0.317 ns
+     - +0.063 ns
    * - hold slack, worst corner
-     - +0.055 ns (fast)
-     - +0.055 ns (fast)
+     - +0.054 ns (fast)
+     - +0.054 ns (fast)
    * - output setup slack, slow corner
-     - 1.908 ns
-     - 1.734 ns
+     - 2.228 ns
+     - 2.053 ns
    * - worst slew and capacitance against their limits, any corner
-     - 82.0% (``u_replay.u_bank3.u_macro/A_MEN``, slow), 73.9% (``u_peak.u_hist1.u_macro/A_DOUT[16]``, slow)
+     - 83.1% (``u_fft.u_store2.u_macro/B_DIN[5]``, slow), 74.7% (``u_replay.u_bank0.u_macro/A_DOUT[15]``, slow)
      - the same pins and figures
    * - cells changed by the revision's ECO stage
-     - 8 hold buffers added against the base run
-     - none: revision A meets 8.333 ns with its margins, and the stage found nothing to repair
+     - 6 hold buffers added against the base run
+     - 25 cells resized against revision A, on the path to ``u_mixer.sum[8]``
    * - cell area
-     - 938,047 um2
-     - 938,047 um2
+     - 804,786 um2
+     - 804,873 um2
    * - power, sustained workload, typical corner
-     - 60.04 mW
-     - 62.52 mW
+     - 58.20 mW
+     - 60.61 mW
    * - static IR drop, ``VDD`` / ``VSS``
-     - 0.124% / 0.133%
-     - 0.130% / 0.139%
+     - 0.120% / 0.116%
+     - 0.125% / 0.121%
 
 Views
 -----
@@ -361,7 +361,7 @@ The abstract holds the outline, the 284 signal pins with their direction and the
 
 The side clearance of 0.60 um is the largest spacing in the Metal1 to Metal5 spacing tables, so a wire on the pin's track keeps its spacing to the obstruction whatever width the router takes the obstruction to have. The 1.0 um past the pin leaves room for a via on the pin's innermost track with its enclosure and that spacing. The layer above the pin is opened as well, because a via that a router drops onto the pin from that layer needs its upper enclosure free. The strap clearance is the TopMetal1 spacing. The windows of neighbouring pins (0.84 um apart at the least) merge, as do the two straps of a pair.
 
-In both revisions of release-1.1 the windows hold 82 covered rectangles of other nets (7 on Metal2, 47 on Metal3 and 28 on Metal4). They are the wires of neighbouring pins where these jog near the edge, and the ``VDD`` via stacks of the ring beside the west and east pins. The TopMetal1 windows hold nothing but the supply pins, and no cell or SRAM lies near a window, so the covering of cell and SRAM shapes has not run on this design.
+In both revisions of release-2.0 the windows hold 82 covered rectangles of other nets (12 on Metal2, 33 on Metal3 and 37 on Metal4). In release 1.1 they were also 82 (7, 47 and 28), and were the wires of neighbouring pins where these jog near the edge and the ``VDD`` via stacks of the ring beside the west and east pins; those of release 2.0 were counted but not sorted by kind. The TopMetal1 windows hold nothing but the supply pins, and no cell or SRAM lies near a window, so the covering of cell and SRAM shapes has not run on this design.
 
 Pin access
 ~~~~~~~~~~
@@ -377,7 +377,7 @@ The check passes only if all of the following hold:
 
 The spacing to the obstructions is measured by the check itself, because the detailed router accepts a route that ends on a pin under an obstruction and reports no violation.
 
-.. list-table:: Pin access on the routed databases of release-1.1
+.. list-table:: Pin access on the routed databases of release-2.0
    :header-rows: 1
 
    * - abstract
@@ -390,22 +390,22 @@ The spacing to the obstructions is measured by the check itself, because the det
      - 284 of 284
      - 0
      - 0
-     - ``VDD`` 33 of 33, ``VSS`` 34 of 34
-     - 12 s
+     - ``VDD`` 32 of 32, ``VSS`` 32 of 32
+     - 13 s
    * - revision B
      - 284 of 284
      - 0
      - 0
-     - ``VDD`` 33 of 33, ``VSS`` 34 of 34
-     - 12 s
+     - ``VDD`` 32 of 32, ``VSS`` 32 of 32
+     - 13 s
    * - abstract of the kind of release-1.0, from revision A (``write_abstract_lef -bloat_occupied_layers``)
      - 284 of 284
      - 0
      - 284
-     - ``VDD`` 0 of 33, ``VSS`` 0 of 34
-     - 6 s
+     - ``VDD`` 0 of 32, ``VSS`` 0 of 32
+     - 5 s
 
-The self-test writes an abstract of the old kind with ``write_abstract_lef -bloat_occupied_layers`` from the same database, and the check must fail on ``pin_access`` alone. The times are those of release 1.1.
+The self-test writes an abstract of the old kind with ``write_abstract_lef -bloat_occupied_layers`` from the same database, and the check must fail on ``pin_access`` alone. The times are those of release 2.0.
 
 Limits not met
 --------------
@@ -420,5 +420,5 @@ One limit of the plan is not met. It is listed in ``signoff/pending``, and it do
      - reached
    * - cell count
      - about 31,000 cells (29,000 to 35,000)
-     - 61,333 routed and 57,838 placed at ``LANES`` = 3, the smallest allowed (release-1.1). The FFT (about 12,000 cells), the dechirper (7,000) and the event FIFO (3,000) are each two to six times their estimates, and no function was cut. The count stays under the sign-off ceiling of 62,000 cells.
+     - 48,375 routed at ``LANES`` = 3, the smallest allowed (release-2.0; 61,333 in release 1.1), 37,179 without buffers and ties. One complex multiplier now serves the dechirper and the FFT, and the event, peak and replay units were trimmed, with no function cut (:doc:`implementation`, Size by unit). The count stays under the sign-off ceiling of 62,000 cells.
 

@@ -8,7 +8,7 @@ The block is one flat level, ``jessore_pdet``, in IHP SG13G2. Revision A runs at
 RTL freeze
 ----------
 
-The RTL of release 2.0 is frozen at commit ``1210c99``. It recovers area with the function unchanged: one complex multiplier for the dechirper and the FFT, a narrower event FIFO and smaller peak finder and replay queue, for the units that the size table showed at two to four times their estimates (:doc:`implementation`, Size by unit) and for findings A1 to A3 (:doc:`design_review`). The outline that 52% utilization gives for its synthesized area is 2,287.68 x 1,428.84 um (3,268,729 um2 of die, 3,132,845 um2 of core, 1.601:1, run placement-4). From then on an RTL change needs a reason from a report, a review or a failing test.
+The RTL of release 2.0 is frozen at commit ``1210c99``. It recovers area with the function unchanged: one complex multiplier for the dechirper and the FFT, a narrower event FIFO and smaller peak finder and replay queue, for the units that the size table showed at two to four times their estimates (:doc:`implementation`, Size by unit) and for findings A1 to A3 (:doc:`design_review`). The outline that 52% utilization gives for its synthesized area is 2,287.68 x 1,428.84 um (3,268,729 um2 of die, 3,132,845 um2 of core, 1.601:1, run placement-4). From then on an RTL change needs a reason from a report, a review or a failing test. Release 2.0, built from commit ``55ece16`` with this RTL, is signed off in both revisions (``runs/release-2.0.rst``).
 
 The RTL of release 1.1 was frozen at commit ``3d7266f``, with an outline of 2,396.16 x 1,496.88 um (3,586,764 um2), and release 1.1 is rebuilt from its commit ``8962be1``.
 

@@ -55,7 +55,11 @@ round 1 was on the net of the port buffer for ``rpl_req_count[4]``, which
 round 1 had upsized from ``sg13g2_buf_1`` to ``sg13g2_buf_4`` and moved by
 24 um, about 430 um from a multiplexer; round 2 buffered it. Why the
 resized buffer read 165% was not established, since the database between
-the rounds is not kept.
+the rounds is not kept. (Correction from the release 2.0 run, which kept
+those databases: round 1 moved the buffer by 21 um without resizing it, and
+the rerouted net went 400 um round an SRAM row; the upsizing was round
+2's. See ``runs/release-2.0.rst``, Why round 1 leaves a pin over its
+limit.)
 
 Revision A
 ----------

@@ -40,3 +40,5 @@ route-8b,timing ECO revb,8.333,-0.020,,0.055,,,,,,2287.68 x 1428.84,revision B f
 route-9a,timing ECO reva,8.68,0.317,0.000,0.054,0,,48375,804786,52.9,2287.68 x 1428.84,route-8 rebuilt on a replaced machine (every sign-off figure equal); SIGNOFF PASS 29 checks (record renewed); own checks all PASS; idle 7.4%
 route-9b,timing ECO revb,8.333,-0.020,,0.055,,,,,,2287.68 x 1428.84,ECO in rounds on extracted wires: round 1 -0.020 ns; round 2 stopped with RSZ-0074; no database
 route-9b2,timing ECO revb,8.333,0.063,0.000,0.054,,,,804870,52.9,2287.68 x 1428.84,revb of 674be2b on route-9a (setup margin 0.5 ns; 25 resized 0.05%); SIGNOFF PASS 30 checks (record renewed); own checks all PASS; idle 7.4%
+release-2.0a,timing ECO reva,8.68,0.317,0.000,0.054,0,0,48375,804786,52.9,2287.68 x 1428.84,release 2.0: make signoff of 55ece16 in a fresh clone; SIGNOFF PASS 30 checks (record compared with route-9); base DRC PASS; own checks and views PASS
+release-2.0b,timing ECO revb,8.333,0.063,0.000,0.054,,0,48375,804873,52.9,2287.68 x 1428.84,release 2.0: 25 cells resized (0.05%); SIGNOFF PASS 31 checks with frozen (record compared); own checks and views PASS
