@@ -263,9 +263,9 @@ Sign-off's layout checks on the base run's own database, before any ECO
    * - cells, cell area, utilization
      - 48,375 routed (37,179 without buffers and ties), 804,786 um2, 52.9%
      - 48,375, 804,873 um2, 52.9%
-   * - coverage (design's own bench alone)
+   * - coverage
      - 98.9% of lines, 98.6% of branches; 99.4% and 99.0% with the chirp bench
-     - the same
+     - 98.9% and 98.6% (revision B's configuration lists no extra bench)
    * - mutants (design's own bench alone)
      - 29 of 30 and 17 of 20 caught
      - the same
