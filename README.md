@@ -67,7 +67,7 @@ Weaknesses found and listed:
 
 `make views` builds the views that chip integration needs for each revision from its routed database, revision A into `build/views/a` and revision B into `build/views/b`, and reads each view back: the GDS, a LEF abstract with the TopMetal1 straps as `VDD` and `VSS` pins and every pin left open on its layer with a channel from the die edge, Liberty timing models at the slow, typical and fast corners (one session a corner), the Verilog netlist with and without supply pins, SPEF for each corner, and stand-alone SDC for `func` and `shift`. The check prints one line a view and fails on a missing view, a tool error or any warning, `pin_access` places the abstract in a test top and routes a net to every pin and a TopMetal2 grid onto every strap, and `make views-selftest` passes only when it rejects a truncated Liberty model, an abstract without its supply pins and an abstract of release 1.0's kind, whose obstructions cover the pins. `doc/integration.rst` describes the views and the block for the chip team.
 
-Revision B is revision A with slew, capacitance and timing repair only. The proofs are the `frozen`, `equiv` and `rtl` checks of revision B's sign-off: `frozen` compares its database with revision A's (logic, pins, pin order, outline, clock tree), `equiv` proves its netlist equal to the synthesized one and `rtl` equal to the RTL. Their logs are in `build/signoff/jessore_pdet_b/frozen`, `equiv` and `rtl` after `make signoff` or `make revb-signoff`, `runs/route-6.rst` (Revision B's ECO proofs) shows their lines in run route-6 and `runs/release-1.0.rst` in release 1.0, and `runs/eco-1.rst` (Equivalence of the ECO) the command that repeats them alone.
+Revision B is revision A with slew, capacitance and timing repair only. The proofs are the `frozen`, `equiv` and `rtl` checks of revision B's sign-off: `frozen` compares its database with revision A's (logic, pins, pin order, outline, clock tree), `equiv` proves its netlist equal to the synthesized one and `rtl` equal to the RTL. Their logs are in `build/signoff/jessore_pdet_b/frozen`, `equiv` and `rtl` after `make signoff` or `make revb-signoff`, `runs/release-2.0.rst` (Revision B's ECO proofs) shows their lines in release 2.0, `runs/route-6.rst` (Revision B's ECO proofs) in run route-6 and `runs/release-1.0.rst` in release 1.0, and `runs/eco-1.rst` (Equivalence of the ECO) the command that repeats them alone.
 
 ## Use
 
