@@ -490,3 +490,17 @@ The own checks of each release run the check on both revisions' routed databases
      - 60.61
 
 The SRAMs take 0.002 mW in idle in both revisions.
+
+Power by unit
+-------------
+
+Where the workload power goes is measured on a routed database with the windows, corner and parasitics of the idle-power check. ``make power-table`` runs after ``make idle-power`` on the same database and reads its two activity windows. ``scripts/power_table/instances.tcl`` reports the power of every instance in each window (OpenSTA's ``instance_power``, typical corner, the SPEF named by ``POWER_SPEF``), with its kind and the clock branch above it, and ``scripts/power_table/power_table.py`` sums the rows into the tables below and reads the workload dump once more for the register groups. The rows are assigned as follows.
+
+* A register or SRAM belongs to the clock domain of the root gate above its clock pin (through any leaf gate), or to the always-clocked ``clk`` or ``apb_pclk`` domain.
+* A clock-tree buffer or dummy load belongs to the domain of its branch. Buffers on the ungated ``clk`` branch are the clock trunk.
+* Logic belongs to the unit of the nearest register or SRAM that it feeds, found by one breadth-first walk back from all of them at once, and to that unit's domain.
+* A register group is a register's name without its last index. Its change duty is the share of the window's cycles in which any of its bits changes. This is a lower bound of its load duty, because a load of an equal value does not show in the dump.
+
+The sums equal ``report_power``'s total within rounding. The tables of release 2.0 come from revision A's routed database and the typical-corner SPEF of its sign-off (``runs/power-1.rst``).
+
+.. include:: power_release_2.0.rst

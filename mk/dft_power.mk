@@ -14,3 +14,11 @@ scan-shift-selftest:
 
 idle-power:
 	POWER_DB=$(DFT_DB) POWER_SPEF=$(POWER_SPEF) DFT_THREADS=$(DFT_THREADS) sh scripts/idle_power/run.sh
+
+# power by clock domain, idle power by part and register change duty, from
+# the activity windows that idle-power leaves in POWER_OUT
+POWER_OUT ?= build/dft_power/idle_power
+POWER_TABLE_RUN ?= local
+
+power-table:
+	sh scripts/power_table/run.sh "$(DFT_DB)" "$(POWER_SPEF)" "$(POWER_OUT)" "$(POWER_TABLE_RUN)"
