@@ -22,14 +22,15 @@ proc output_driver {net} {
   return ""
 }
 
+# root gates only; leaf gates stay beside their registers
 set gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match u_power.* [$inst getName]]} {
     lappend gates [list [$inst getName] $inst]
   }
 }
 if {[llength $gates] != 12} {
-  utl::error FLW 940 "found [llength $gates] clock gates, expected 12"
+  utl::error FLW 940 "found [llength $gates] root clock gates, expected 12"
 }
 
 # two rows of six gates, each followed by its inverter and enable flop

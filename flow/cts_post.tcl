@@ -140,8 +140,9 @@ set tree_roots [list [$block findNet clk_regs]]
 foreach net_name [dict keys $groups] {
   lappend tree_roots [$block findNet $net_name]
 }
+# a leaf gate's tree is made later with the root gate's tree above it
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![string match u_power.* [$inst getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
   if {[lsearch $tree_roots $net] < 0} {
     lappend tree_roots $net
