@@ -82,6 +82,7 @@ class Case:
         self.keep = None
         self.regs = []
         self.history = False
+        self.enabled_at = None
 
     def gap(self, samples):
         self.add(np.zeros(samples, dtype=complex), 0.0)
@@ -109,6 +110,12 @@ class Case:
                 flags[start] = 1
         samples = [(int(f), int(a), int(b)) for f, a, b in zip(flags, i, q)]
         return samples if self.keep is None else samples[:self.keep]
+
+    def model_input(self, adc):
+        given = {"regs": self.regs, "adc": adc}
+        if self.enabled_at:
+            given["chirp_enabled_at"] = dict(self.enabled_at)
+        return given
 
 
 def lane_regs(lane, rate, four_level=False, level=0, sync=0, sync_mag=0, maxerr=0):
@@ -348,9 +355,43 @@ def case_chirp_std_d2():
     return chirp_full("chirp_std_d2", 1105, 2, (2, 1, 1), table_regs(), 2047)
 
 
+def power_sf(name, seed, dsel, enables, chirps):
+    # The CTRL write of the case enables every SF; the bench sets them one at a time, each at
+    # its write count of enables, which lies off the SF's step boundaries.
+    case = Case(name, seed=seed, noise=100.0)
+    case.history = True
+    case.enabled_at = dict(enables)
+    for sf, start, count, start_bin in chirps:
+        case.add(chirp_wave(sf, dsel, count, start_bin=start_bin), 600, at=8 * start)
+    case.gap((-case.length) % 8 + 8 * 64 * dsel)
+    case.regs = common_regs(1024, chirp_threshold=32, repeats=2) + table_regs() + [
+        (model.ADDR_CTRL, model.ctrl_word(chirp_sf=7, dsel=dsel))]
+    return case
+
+
+def case_power_sf_d2():
+    return power_sf("power_sf_d2", 1201, 2, {7: 1000, 8: 2100, 9: 3000},
+                    [(7, 900, 4, 40), (8, 1950, 4, 150), (9, 4000, 3, 333)])
+
+
+def case_power_sf_d4():
+    return power_sf("power_sf_d4", 1202, 4, {7: 1000, 8: 2200, 9: 3700},
+                    [(7, 900, 4, 40), (8, 3000, 3, 150), (9, 6144, 2, 333)])
+
+
+def case_power_reset():
+    # baseband signal, so that the mixer and the filter need no register write before the
+    # first sample after a core reset; the frame restarts at the sample after the long idle
+    case = Case("power_reset", seed=1203, noise=30.0)
+    case.add(1200 * tone(1600, 40e3), 1.0)
+    case.add(fsk_wave(fsk_symbols(SYNC_WORDS[0], 0, False, 8), 100e3, 50e3), 900, resume=True)
+    case.gap(320)
+    return case
+
+
 CASES = [case_workload, case_agc, case_fsk_only, case_dsss_only, case_dsss_slow, case_chirp_sf7,
          case_chirp_d1, case_chirp_tail, case_chirp_full_d1, case_chirp_full_d2, case_chirp_full_d4,
-         case_chirp_std_d2]
+         case_chirp_std_d2, case_power_sf_d2, case_power_sf_d4, case_power_reset]
 
 
 # output
@@ -379,6 +420,8 @@ def write_case(case, result, adc, directory):
                 ["%06x%02x" % (number, code) for number, code in result["agc"]])
     if case.history:
         write_lines(os.path.join(directory, "hist.hex"), history_lines(result["windows"]))
+    if case.enabled_at:
+        write_lines(os.path.join(directory, "enable.hex"), enable_lines(case))
 
 
 def history_lines(windows):
@@ -387,6 +430,17 @@ def history_lines(windows):
     for window in windows:
         held[window["address"]] = window
     return ["%02x%08x%08x" % (address, held[address]["h0"], held[address]["h1"]) for address in sorted(held)]
+
+
+def enable_lines(case):
+    # {write count, CTRL} a line, in the order of the writes
+    ctrl = dict(case.regs)[model.ADDR_CTRL]
+    enabled = 0
+    lines = []
+    for sf, count in sorted(case.enabled_at.items(), key=lambda item: item[1]):
+        enabled |= 1 << (10 + sf - 7)
+        lines.append("%08x%08x" % (count, (ctrl & ~0x1C00) | enabled))
+    return lines
 
 
 def summary(name, adc, result):
@@ -411,7 +465,7 @@ def main():
         if args.cases and case.name not in args.cases:
             continue
         adc = case.adc()
-        result = model.run({"regs": case.regs, "adc": adc})
+        result = model.run(case.model_input(adc))
         write_case(case, result, adc, os.path.join(args.out, case.name))
         total += len(adc)
         print(summary(case.name, adc, result))

@@ -501,14 +501,24 @@ def chirp_windows(count, sf, dsel):
     return windows
 
 
-def chirp(chan, sf_enable, dsel, table, threshold, repeats):
+def first_window(write_count, sf, dsel):
+    """The lowest window whose last sample is not yet written at write_count."""
+    length = (1 << sf) * dsel
+    step = length // 4
+    return max(0, -(-(write_count - length + 1) // step))
+
+
+def chirp(chan, sf_enable, dsel, table, threshold, repeats, enabled_at=None):
     """Records and per-window results of every enabled spreading factor.
 
-    sf_enable is a 3-bit mask (bit 0 for SF7).  Every window that closes within
-    chan is processed, which assumes that no window is missed.
+    sf_enable is a 3-bit mask (bit 0 for SF7).  enabled_at maps an SF to the
+    write count at which it was enabled, 0 where it is missing.  Every window
+    from the first after the enable that closes within chan is processed,
+    which assumes that no window is missed.
     """
     records = []
     windows = []
+    enabled_at = enabled_at or {}
     for sf in (7, 8, 9):
         if not (sf_enable >> (sf - 7)) & 1:
             continue
@@ -516,7 +526,10 @@ def chirp(chan, sf_enable, dsel, table, threshold, repeats):
         length = size * dsel
         results = {}
         last_detection = None
+        first_processed = first_window(enabled_at.get(sf, 0), sf, dsel)
         for w, first in chirp_windows(len(chan), sf, dsel):
+            if w < first_processed:
+                continue
             points = dechirp_load(chan, first, sf, dsel, table)
             strongest, peak, floor = peak_find(fft_stream(points, sf, table), sf)
             candidate = 4 * peak >= floor * threshold
@@ -592,7 +605,9 @@ def register_file(writes):
 def run(case):
     """Runs a case given as {"regs": [(address, data)], "adc": [(resume, i, q)]}.
 
-    Registers are taken as written before the first sample.  Returns the
+    Registers are taken as written before the first sample, except that an
+    SF named in the optional "chirp_enabled_at" ({sf: write count}) is taken
+    as enabled when that many channel samples had been written.  Returns the
     channel samples, the AGC changes, the records in model order and the
     per-window chirp results.
     """
@@ -633,7 +648,8 @@ def run(case):
         table = [regs.get(ADDR_TABLE + 4 * k, 0) for k in range(256)]
         chirp_cfg = regs[ADDR_CHIRP_CFG]
         chirp_records, windows = chirp(chan, ctrl["chirp_sf"], ctrl["dsel"], table,
-                                       chirp_cfg & 0xFF, (chirp_cfg >> 8) & 0xF)
+                                       chirp_cfg & 0xFF, (chirp_cfg >> 8) & 0xF,
+                                       case.get("chirp_enabled_at"))
         records += chirp_records
 
     records.sort(key=lambda word: (record_index(word), word >> 60, (word >> 56) & 0xF))

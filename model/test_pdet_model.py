@@ -106,6 +106,24 @@ def check_dechirp():
         assert strongest == 5 and peak > 7000, (sf, strongest, peak)
 
 
+def check_late_enable():
+    # the first window is the lowest whose last sample is not yet written
+    assert model.first_window(0, 9, 4) == 0
+    assert model.first_window(255, 7, 2) == 0 and model.first_window(256, 7, 2) == 1
+    assert model.first_window(1000, 7, 2) == 12 and model.first_window(1024, 7, 2) == 13
+    # a run starts again at the first window after the enable
+    case = gen_cases.case_power_sf_d2()
+    adc = case.adc()
+    late = model.run(case.model_input(adc))["windows"]
+    early = {(w["sf"], w["w"]): w for w in model.run({"regs": case.regs, "adc": adc})["windows"]}
+    for sf, count in case.enabled_at.items():
+        mine = [w for w in late if w["sf"] == sf]
+        assert mine[0]["w"] == model.first_window(count, sf, 2)
+        assert mine[0]["run"] == int(mine[0]["candidate"])
+        for window in mine:
+            assert window["h1"] == early[(sf, window["w"])]["h1"]
+
+
 def check_records():
     assert model.fsk_record(3, 2, 0x12345678) == 0x1300000212345678
     assert model.dsss_record(1, 30, 7) == 0x2100001E00000007
@@ -187,6 +205,9 @@ EXPECTED = {
     "chirp_full_d2": {"fsk": set(), "dsss": 0, "chirp": {7, 8}},
     "chirp_full_d4": {"fsk": set(), "dsss": 0, "chirp": {7}},
     "chirp_std_d2": {"fsk": set(), "dsss": 0, "chirp": {7, 8}},
+    "power_sf_d2": {"fsk": set(), "dsss": 0, "chirp": {7, 8, 9}},
+    "power_sf_d4": {"fsk": set(), "dsss": 0, "chirp": {7, 8, 9}},
+    "power_reset": {"fsk": set(), "dsss": 0, "chirp": set()},
 }
 
 
@@ -195,7 +216,7 @@ def check_cases():
     for build in gen_cases.CASES:
         case = build()
         adc = case.adc()
-        result = model.run({"regs": case.regs, "adc": adc})
+        result = model.run(case.model_input(adc))
         lanes = set()
         sfs = set()
         dsss = 0
@@ -224,11 +245,13 @@ def check_committed():
         for build in gen_cases.CASES:
             case = build()
             adc = case.adc()
-            result = model.run({"regs": case.regs, "adc": adc})
+            result = model.run(case.model_input(adc))
             gen_cases.write_case(case, result, adc, os.path.join(scratch, case.name))
             names = ["meta.hex", "regs.hex", "adc.hex", "chan.hex", "events.hex", "agc.hex"]
             if case.history:
                 names.append("hist.hex")
+            if case.enabled_at:
+                names.append("enable.hex")
             for name in names:
                 assert filecmp.cmp(os.path.join(scratch, case.name, name),
                                    os.path.join(committed, case.name, name), shallow=False), (case.name, name)
@@ -249,6 +272,7 @@ def main():
     check_peak_rule()
     check_dechirp()
     check_records()
+    check_late_enable()
     check_agc()
     check_dsss_code()
     print("dsss: code 0x%08X gives 32 of 32 on the synthetic preamble" % model.dsss_code())
