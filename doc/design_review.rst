@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began. Each finding was shown with a concrete failing case, and the plan was changed for every one. A second review of the plan added cases S1 to S5, and a review of the plan for release 2.0 added A1 to A3. The test or run named last covers the finding: runs are the testbench's (``+test=NAME``), and flow runs are recorded under ``runs/``.
+The plan was reviewed against the requirements before design work began. Each finding was shown with a concrete failing case, and the plan was changed for every one. A second review of the plan added cases S1 to S5, a review of the plan for release 2.0 added A1 to A3, and a review of the plan for release 2.1 added P1 to P4. The test or run named last covers the finding: runs are the testbench's (``+test=NAME``), and flow runs are recorded under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,23 @@ The plan was reviewed against the requirements before design work began. Each fi
      - minor
      - The idle ratio is measured after each recovery change, and the trunk and the always-clocked logic are candidates too.
      - ``make idle-power`` after the tree: 7.5% on run placement-4 against 7.1% for release 1.1's RTL; on the routed revisions of release 2.0, 7.4% in both in the release run's own checks (``runs/release-2.0.rst``), against 7.3% and 7.2% in release 1.1
+   * - P1
+     - SF7 is enabled at write count 1,000 and its first window becomes ready 24 writes later. With the dechirper's gate following window jobs only, the gate closes in between, and the scheduler behind it counts no more writes, so no later window is loaded.
+     - serious
+     - While any SF is enabled, the dechirper's gate opens for the edge after each ring write, and a change of any one SF enable starts the settling edges.
+     - ``pdet_power_tb``, ``test=sf_enable`` with ``power_sf_d2`` and ``power_sf_d4``: SF7, SF8 and SF9 enabled one at a time off their step boundaries, records and bin history against the model (:doc:`verification`, Power bench)
+   * - P2
+     - A stream starts three samples before the write count with ``rpl_ready`` low. If the replay gate closes while the held words wait, raising ``rpl_ready`` takes the same word at every edge until the next write.
+     - serious
+     - The gate closes only while the stream waits with no credit outstanding and ``rpl_valid`` low.
+     - ``pdet_power_tb``, ``test=rpl_wait``: ``rpl_ready`` raised during the wait, with the strobes stopped and at every phase of the ring writes, every word once
+   * - P3
+     - Request A waits for 74 unwritten samples and request B is queued behind it. The filled queue entry holds the replay gate open through the whole idle.
+     - serious
+     - While the head stream waits, the filled queue entry counts neither as pending nor as work. The gate opens for a transfer on the request pins and for the take-up after a write.
+     - ``pdet_power_tb``, ``test=idle_queued``: both streams complete after a quiet stretch of 32,000 cycles with no pin traffic, which is also the second idle state of the idle-power measurement (power open)
+   * - P4
+     - The unit-gate change alone cuts workload power to about 25.5 mW, which puts the idle ratio near 17.5%.
+     - serious
+     - Idle power by part and the workload after each change are predicted in a table, and idle power is cut first where the ratio would pass about 13.5%.
+     - ``make idle-power`` in both revisions and both idle states (open)
