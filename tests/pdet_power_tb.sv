@@ -166,7 +166,7 @@ module pdet_power_tb;
     $display("%s: %0d bin history windows read, %0d words differ", name, n_history, mismatches);
   endtask
 
-  // records of the case up to channel sample last - 1, for a case played in part
+  // records of a partly played case
   function automatic void keep_events_before(int last);
     int kept;
     kept = 0;
@@ -189,7 +189,7 @@ module pdet_power_tb;
     end
   endfunction
 
-  // one strobe after gap cycles from the last, case sample adc_sent
+  // next case sample after a gap
   task automatic strobe_after(int gap);
     if (adc_sent >= n_adc) begin
       fail($sformatf("case %s has no sample left", case_name));
@@ -328,7 +328,7 @@ module pdet_power_tb;
     adc_sent = 0;
     player_stop = 1'b0;
 
-    // strobes stopped, the wait lasts until they resume
+    // waits with strobes stopped
     set_stage("stream waits with strobes stopped", 200000);
     play_adc(8 * 40, resume_gap);
     clk_wait(600);
@@ -339,7 +339,7 @@ module pdet_power_tb;
     wait_round(2, 3, 100, READY_HIGH);
     wait_round(4, 3, 100, READY_HIGH);
 
-    // strobes running, rpl_ready raised at a swept cycle of the wait
+    // waits with strobes running
     set_stage("stream waits with strobes running", 400000);
     for (int k = 0; k < 60; k++) begin
       int accepted;
@@ -432,7 +432,7 @@ module pdet_power_tb;
     expect_status_clean();
   endtask
 
-  // 4a: channel samples with their last strobe delayed by a swept gap, so each arrives at
+  // channel samples with their last strobe delayed by a swept gap, so each arrives at
   // another cycle after the previous sample's work; every detector and a stream follow
   task automatic test_sample_edges();
     int last;
@@ -467,7 +467,7 @@ module pdet_power_tb;
     expect_status_clean();
   endtask
 
-  // 4b: each window's last sample delayed by a gap that steps across the transforms of
+  // each window's last sample delayed by a gap that steps across the transforms of
   // the windows before it; with D = 1 an SF9 window and the SF7 window 32 samples after
   // it are still in the FFT together
   task automatic test_window_edges();
@@ -507,7 +507,7 @@ module pdet_power_tb;
     check_history_words("chirp_full_d1");
   endtask
 
-  // 4c: replay requests and register accesses at a swept cycle after the end of a
+  // replay requests and register accesses at a swept cycle after the end of a
   // stream, after a ring write and after the previous access, strobes otherwise stopped
   task automatic test_request_edges();
     int written;
@@ -563,7 +563,7 @@ module pdet_power_tb;
     expect_status_clean();
   endtask
 
-  // 5: core reset alone and apb reset alone, each while the block is idle with its gates
+  // core reset alone and apb reset alone, each while the block is idle with its gates
   // closed, and a strobe, a replay request and an apb access in the first cycle after each
   logic [31:0] table_words [16];
 
@@ -600,7 +600,7 @@ module pdet_power_tb;
     clk_wait(3000);
     report_missing_events();
 
-    // core reset alone, with an access across its fall
+    // core reset, access across its fall
     set_stage("core reset while idle", 40000);
     fork
       apb_access(ADDR_CTRL, 1'b0, 32'd0);
@@ -624,8 +624,8 @@ module pdet_power_tb;
     reg_expect_error(ADDR_NCO_INC, 1'b1, 32'h0000_1234);
     clk_wait(20);
 
-    // the core leaves reset at the second edge after rst_n rises, and the third edge
-    // takes the first sample, the first request and the first apb access
+    // The core leaves reset at the second edge after rst_n rises, so the third edge takes
+    // the first sample and request. The apb access starts at once.
     if (!load_case("power_reset")) return;
     evt_mode = EVT_CHECK;
     arm_events();
@@ -660,7 +660,7 @@ module pdet_power_tb;
     end
     wait_core_ready();
 
-    // registers back at their reset values, table words kept, then the table loaded again
+    // reset values, kept table, reload
     reg_expect(ADDR_CTRL, 32'h0);
     reg_expect(ADDR_NCO_INC, 32'h0);
     reg_expect(ADDR_AGC_CFG, 32'h400);
@@ -678,7 +678,7 @@ module pdet_power_tb;
     while (adc_sent < 1600) clk_wait(1);
     wait_replay_idle(40000);
 
-    // apb reset alone, with a stream waiting for unwritten samples
+    // apb reset with a waiting stream
     set_stage("apb reset while idle", 40000);
     sync_word = $urandom;
     reg_write(ADDR_LANE + 12'h028, sync_word);
