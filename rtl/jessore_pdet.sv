@@ -229,6 +229,7 @@ module jessore_pdet
     .clk             (clk),
     .clk_fe          (clk_fe),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .adc_i           (adc_i),
     .adc_q           (adc_q),
     .adc_strobe      (adc_strobe),

@@ -2,6 +2,7 @@ module pdet_agc (
   input  logic        clk,
   input  logic        clk_fe,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [11:0] adc_i,
   input  logic [11:0] adc_q,
   input  logic        adc_strobe,
@@ -81,6 +82,7 @@ module pdet_agc (
   logic signed [11:0] i_cross;
   logic        [22:0] q_outer;
   logic signed [11:0] q_cross;
+  logic               clk_outer;
 
   always_ff @(posedge clk_fe or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,7 +94,16 @@ module pdet_agc (
     end
   end
 
-  always_ff @(posedge clk_fe) begin
+  // Each data stage loads through its own gate, only when the stage before
+  // it holds a sample, which is the only cycle in which its value is used.
+  pdet_clock_gate u_gate_outer (
+    .clk       (clk_fe),
+    .enable    (pin_strobe),
+    .scan_en   (scan_en),
+    .gated_clk (clk_outer)
+  );
+
+  always_ff @(posedge clk_outer) begin
     i_outer <= {i_high_square, i_low_square};
     i_cross <= i_cross_next;
     q_outer <= {q_high_square, q_low_square};
@@ -104,6 +115,7 @@ module pdet_agc (
   logic        square_resume;
   logic [22:0] i_square;
   logic [22:0] q_square;
+  logic        clk_square;
 
   always_ff @(posedge clk_fe or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,7 +127,14 @@ module pdet_agc (
     end
   end
 
-  always_ff @(posedge clk_fe) begin
+  pdet_clock_gate u_gate_square (
+    .clk       (clk_fe),
+    .enable    (part_valid),
+    .scan_en   (scan_en),
+    .gated_clk (clk_square)
+  );
+
+  always_ff @(posedge clk_square) begin
     i_square <= i_outer + {{4{i_cross[11]}}, i_cross, 7'd0};
     q_square <= q_outer + {{4{q_cross[11]}}, q_cross, 7'd0};
   end
@@ -124,6 +143,7 @@ module pdet_agc (
   logic        power_valid;
   logic        power_resume;
   logic [23:0] power;
+  logic        clk_power;
 
   always_ff @(posedge clk_fe or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,7 +155,14 @@ module pdet_agc (
     end
   end
 
-  always_ff @(posedge clk_fe) begin
+  pdet_clock_gate u_gate_power (
+    .clk       (clk_fe),
+    .enable    (square_valid),
+    .scan_en   (scan_en),
+    .gated_clk (clk_power)
+  );
+
+  always_ff @(posedge clk_power) begin
     power <= {1'b0, i_square} + {1'b0, q_square};
   end
 
@@ -187,22 +214,34 @@ module pdet_agc (
   logic [2:0]  peak;
   logic [2:0]  peak_with_sample;
   logic [2:0]  state;
+  logic        clk_position;
 
   assign position_now = level_resume ? 16'd0 : position;
   assign frame_last = (agc_period < FRAME_SHORT) ? FRAME_SHORT - 16'd1 : agc_period - 16'd1;
   assign peak_with_sample = (level < peak) ? level : peak;
 
-  always_ff @(posedge clk_fe or negedge rst_n) begin
+  pdet_clock_gate u_gate_position (
+    .clk       (clk_fe),
+    .enable    (level_valid),
+    .scan_en   (scan_en),
+    .gated_clk (clk_position)
+  );
+
+  always_ff @(posedge clk_position or negedge rst_n) begin
     if (!rst_n) begin
       position <= 16'd0;
+    end else if (position_now >= frame_last) begin
+      position <= 16'd0;
+    end else begin
+      position <= position_now + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk_fe or negedge rst_n) begin
+    if (!rst_n) begin
       peak <= 3'd7;
       state <= 3'd1;
     end else if (level_valid) begin
-      if (position_now >= frame_last) begin
-        position <= 16'd0;
-      end else begin
-        position <= position_now + 16'd1;
-      end
       if (position_now == 16'd0) begin
         peak <= 3'd7;
         state <= 3'd1;
