@@ -29,9 +29,20 @@ module pdet_agc (
   localparam logic [15:0] FRAME_SHORT = 16'd64;
 
   // pin registers, edge 0
+  // The sample registers load only at a strobe, through a gate on the
+  // ungated clock. Its enable comes straight from the pin and is timed as a
+  // clock-gating setup check within the input budget.
   logic        pin_strobe;
   logic [11:0] pin_i;
   logic [11:0] pin_q;
+  logic        clk_pin;
+
+  pdet_clock_gate u_gate_pin (
+    .clk       (clk),
+    .enable    (adc_strobe),
+    .scan_en   (scan_en),
+    .gated_clk (clk_pin)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -41,7 +52,7 @@ module pdet_agc (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_pin) begin
     pin_i <= adc_i;
     pin_q <= adc_q;
   end
