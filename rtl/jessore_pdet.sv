@@ -247,6 +247,7 @@ module jessore_pdet
   pdet_mixer u_mixer (
     .clk       (clk_fe),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .nco_inc   (nco_inc),
     .in_valid  (adc_valid),
     .in_i      (adc_i_s),

@@ -1,6 +1,7 @@
 module pdet_mixer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [15:0] nco_inc,
   input  logic        in_valid,
   input  logic [11:0] in_i,
@@ -12,13 +13,23 @@ module pdet_mixer (
 
   localparam logic signed [23:0] ROUND_HALF = 24'sd1024;
 
+  // sample gate
+  logic clk_sample;
+
+  pdet_clock_gate u_gate_sample (
+    .clk       (clk),
+    .enable    (in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (clk_sample)
+  );
+
   // phase accumulator
   logic [15:0] phase;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 16'd0;
-    end else if (in_valid) begin
+    end else begin
       phase <= phase + nco_inc;
     end
   end
@@ -111,14 +122,12 @@ module pdet_mixer (
   logic signed [11:0] sine;
   logic signed [11:0] sine_negated;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      sample_i <= in_i;
-      sample_q <= in_q;
-      cosine <= (quadrant[0] ^ quadrant[1]) ? -cosine_positive : cosine_positive;
-      sine <= quadrant[1] ? -sine_positive : sine_positive;
-      sine_negated <= quadrant[1] ? sine_positive : -sine_positive;
-    end
+  always_ff @(posedge clk_sample) begin
+    sample_i <= in_i;
+    sample_q <= in_q;
+    cosine <= (quadrant[0] ^ quadrant[1]) ? -cosine_positive : cosine_positive;
+    sine <= quadrant[1] ? -sine_positive : sine_positive;
+    sine_negated <= quadrant[1] ? sine_positive : -sine_positive;
   end
 
   // four products on one multiplier: i*c, q*s, then q*c, i*(-s)
@@ -160,10 +169,17 @@ module pdet_mixer (
   end
 
   // outputs
-  always_ff @(posedge clk) begin
-    if (step[2]) begin
-      out_i <= {sum[23], sum[23:11]};
-    end
+  logic clk_out;
+
+  pdet_clock_gate u_gate_out (
+    .clk       (clk),
+    .enable    (step[2]),
+    .scan_en   (scan_en),
+    .gated_clk (clk_out)
+  );
+
+  always_ff @(posedge clk_out) begin
+    out_i <= {sum[23], sum[23:11]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
