@@ -260,6 +260,7 @@ module jessore_pdet
   pdet_chan_filter u_chan_filter (
     .clk       (clk_fe),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (mix_valid),
     .in_i      (mix_i),
     .in_q      (mix_q),

@@ -1,6 +1,7 @@
 module pdet_chan_filter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [13:0] in_i,
   input  logic [13:0] in_q,
@@ -61,6 +62,7 @@ module pdet_chan_filter (
   logic        [2:0]  phase;
   logic signed [13:0] sample_i;
   logic signed [13:0] sample_q;
+  logic               clk_sample;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -70,11 +72,16 @@ module pdet_chan_filter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      sample_i <= in_i;
-      sample_q <= in_q;
-    end
+  pdet_clock_gate u_gate_sample (
+    .clk       (clk),
+    .enable    (in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (clk_sample)
+  );
+
+  always_ff @(posedge clk_sample) begin
+    sample_i <= in_i;
+    sample_q <= in_q;
   end
 
   // step sequence
@@ -167,27 +174,55 @@ module pdet_chan_filter (
 
   // channel sample
   logic [15:0] channel;
+  logic        clk_out_i;
+  logic        clk_out_q;
+  logic        clk_index;
 
   assign channel = saturate(total[26:10]);
 
-  always_ff @(posedge clk) begin
-    if (multiply & closing & ~step[2]) begin
-      out_i <= channel;
-    end
-    if (multiply & closing & step[2]) begin
-      out_q <= channel;
-    end
+  pdet_clock_gate u_gate_out_i (
+    .clk       (clk),
+    .enable    (multiply & closing & ~step[2]),
+    .scan_en   (scan_en),
+    .gated_clk (clk_out_i)
+  );
+
+  pdet_clock_gate u_gate_out_q (
+    .clk       (clk),
+    .enable    (multiply & closing & step[2]),
+    .scan_en   (scan_en),
+    .gated_clk (clk_out_q)
+  );
+
+  always_ff @(posedge clk_out_i) begin
+    out_i <= channel;
+  end
+
+  always_ff @(posedge clk_out_q) begin
+    out_q <= channel;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_index <= 32'd0;
     end else begin
       out_valid <= multiply & closing & step[2];
-      if (out_valid) begin
-        out_index <= out_index + 32'd1;
-      end
+    end
+  end
+
+  // channel index
+  pdet_clock_gate u_gate_index (
+    .clk       (clk),
+    .enable    (out_valid),
+    .scan_en   (scan_en),
+    .gated_clk (clk_index)
+  );
+
+  always_ff @(posedge clk_index or negedge rst_n) begin
+    if (!rst_n) begin
+      out_index <= 32'd0;
+    end else begin
+      out_index <= out_index + 32'd1;
     end
   end
 
