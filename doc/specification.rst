@@ -362,9 +362,77 @@ The registers that drive SRAM enables take the reset as a synchronous clear, so 
 Clock gating and idle
 ---------------------
 
-``clk`` enters on the west edge and runs as a buffered trunk to the root in the middle of the die, where every clock gate sits. Each gate is a wrapper (``pdet_clock_gate``) around ``sg13g2_slgcp_1`` with its scan enable on ``scan_en``. There is a gate for the front end (AGC pipeline, mixer and filter), the discriminator, each FSK lane, the DSSS correlator, the replay controller, the dechirper, the FFT, the peak finder, the event arbiter and the register file. SRAM clocks come from their unit's gate.
+``clk`` enters on the west edge and runs as a buffered trunk to the root in the middle of the die, where every unit's clock gate sits. Each gate is a wrapper (``pdet_clock_gate``) around ``sg13g2_slgcp_1`` with its scan enable on ``scan_en``. There is a gate for the front end (AGC pipeline, mixer and filter), the discriminator, each FSK lane, the DSSS correlator, the replay controller, the dechirper, the FFT, the peak finder, the event arbiter and the register file. SRAM clocks come from their unit's gate.
 
-Each enable is a flop in the power control unit beside its gate, and units send their requests as registered signals, so the wire across the block has a full cycle. The front-end enable is set by ``adc_strobe`` at edge 0. A gate stays open until its unit's pipeline has drained. The always-clocked logic is the ADC pin registers, the replay request registers, the power control unit, the APB crossing and the reset synchronizers.
+Each enable is a flop in the power control unit beside its gate, and units send their requests as registered signals, so the wire across the block has a full cycle. The front-end enable is set by ``adc_strobe`` at edge 0. A gate stays open until its unit's pipeline has drained. The always-clocked logic is the ``adc_strobe`` pin register, the replay request registers, the power control unit, the APB crossing and the reset synchronizers.
+
+The front-end gate is open in every cycle of the sustained workload, so the front end's register groups that load in few of its cycles have leaf gates of their own. A leaf gate is a ``pdet_clock_gate`` beside its registers, with its scan enable on ``scan_en``. It is opened by the term that loads the group, and the registers load at every edge of the gated clock, without a load multiplexer. The AGC's data stages are opened by the valid bit of the stage that feeds them, since their value is used only in the cycle after that. Registers with an asynchronous reset keep it, and none of them has a synchronous clear.
+
+.. list-table:: Leaf clock gates of the front end
+   :header-rows: 1
+
+   * - gate
+     - clock
+     - enable
+     - registers
+     - opens
+   * - ``u_agc.u_gate_pin``
+     - ``clk``
+     - ``adc_strobe``
+     - ADC sample pin registers
+     - once per ADC sample
+   * - ``u_agc.u_gate_outer``
+     - front end
+     - ``adc_strobe`` registered
+     - first squaring stage
+     - once per ADC sample
+   * - ``u_agc.u_gate_square``
+     - front end
+     - first squaring stage valid
+     - squares
+     - once per ADC sample
+   * - ``u_agc.u_gate_power``
+     - front end
+     - squares valid
+     - power
+     - once per ADC sample
+   * - ``u_agc.u_gate_position``
+     - front end
+     - compare stage valid
+     - frame position
+     - once per ADC sample
+   * - ``u_mixer.u_gate_sample``
+     - front end
+     - input valid
+     - NCO phase, sample, cosine and sine
+     - once per ADC sample
+   * - ``u_mixer.u_gate_out``
+     - front end
+     - third product
+     - I output
+     - once per ADC sample
+   * - ``u_chan_filter.u_gate_sample``
+     - front end
+     - input valid
+     - input sample
+     - once per ADC sample
+   * - ``u_chan_filter.u_gate_out_i``
+     - front end
+     - closing I sum
+     - I output
+     - once per channel sample
+   * - ``u_chan_filter.u_gate_out_q``
+     - front end
+     - closing Q sum
+     - Q output
+     - once per channel sample
+   * - ``u_chan_filter.u_gate_index``
+     - front end
+     - channel sample valid
+     - channel sample index
+     - once per channel sample
+
+The ADC sample pin registers stay next to their pins and capture at edge 0, on a clock that only the strobe opens, so they leave the idle clock floor. The enable of their gate comes straight from ``adc_strobe`` and is timed as a clock-gating setup check against the input delay of ``adc_*``, 40% of the period.
 
 When the clock runs and no strobes arrive, only the trunk, the gates' clock pins and the always-clocked logic toggle. Standard-cell power in that state is at most 15% of the power in the sustained workload, because the PLL stays locked between sniff windows.
 
