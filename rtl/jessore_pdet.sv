@@ -229,6 +229,7 @@ module jessore_pdet
     .clk             (clk),
     .clk_fe          (clk_fe),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .adc_i           (adc_i),
     .adc_q           (adc_q),
     .adc_strobe      (adc_strobe),
@@ -246,6 +247,7 @@ module jessore_pdet
   pdet_mixer u_mixer (
     .clk       (clk_fe),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .nco_inc   (nco_inc),
     .in_valid  (adc_valid),
     .in_i      (adc_i_s),
@@ -258,6 +260,7 @@ module jessore_pdet
   pdet_chan_filter u_chan_filter (
     .clk       (clk_fe),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (mix_valid),
     .in_i      (mix_i),
     .in_q      (mix_q),
