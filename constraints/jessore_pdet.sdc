@@ -64,6 +64,8 @@ set core [at_mean_arrival clk]
 set host [at_mean_arrival apb_pclk]
 
 # rf neighbour
+# adc_strobe also enables the clock gate of the adc sample registers, whose
+# gating check is timed against the same input delay
 set_input_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports adc_*]
 set_input_delay {*}$core -min 0.0 [get_ports adc_*]
 set_output_delay {*}$core -max [expr {0.45 * $core_period}] [get_ports agc_*]
