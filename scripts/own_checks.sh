@@ -110,9 +110,9 @@ else
 fi
 if POWER_DB=$db POWER_SPEF=$power_spef POWER_PERIOD=$period POWER_OUT=$out/idle_power DFT_THREADS=$threads \
     sh scripts/idle_power/run.sh > "$out/idle_power.log" 2>&1; then
-  verdict idle-power PASS "$(grep "idle over workload" "$out/idle_power.log")"
+  verdict idle-power PASS "$(grep -E "(idle|waiting) over workload" "$out/idle_power.log" | tr "\n" " ")"
 else
-  verdict idle-power FAIL "$(grep -E "idle over workload|FAIL" "$out/idle_power.log" | head -2 | tr '\n' ' ')"
+  verdict idle-power FAIL "$(grep -E "(idle|waiting) over workload|FAIL" "$out/idle_power.log" | head -3 | tr "\n" " ")"
 fi
 
 cat "$verdicts"

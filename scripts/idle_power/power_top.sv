@@ -1,9 +1,13 @@
+`ifndef POWER_BENCH
+`define POWER_BENCH jessore_pdet_tb
+`endif
+
 module power_top;
 
   timeunit 1ns;
   timeprecision 1ps;
 
-  jessore_pdet_tb bench ();
+  `POWER_BENCH bench ();
 
   // The dump covers one window and the run ends with it, before the
   // testbench's final checks. Traffic in the idle window, or a missed strobe

@@ -22,7 +22,7 @@ if [ -n "$spef" ] && [ ! -f "$spef" ]; then
   exit 1
 fi
 mkdir -p "$out"
-rm -f "$out"/*.vcd "$out"/*.txt
+rm -f "$out"/*.vcd "$out"/*.txt "$out"/*.log
 start=$(date +%s)
 
 # netlist
@@ -45,11 +45,29 @@ period=${POWER_PERIOD:-$(python3 -c 'import json; print(json.load(open("design.j
 # Verilator 5.046 stops in V3Localize when it traces the pins that the
 # testbench drives from its forked processes. trace.vlt keeps the
 # testbench's variables public, which leaves them out of that optimization.
-verilator --binary --timing --trace --trace-underscore -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
-  -DFUNCTIONAL --top-module power_top $includes -Mdir "$out/obj" -o power_sim \
-  scripts/idle_power/trace.vlt scripts/idle_power/power_top.sv $bench \
-  "$out/netlist.v" "$models" scripts/scan_shift/sg13g2_slgcp_1.v $srams \
-  > "$out/build.log" 2>&1 || { grep -m 20 "%Error" "$out/build.log"; echo "idle power: build failed"; exit 1; }
+build() {
+  verilator --binary --timing --trace --trace-underscore -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+    -DFUNCTIONAL -DPOWER_BENCH="$1" --top-module power_top $includes -Mdir "$out/$2" -o power_sim \
+    scripts/idle_power/trace.vlt scripts/idle_power/power_top.sv $3 \
+    "$out/netlist.v" "$models" scripts/scan_shift/sg13g2_slgcp_1.v $srams > "$out/$2.log" 2>&1
+}
+
+# The second idle state comes from the extra bench: a replay stream waits
+# for unwritten samples with a second request queued behind it.
+wait_bench=${WAIT_BENCH:-pdet_power_tb}
+wait_files=${WAIT_FILES:-tests/pdet_power_tb.sv}
+wait_test=${WAIT_TEST:-+test=idle_queued +quiet=32000}
+for file in $wait_files; do
+  [ -f "$file" ] || { echo "idle power: missing $file of the second idle state"; exit 1; }
+done
+build jessore_pdet_tb obj "$bench" &
+main_build=$!
+build "$wait_bench" obj_wait "$wait_files" &
+wait_build=$!
+status=0
+wait $main_build || { grep -m 20 "%Error" "$out/obj.log"; status=1; }
+wait $wait_build || { grep -m 20 "%Error" "$out/obj_wait.log"; status=1; }
+[ $status -eq 0 ] || { echo "idle power: build failed"; exit 1; }
 built=$(date +%s)
 
 # activity windows of the two runs
@@ -60,14 +78,20 @@ idle_run=$!
   +window_cycles="$workload_cycles" +settle_cycles="$workload_settle" +from_strobe="$workload_from" \
   > "$out/workload.log" 2>&1 &
 workload_run=$!
+"$out/obj_wait/power_sim" $wait_test +period_ns="$period" +window=idle +dump="$out/waiting.vcd" \
+  +window_cycles="$idle_cycles" +settle_cycles="$idle_settle" > "$out/waiting.log" 2>&1 &
+waiting_run=$!
 status=0
 wait $idle_run || status=1
 wait $workload_run || status=1
-for run in idle workload; do
+wait $waiting_run || status=1
+for run in idle workload waiting; do
   if grep -E "ERROR|BENCH FAIL|POWER WINDOW FAIL" "$out/$run.log" | head -5 | grep .; then
     status=1
   fi
-  if ! grep -q "^POWER WINDOW $run" "$out/$run.log" || [ ! -s "$out/$run.vcd" ]; then
+  kind=$run
+  [ "$run" = waiting ] && kind=idle
+  if ! grep -q "^POWER WINDOW $kind" "$out/$run.log" || [ ! -s "$out/$run.vcd" ]; then
     echo "idle power: the $run run closed no activity window"
     status=1
   fi
@@ -78,19 +102,29 @@ done
 # identifier after a real value for a timestamp when it starts with '#', so
 # "r907031.356 #2$" set the time to 2 ps for the rest of the first block and
 # gave 8,355 constant pins a duty of 12.3.
-for run in idle workload; do
+for run in idle workload waiting; do
   sed -i -e '/^ *\$var real /d' -e '/^r/d' "$out/$run.vcd"
 done
 simulated=$(date +%s)
 
 # power of each window
-for run in idle workload; do
+jobs=""
+for run in idle workload waiting; do
   DESIGN_DB=$db ACTIVITY=$out/$run.vcd SCOPE=power_top/bench/dut RESULT=$out/$run.txt SPEF=$spef \
     SDC=constraints/jessore_pdet.sdc CLK_PERIOD=$period CORE_PERIOD=$period PROJECT_ROOT=$root \
-    openroad -exit -no_init -threads "$threads" scripts/idle_power/power.tcl > "$out/$run.power.log" 2>&1 \
-    || { grep "IDLE POWER FAIL\|Error" "$out/$run.power.log" | head -5; echo "IDLE POWER FAIL: power of the $run window"; exit 1; }
-  [ -s "$out/$run.txt" ] || { echo "IDLE POWER FAIL: no result for the $run window"; exit 1; }
+    openroad -exit -no_init -threads "$threads" scripts/idle_power/power.tcl > "$out/$run.power.log" 2>&1 &
+  jobs="$jobs $!"
 done
+for job in $jobs; do
+  wait "$job" || status=1
+done
+for run in idle workload waiting; do
+  if [ $status -ne 0 ] || [ ! -s "$out/$run.txt" ]; then
+    grep "IDLE POWER FAIL\|Error" "$out/$run.power.log" | head -5
+    [ -s "$out/$run.txt" ] || { echo "IDLE POWER FAIL: no result for the $run window"; exit 1; }
+  fi
+done
+[ $status -eq 0 ] || { echo "IDLE POWER FAIL: power of a window"; exit 1; }
 
 # ratio
 summary=$out/summary.txt
@@ -106,38 +140,45 @@ awk -v limit="$limit" -v db="$db" '
   $1 == "parasitics" { sub(/^parasitics /, ""); parasitics = $0 }
   END {
     printf "%s, typ_1p20V_25C, parasitics: %s\n\n", db, parasitics
-    printf "%-32s %10s %10s\n", "", "idle", "workload"
+    printf "%-32s %10s %10s %10s\n", "", "idle", "workload", "waiting"
     split("standard_cells_mw sequential_mw combinational_mw clock_mw macros_mw annotated", rows, " ")
     split("standard cells (mW)|  sequential|  combinational|  clock network|srams (mW)|pins annotated (%)", labels, "|")
     for (k = 1; k <= 6; k++) {
-      printf "%-32s %10.3f %10.3f\n", labels[k], value[rows[k], 1], value[rows[k], 2]
+      printf "%-32s %10.3f %10.3f %10.3f\n", labels[k], value[rows[k], 1], value[rows[k], 2], value[rows[k], 3]
     }
     printf "\nstandard cells by clock branch (mW)\n"
     for (k = 1; k <= count; k++) {
       if (keys[k] ~ /^branch/) {
-        printf "%-32s %10.3f %10.3f\n", "  " substr(keys[k], 8), value[keys[k], 1], value[keys[k], 2]
+        printf "%-32s %10.3f %10.3f %10.3f\n", "  " substr(keys[k], 8), value[keys[k], 1], value[keys[k], 2], value[keys[k], 3]
       }
     }
     printf "\nclock gate enable duty\n"
     for (k = 1; k <= count; k++) {
       if (keys[k] ~ /^enable/) {
-        printf "%-32s %10.3f %10.3f\n", "  " substr(keys[k], 8), value[keys[k], 1], value[keys[k], 2]
+        printf "%-32s %10.3f %10.3f %10.3f\n", "  " substr(keys[k], 8), value[keys[k], 1], value[keys[k], 2], value[keys[k], 3]
       }
     }
     if (value["standard_cells_mw", 2] <= 0) {
       print "\nIDLE POWER FAIL: no workload power"
       exit 1
     }
-    ratio = value["standard_cells_mw", 1] / value["standard_cells_mw", 2]
-    printf "\nidle over workload, standard cells: %.1f%% (limit %.0f%%)\n", 100 * ratio, 100 * limit
-    if (ratio > limit) {
+    failed = 0
+    split("idle|waiting", states, "|")
+    split("1|3", columns, "|")
+    printf "\n"
+    for (k = 1; k <= 2; k++) {
+      ratio = value["standard_cells_mw", columns[k]] / value["standard_cells_mw", 2]
+      printf "%s over workload, standard cells: %.1f%% (limit %.0f%%)\n", states[k], 100 * ratio, 100 * limit
+      if (ratio > limit) failed = 1
+    }
+    if (failed) {
       print "IDLE POWER FAIL"
       exit 1
     }
     print "IDLE POWER PASS"
   }
-' "$out/idle.txt" "$out/workload.txt" > "$summary" && result=0 || result=1
+' "$out/idle.txt" "$out/workload.txt" "$out/waiting.txt" > "$summary" && result=0 || result=1
 cat "$summary"
-grep -h "^POWER WINDOW" "$out/idle.log" "$out/workload.log"
+grep -h "^POWER WINDOW" "$out/idle.log" "$out/workload.log" "$out/waiting.log"
 echo "idle power: build $((built - start)) s, simulation $((simulated - built)) s, power $(($(date +%s) - simulated)) s"
 exit $result
