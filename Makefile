@@ -17,7 +17,8 @@ ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 	OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(shell command -v yosys)
 
 .PHONY: unit-size synth floorplan place early timing picture check-floorplan check-floorplan-selftest \
-	flow-ci ci clean cts route gds signoff own-checks check-floorplan-routed sram-offset routed-timing routed-picture
+	flow-ci ci clean cts route gds signoff own-checks check-floorplan-routed sram-offset routed-timing routed-picture \
+	repeater-chains path-picture
 
 synth:
 	$(ORFS) synth
@@ -96,6 +97,28 @@ routed-timing:
 	    CORNER=$$corner REPORT=$$report $(OPENROAD_RUN) scripts/routed_timing.tcl > /dev/null || exit 1; \
 	  sed -n 2p $$report | sed "s/^/$$mode $$period /"; \
 	done; done
+
+# Runs of repair buffers on the setup paths near the worst, at the flow
+# period, on a routed database with its extracted wires or, with
+# REPEATER_SPEF empty, on a global-route database with its own routes.
+REPEATER_DB ?= $(REVB)/6_final.odb
+REPEATER_SPEF ?= $(basename $(REPEATER_DB)).spef
+repeater-chains:
+	@mkdir -p $(REPORTS)/ihp-sg13g2/jessore_pdet
+	CHAINS_DB=$(REPEATER_DB) CHAINS_SPEF=$(REPEATER_SPEF) CORE_PERIOD=$(FLOW_PERIOD) \
+	  CHAINS_REPORT=$(REPORTS)/ihp-sg13g2/jessore_pdet/repeater_chains.txt \
+	  $(OPENROAD_RUN) scripts/repeater_chains.tcl
+
+# the worst setup path through one pin, over the whole die, with its long
+# hops and the scan neighbours of its two flops drawn as rulers
+PICTURE_DB ?= $(RESULTS)/5_1_grt.odb
+PICTURE_THROUGH ?= u_mixer.sum[8]$$_DFFE_PP_/D
+path-picture:
+	@mkdir -p $(REPORTS)/ihp-sg13g2/jessore_pdet
+	PICTURE_DB=$(PICTURE_DB) PICTURE_THROUGH='$(PICTURE_THROUGH)' CORE_PERIOD=$(FLOW_PERIOD) \
+	  IMAGE=$(REPORTS)/ihp-sg13g2/jessore_pdet/path.png \
+	  QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD_RUN) scripts/path_picture.tcl
+	convert $(REPORTS)/ihp-sg13g2/jessore_pdet/path.png -resize 1100x -colors 64 PNG8:runs/placement-6.png
 
 routed-picture:
 	ROUTED_DB=$(REVA)/6_final.odb IMAGE=$(REPORTS)/ihp-sg13g2/jessore_pdet/base/routed.png \
