@@ -57,8 +57,8 @@ export ROUTE_GROWTH = 1.12
 export FROZEN_DIE = 2287.68 1428.84
 
 # placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-# ties shared by nearby pins (flow/ties.tcl), then port buffers
+# scan chains stitched on the final global placement (flow/scan_stitch.tcl),
+# then ties shared by nearby pins (flow/ties.tcl) and port buffers
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
