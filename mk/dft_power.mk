@@ -3,7 +3,7 @@ DFT_DB ?= $(firstword $(wildcard $(REVA)/6_final.odb $(RESULTS)/6_final.odb) $(R
 POWER_SPEF ?=
 DFT_THREADS ?= 4
 
-.PHONY: scan-shift scan-shift-selftest idle-power
+.PHONY: scan-shift scan-shift-selftest idle-power gate-duty
 
 scan-shift:
 	SCAN_DB=$(DFT_DB) DFT_THREADS=$(DFT_THREADS) sh scripts/scan_shift/run.sh
@@ -14,3 +14,8 @@ scan-shift-selftest:
 
 idle-power:
 	POWER_DB=$(DFT_DB) POWER_SPEF=$(POWER_SPEF) DFT_THREADS=$(DFT_THREADS) sh scripts/idle_power/run.sh
+
+# share of cycles each root gate enable is high, from the RTL in the idle
+# power script's two windows
+gate-duty:
+	DUTY_THREADS=$(DFT_THREADS) sh scripts/gate_duty/run.sh

@@ -1,0 +1,3 @@
+`verilator_config
+public_flat_rw -module "jessore_pdet_tb" -var "*"
+tracing_off -file "*"
