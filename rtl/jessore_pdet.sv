@@ -80,6 +80,12 @@ module jessore_pdet
   logic             event_busy;
   logic             regs_busy;
   logic             rpl_req_pending;
+  logic             ctrl_write;
+  logic             chan_soon;
+  logic             freq_soon;
+  logic             ring_writing;
+  logic             ring_written;
+  logic             fft_search;
 
   // configuration
   logic [LANES-1:0] lane_enable;
@@ -200,14 +206,22 @@ module jessore_pdet
     .lane_enable       (lane_enable),
     .dsss_enable       (dsss_enable),
     .chirp_enable      (|chirp_sf_enable),
+    .ctrl_write        (ctrl_write),
     .fe_busy           (fe_busy),
+    .chan_soon         (chan_soon),
+    .chan_valid        (chan_valid),
     .disc_busy         (disc_busy),
+    .freq_soon         (freq_soon),
+    .freq_valid        (freq_valid),
     .lane_busy         (lane_busy),
     .dsss_busy         (dsss_busy),
+    .ring_writing      (ring_writing),
+    .ring_written      (ring_written),
     .replay_busy       (replay_busy),
     .rpl_req_pending   (rpl_req_pending),
     .dechirp_busy      (dechirp_busy),
     .fft_busy          (fft_busy),
+    .fft_search        (fft_search),
     .peak_busy         (peak_busy),
     .event_busy        (event_busy),
     .src_valid         (|src_valid),
@@ -262,6 +276,7 @@ module jessore_pdet
     .in_i      (mix_i),
     .in_q      (mix_q),
     .out_valid (chan_valid),
+    .out_soon  (chan_soon),
     .out_i     (chan_i),
     .out_q     (chan_q),
     .out_index (chan_index)
@@ -275,6 +290,7 @@ module jessore_pdet
     .in_q      (chan_q),
     .in_index  (chan_index),
     .out_valid (freq_valid),
+    .out_soon  (freq_soon),
     .out_freq  (freq),
     .out_index (freq_index),
     .busy      (disc_busy)
@@ -337,6 +353,8 @@ module jessore_pdet
     .rpl_last        (rpl_last),
     .rpl_err         (rpl_err),
     .req_pending     (rpl_req_pending),
+    .writing         (ring_writing),
+    .written         (ring_written),
     .busy            (replay_busy)
   );
 
@@ -423,7 +441,8 @@ module jessore_pdet
     .bin_data_b      (bin_data_b),
     .bin_sf          (bin_sf),
     .bin_end_index   (bin_end_index),
-    .busy            (fft_busy)
+    .busy            (fft_busy),
+    .search          (fft_search)
   );
 
   pdet_peak u_peak (
@@ -535,7 +554,8 @@ module jessore_pdet
     .hist_addr          (hist_addr),
     .hist_ack           (hist_ack),
     .hist_rdata         (hist_rdata),
-    .busy               (regs_busy)
+    .busy               (regs_busy),
+    .ctrl_write         (ctrl_write)
   );
 
 endmodule

@@ -5,6 +5,7 @@ module pdet_chan_filter (
   input  logic [13:0] in_i,
   input  logic [13:0] in_q,
   output logic        out_valid,
+  output logic        out_soon,
   output logic [15:0] out_i,
   output logic [15:0] out_q,
   output logic [31:0] out_index
@@ -188,6 +189,15 @@ module pdet_chan_filter (
       if (out_valid) begin
         out_index <= out_index + 32'd1;
       end
+    end
+  end
+
+  // high one edge ahead of out_valid, to wake the units that take the sample
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_soon <= 1'b0;
+    end else begin
+      out_soon <= running & ~in_valid & block_end & (step == 4'd3);
     end
   end
 

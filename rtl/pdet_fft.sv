@@ -32,7 +32,8 @@ module pdet_fft (
   output logic [31:0] bin_data_b,
   output logic [1:0]  bin_sf,
   output logic [31:0] bin_end_index,
-  output logic        busy
+  output logic        busy,
+  output logic        search
 );
 
   // job
@@ -160,6 +161,7 @@ module pdet_fft (
       buffer_free[0] <= 1'b1;
       buffer_free[1] <= 1'b1;
       busy           <= 1'b0;
+      search         <= 1'b0;
     end else begin
       if (job_accept) begin
         active                  <= 1'b1;
@@ -186,6 +188,9 @@ module pdet_fft (
       end
 
       busy <= job_accept || (active && !job_done) || load_write;
+
+      // the last stage wakes the peak finder, at least eight edges before its first bin
+      search <= active && last_stage;
     end
   end
 

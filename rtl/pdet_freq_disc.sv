@@ -6,6 +6,7 @@ module pdet_freq_disc (
   input  logic [15:0] in_q,
   input  logic [31:0] in_index,
   output logic        out_valid,
+  output logic        out_soon,
   output logic [15:0] out_freq,
   output logic [31:0] out_index,
   output logic        busy
@@ -54,7 +55,8 @@ module pdet_freq_disc (
 
   // sequence
   // steps 0 to 11 multiply bit-serially, step 12 folds re < 0 over,
-  // then 14 rotations follow, one a cycle
+  // then 14 rotations follow, one a cycle. busy ends with the last rotation,
+  // and out_soon leads out_valid by one edge to wake the detectors.
   logic       running;
   logic       rotating;
   logic [3:0] step;
@@ -66,8 +68,10 @@ module pdet_freq_disc (
       step <= 4'd0;
       out_valid <= 1'b0;
       busy <= 1'b0;
+      out_soon <= 1'b0;
     end else begin
-      busy <= in_valid | running;
+      busy <= in_valid | (running & ~(rotating & step == 4'd13));
+      out_soon <= running & rotating & (step == 4'd12);
       out_valid <= running & rotating & (step == 4'd13);
       if (in_valid) begin
         running <= 1'b1;

@@ -15,14 +15,22 @@ module pdet_power #(
   input  logic [LANES-1:0] lane_enable,
   input  logic             dsss_enable,
   input  logic             chirp_enable,
+  input  logic             ctrl_write,
   input  logic             fe_busy,
+  input  logic             chan_soon,
+  input  logic             chan_valid,
   input  logic             disc_busy,
+  input  logic             freq_soon,
+  input  logic             freq_valid,
   input  logic [LANES-1:0] lane_busy,
   input  logic             dsss_busy,
+  input  logic             ring_writing,
+  input  logic             ring_written,
   input  logic             replay_busy,
   input  logic             rpl_req_pending,
   input  logic             dechirp_busy,
   input  logic             fft_busy,
+  input  logic             fft_search,
   input  logic             peak_busy,
   input  logic             event_busy,
   input  logic             src_valid,
@@ -45,11 +53,10 @@ module pdet_power #(
   logic             core_reset_ack;
   logic [6:0]       fe_hold;
   logic             front;
-  logic [LANES+1:0] setting;
-  logic [LANES+1:0] setting_seen;
   logic [1:0]       settle;
   logic             settling;
-  logic             chirp_front;
+  logic             sample_next;
+  logic             chirp_write;
   logic             fe_enable;
   logic             disc_enable;
   logic [LANES-1:0] lane_gate_enable;
@@ -132,31 +139,35 @@ module pdet_power #(
 
   assign front = adc_strobe || fe_busy || fe_hold != '0;
 
-  // settling after an enable change
+  // settling after a CTRL write
   // A lane, the correlator and the chirp units clear themselves when their
-  // enable changes, so their gates stay open for four edges after any change.
-  assign setting = {chirp_enable, dsss_enable, lane_enable};
-
+  // enable changes, and the scheduler starts each spreading factor's windows
+  // from the write count. Their gates pass the four edges after every CTRL
+  // write, starting with the first edge that sees the new enables.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      setting_seen <= '0;
-      settle       <= '0;
-    end else begin
-      setting_seen <= setting;
-      if (setting != setting_seen) begin
-        settle <= '1;
-      end else if (settle != '0) begin
-        settle <= settle - 2'd1;
-      end
+      settle <= '0;
+    end else if (ctrl_write) begin
+      settle <= '1;
+    end else if (settle != '0) begin
+      settle <= settle - 2'd1;
     end
   end
 
-  assign settling = setting != setting_seen || settle != '0;
+  assign settling = ctrl_write || settle != '0;
+
+  // requests ahead of each unit's input
+  // The requests lead their unit's first input by one edge and the enable
+  // flop adds one more. A channel sample reaches the discriminator and the
+  // ring two edges after chan_soon, a frequency the detectors two edges after
+  // freq_soon. The scheduler counts ring writes, so while chirp detection is
+  // enabled its gate passes the edge after write_count advances and the two
+  // that may start a load.
+  assign sample_next = freq_soon || freq_valid;
+  assign chirp_write = chirp_enable && (ring_writing || ring_written);
 
   // gate enables
   // every enable is high in reset so that synchronous clears act
-  assign chirp_front = chirp_enable && front;
-
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       fe_enable        <= 1'b1;
@@ -171,13 +182,13 @@ module pdet_power #(
       regs_enable      <= 1'b1;
     end else begin
       fe_enable        <= front;
-      disc_enable      <= front || disc_busy;
-      lane_gate_enable <= (front ? lane_enable : '0) | lane_busy | {LANES{settling}};
-      dsss_gate_enable <= (front && dsss_enable) || dsss_busy || settling;
-      replay_enable    <= front || replay_busy || rpl_req_pending;
-      dechirp_enable   <= chirp_front || dechirp_busy || fft_busy || regs_busy || settling;
-      fft_enable       <= chirp_front || fft_busy || dechirp_busy || regs_busy;
-      peak_enable      <= chirp_front || peak_busy || fft_busy || regs_busy || settling;
+      disc_enable      <= chan_soon || chan_valid || disc_busy;
+      lane_gate_enable <= (sample_next ? lane_enable : '0) | lane_busy | {LANES{settling}};
+      dsss_gate_enable <= (sample_next && dsss_enable) || dsss_busy || settling;
+      replay_enable    <= chan_soon || chan_valid || ring_writing || replay_busy || rpl_req_pending;
+      dechirp_enable   <= chirp_write || dechirp_busy || fft_busy || regs_busy || settling;
+      fft_enable       <= fft_busy || dechirp_busy;
+      peak_enable      <= fft_search || peak_busy || regs_busy || settling;
       event_enable     <= src_valid || event_busy || regs_busy;
       regs_enable      <= regs_busy;
     end

@@ -43,7 +43,8 @@ module pdet_regs
   output logic [8:0]       hist_addr,
   input  logic             hist_ack,
   input  logic [31:0]      hist_rdata,
-  output logic             busy
+  output logic             busy,
+  output logic             ctrl_write
 );
 
   typedef enum logic [1:0] {
@@ -171,6 +172,16 @@ module pdet_regs
       end else if (finish) begin
         xack <= live;
       end
+    end
+  end
+
+  // A CTRL write is announced one edge ahead, so that the detectors' gates
+  // pass the first edge that sees the new enables.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl_write <= 1'b0;
+    end else begin
+      ctrl_write <= phase_next == ACCESS && xwrite && xaddr == ADDR_CTRL;
     end
   end
 

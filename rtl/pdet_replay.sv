@@ -24,6 +24,8 @@ module pdet_replay (
   output logic         rpl_err,
 
   output logic         req_pending,
+  output logic         writing,
+  output logic         written,
   output logic         busy
 );
 
@@ -32,6 +34,7 @@ module pdet_replay (
   logic [8:0]         write_word;
   logic [31:0]        write_data;
   logic               write_now;
+  logic [1:0]         write_age;
 
   // banks
   logic [3:0]         bank_enable;
@@ -76,6 +79,7 @@ module pdet_replay (
   logic               error_req;
   logic [2:0]         credit;
 
+  logic               waiting;
   logic               read_granted;
   logic               issued;
   logic               final_word;
@@ -123,6 +127,18 @@ module pdet_replay (
   end
 
   assign write_now = |write_bank;
+  assign writing   = write_now;
+
+  // the two edges after a write, for the chirp scheduler's gate
+  always_ff @(posedge clk_replay or negedge rst_n) begin
+    if (!rst_n) begin
+      write_age <= '0;
+    end else begin
+      write_age <= {write_age[0], write_now};
+    end
+  end
+
+  assign written = |write_age;
 
   always_ff @(posedge clk_replay or negedge rst_n) begin
     if (!rst_n) begin
@@ -226,7 +242,7 @@ module pdet_replay (
       if (accept & ~queue_filled) begin
         first_slot <= queue_tail[0];
       end
-      req_pending <= rpl_req_valid | accept | queue_filled;
+      req_pending <= accept | (queue_filled ? ~waiting : rpl_req_valid);
 
       // the power unit opens clk_replay one edge after it sees pending or
       // busy, so two edges of either mean that the gate is open
@@ -250,8 +266,8 @@ module pdet_replay (
         window_hold <= window_hold - 2'd1;
       end
 
-      busy <= window_read | (window_hold != '0) | write_now | setup | active
-            | (credit != '0) | queue_filled;
+      busy <= window_read | (window_hold != '0) | write_now | setup | (credit != '0)
+            | ((active | queue_filled) & ~waiting);
     end
   end
 
@@ -282,6 +298,12 @@ module pdet_replay (
   assign final_word   = error_req | (remaining == 12'd1);
   assign pop          = rpl_valid & rpl_ready;
   assign credit_next  = credit + 3'(issued) - 3'(pop);
+
+  // The head stream waits for an unwritten sample with no word out. Its gate
+  // may then close, and a queued request does not hold it open, because the
+  // ring write that the stream waits for opens the gate a cycle ahead.
+  assign waiting = active & ~setup & ~fail & ~error_req & (distance[12] | distance[11:0] == '0)
+                 & (credit == '0) & ~rpl_valid;
 
   // a start older than the first sample since reset was never written
   assign start_age = ~offset + 12'd1;
