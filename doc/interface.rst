@@ -186,7 +186,9 @@ A request names the absolute index of its first channel sample (``rpl_req_start`
 
 ``rpl_last`` marks the last word. If the writer overwrites a sample before it has been read, the stream ends at that sample with a word carrying ``rpl_last``, ``rpl_err`` and data 0, and the rest of the request is dropped. A sample that has been read is delivered even if it is overwritten while it waits in the output stage.
 
-The request registers are always clocked. A valid request opens the replay controller's clock gate, and ``rpl_req_ready`` is low while that gate is closed, while the core is in reset, and while the two-entry request queue is not empty. It rises two edges after the controller has requested its clock and falls for at least one edge after every transfer. Requests accepted before ``rpl_req_ready`` falls wait in the queue, which keeps the gate open, so no accepted request is lost.
+The request registers are always clocked. A valid request opens the replay controller's clock gate while no request waits in the queue, and ``rpl_req_ready`` is low while that gate is closed, while the core is in reset, and while the two-entry request queue is not empty. It rises two edges after the controller has requested its clock and falls for at least one edge after every transfer. Requests accepted before ``rpl_req_ready`` falls wait in the queue, so no accepted request is lost.
+
+The gate also closes while the stream being answered waits for a sample that is not yet written and none of its words is in flight or held in the output stage (``rpl_valid`` low). A request queued behind a waiting stream does not hold the gate open. The ring write of each sample opens the gate a cycle before the controller needs it, so a waiting stream delivers the sample at the same edge as with the gate open, and a queued request is taken up once the stream before it has put its last word in the output stage. A stream that waits with a word held keeps the gate open, so ``rpl_ready`` may rise at any time during the wait and each word is still taken exactly once. Acceptance, order and the words of every stream do not depend on the gate.
 
 A sample is written, and counted in ``write_count``, at the edge after the channel filter delivers it. Bank priority is sample write, then dechirper, then replay port, so a stream can stall for up to 9 channel samples while chirp windows load.
 

@@ -364,7 +364,35 @@ Clock gating and idle
 
 ``clk`` enters on the west edge and runs as a buffered trunk to the root in the middle of the die, where every clock gate sits. Each gate is a wrapper (``pdet_clock_gate``) around ``sg13g2_slgcp_1`` with its scan enable on ``scan_en``. There is a gate for the front end (AGC pipeline, mixer and filter), the discriminator, each FSK lane, the DSSS correlator, the replay controller, the dechirper, the FFT, the peak finder, the event arbiter and the register file. SRAM clocks come from their unit's gate.
 
-Each enable is a flop in the power control unit beside its gate, and units send their requests as registered signals, so the wire across the block has a full cycle. The front-end enable is set by ``adc_strobe`` at edge 0. A gate stays open until its unit's pipeline has drained. The always-clocked logic is the ADC pin registers, the replay request registers, the power control unit, the APB crossing and the reset synchronizers.
+Each enable is a flop in the power control unit beside its gate, and units send their requests as registered signals, so the wire across the block has a full cycle. A request set at one edge therefore lets the second edge after it pass the gate. A gate opens for the cycles in which its unit has work, not for activity elsewhere, and stays open until the unit's pipeline has drained. The channel filter announces each channel sample one edge ahead of it, the discriminator each frequency, the replay controller each ring write and the FFT its last stage.
+
+.. list-table:: Clock gate enables
+   :header-rows: 1
+
+   * - gate
+     - open for
+   * - front end
+     - ``adc_strobe`` from edge 0 itself, the AGC pipeline, and 127 cycles after each strobe while the mixer and the filter drain
+   * - discriminator
+     - each channel sample, from the edge that takes it to the edge after the last rotation (29 edges)
+   * - FSK lane, DSSS correlator
+     - while enabled, each frequency and the detector's own pipeline, and a record that waits at the arbiter
+   * - replay controller
+     - each channel sample, from the edge that takes it into the write registers to the second edge after its ring write, a request on the pins, a stream with a word to read or to deliver, a queued request that can be taken up, and dechirper window reads
+   * - dechirper
+     - while any spreading factor is enabled, the three edges after each ring write, then window loads, a job that waits for the FFT, the FFT's table reads and APB table accesses
+   * - FFT
+     - window loads and transforms
+   * - peak finder
+     - the FFT's last stage, the search that follows, bin history accesses and a record that waits at the arbiter
+   * - event arbiter
+     - a record at any detector, the FIFO and the output stage
+   * - register file
+     - an APB access
+
+Every write of ``CTRL`` is announced one edge ahead and opens the gates of the lanes, the DSSS correlator, the dechirper and the peak finder for four edges, from the first edge that sees the new enables. A detector is thereby cleared as the enable rule requires, and the chirp scheduler starts each spreading factor's windows from the current write count. The chirp scheduler counts ring writes, so its gate passes the edge after every write while any spreading factor is enabled, and the two edges at which that write can start a load.
+
+The always-clocked logic is the ADC pin registers, the replay request registers, the register file's access sequencer, the power control unit, the APB crossing and the reset synchronizers.
 
 When the clock runs and no strobes arrive, only the trunk, the gates' clock pins and the always-clocked logic toggle. Standard-cell power in that state is at most 15% of the power in the sustained workload, because the PLL stays locked between sniff windows.
 
