@@ -3,7 +3,7 @@ DFT_DB ?= $(firstword $(wildcard $(REVA)/6_final.odb $(RESULTS)/6_final.odb) $(R
 POWER_SPEF ?=
 DFT_THREADS ?= 4
 
-.PHONY: scan-shift scan-shift-selftest idle-power gate-duty
+.PHONY: scan-shift scan-shift-selftest idle-power gate-duty gate-compare gate-compare-selftest
 
 scan-shift:
 	SCAN_DB=$(DFT_DB) DFT_THREADS=$(DFT_THREADS) sh scripts/scan_shift/run.sh
@@ -19,3 +19,12 @@ idle-power:
 # power script's two windows
 gate-duty:
 	DUTY_THREADS=$(DFT_THREADS) sh scripts/gate_duty/run.sh
+
+# the locked testbench's ports, cycle by cycle, against the same RTL with the
+# discriminator, lane, correlator, replay and chirp gates held open
+gate-compare:
+	DUTY_THREADS=$(DFT_THREADS) sh scripts/gate_duty/compare.sh
+
+# the comparison must fail with a wake term of the chirp scheduler dropped
+gate-compare-selftest:
+	DUTY_THREADS=$(DFT_THREADS) sh scripts/gate_duty/compare.sh selftest
