@@ -338,6 +338,7 @@ module jessore_pdet
     .clk             (clk),
     .clk_replay      (clk_replay),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .wr_valid        (chan_valid),
     .wr_data         ({chan_i, chan_q}),
     .wr_index        (chan_index),
@@ -496,6 +497,7 @@ module jessore_pdet
   pdet_apb u_apb (
     .apb_pclk          (apb_pclk),
     .apb_rst_n         (apb_rst_n),
+    .scan_en           (scan_en),
     .core_rst_seen_apb (core_rst_seen_apb),
     .apb_paddr         (apb_paddr),
     .apb_psel          (apb_psel),

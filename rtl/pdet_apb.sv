@@ -3,6 +3,7 @@ module pdet_apb
 (
   input  logic        apb_pclk,
   input  logic        apb_rst_n,
+  input  logic        scan_en,
   input  logic        core_rst_seen_apb,
   input  logic [11:0] apb_paddr,
   input  logic        apb_psel,
@@ -53,27 +54,49 @@ module pdet_apb
       xreq        <= 1'b0;
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
-      apb_prdata  <= '0;
     end else begin
       xreq        <= launch || (xreq && !xack_seen && !core_rst_seen_apb);
       apb_pready  <= (pending && core_rst_seen_apb) || answer;
       apb_pslverr <= (pending && core_rst_seen_apb) || (answer && xerr);
-      if (answer && !xwrite && !xerr) begin
-        apb_prdata <= {xrdata[31:1], xrdata[0] || (status_access && core_reset)};
-      end else begin
-        apb_prdata <= '0;
-      end
+    end
+  end
+
+  // read data, nonzero only in the cycle after an answer, so its gate opens
+  // for the answer and for the edge that clears it again
+  logic clk_read;
+
+  pdet_clock_gate u_gate_read (
+    .clk       (apb_pclk),
+    .enable    (answer || apb_pready),
+    .scan_en   (scan_en),
+    .gated_clk (clk_read)
+  );
+
+  always_ff @(posedge clk_read or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      apb_prdata <= '0;
+    end else if (answer && !xwrite && !xerr) begin
+      apb_prdata <= {xrdata[31:1], xrdata[0] || (status_access && core_reset)};
+    end else begin
+      apb_prdata <= '0;
     end
   end
 
   // request data
   // not reset, so that an apb reset never changes it under a core access
-  always_ff @(posedge apb_pclk) begin
-    if (launch) begin
-      xwrite <= apb_pwrite;
-      xaddr  <= apb_paddr;
-      xwdata <= apb_pwdata;
-    end
+  logic clk_launch;
+
+  pdet_clock_gate u_gate_launch (
+    .clk       (apb_pclk),
+    .enable    (launch),
+    .scan_en   (scan_en),
+    .gated_clk (clk_launch)
+  );
+
+  always_ff @(posedge clk_launch) begin
+    xwrite <= apb_pwrite;
+    xaddr  <= apb_paddr;
+    xwdata <= apb_pwdata;
   end
 
   // STATUS.core_reset

@@ -2,6 +2,7 @@ module pdet_replay (
   input  logic         clk,
   input  logic         clk_replay,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         wr_valid,
   input  logic [31:0]  wr_data,
@@ -273,16 +274,33 @@ module pdet_replay (
 
   // The pins load only while ready is high, so a second request of a burst
   // waits in them. The first one moves to the older entry as it is accepted
-  // into the empty queue.
-  always_ff @(posedge clk) begin
-    if (rpl_req_ready) begin
-      req_start <= rpl_req_start;
-      req_count <= rpl_req_count;
-    end
-    if (accept & ~queue_filled) begin
-      older_start <= req_start;
-      older_count <= req_count;
-    end
+  // into the empty queue. Both groups sit on gates of their own on clk, so
+  // they leave the idle clock floor.
+  logic clk_request;
+  logic clk_older;
+
+  pdet_clock_gate u_gate_request (
+    .clk       (clk),
+    .enable    (rpl_req_ready),
+    .scan_en   (scan_en),
+    .gated_clk (clk_request)
+  );
+
+  pdet_clock_gate u_gate_older (
+    .clk       (clk),
+    .enable    (accept & ~queue_filled),
+    .scan_en   (scan_en),
+    .gated_clk (clk_older)
+  );
+
+  always_ff @(posedge clk_request) begin
+    req_start <= rpl_req_start;
+    req_count <= rpl_req_count;
+  end
+
+  always_ff @(posedge clk_older) begin
+    older_start <= req_start;
+    older_count <= req_count;
   end
 
   // take-up, once the last word of the previous stream is in the output stage
