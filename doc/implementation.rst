@@ -405,8 +405,11 @@ Verilator traces the testbench's real variables too, and OpenSTA's VCD reader ta
    * - ``workload``
      - at strobe 60,000 or later, once strobes have come every 12 cycles for 12,000 cycles
      - 49,152 cycles (4,096 strobes)
+   * - ``waiting``
+     - ``test=idle_queued`` of the power bench, after 20,000 cycles without traffic at the pins while a replay stream waits for unwritten samples with a second request queued behind it
+     - 4,000 cycles
 
-Traffic in the idle window, a missed strobe in the workload window, or any ``ERROR`` of the testbench fails the run. The workload window spans one SF7 window at D = 4, because replay bursts and SRAM traffic make short windows unrepresentative. On an earlier placement, windows of 4,000 cycles at strobes 45,000, 60,000 and 80,000 gave 30.1, 23.2 and 24.7 mW of standard-cell power.
+The idle limit holds in both idle states, the ``idle`` window and the ``waiting`` window, each against the same workload. The ``waiting`` run is built from the power bench (``tests/pdet_power_tb.sv``) with the same ``power_top.sv``, since its signal names are those of the testbench. Traffic in an idle window, a missed strobe in the workload window, or any ``ERROR`` of a bench fails the run. The workload window spans one SF7 window at D = 4, because replay bursts and SRAM traffic make short windows unrepresentative. On an earlier placement, windows of 4,000 cycles at strobes 45,000, 60,000 and 80,000 gave 30.1, 23.2 and 24.7 mW of standard-cell power.
 
 ``scripts/idle_power/power.tcl`` then reads the database, its parasitics and the VCD (scope ``power_top/bench/dut``) in OpenROAD and runs ``report_power``. The parasitics follow the database: ``estimate_parasitics -placement`` before routing, extraction with the platform's rules on a routed database, or the SPEF named by ``POWER_SPEF``, such as the one that sign-off extracts. Standard-cell power is the total less macros and pads, and the SRAMs are reported on their own. A missing file, a clock period more than 1% from the SDC's, an unreadable power report, or fewer than 90% of the pins annotated from the VCD fails the check, and so does a ratio above the limit.
 
@@ -419,7 +422,7 @@ A run takes 5 to 6 minutes, of which the Verilator build takes about 200 s, the 
 Results before routing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The idle run's long gap is kept free of waiting replay requests, so that it is the idle window. A request for samples that are not yet written keeps the replay gate open, because the controller holds its gate open while a stream is active. That state is not idle, and it costs 2.2 mW on the placed database and 5.2 mW after the tree.
+The idle run's long gap is kept free of waiting replay requests, so that it is the idle window. In release 2.0 a request for samples that are not yet written kept the replay gate open, because the controller held its gate open while a stream was active, and this cost 2.2 mW on the placed database and 5.2 mW after the tree. The ``waiting`` window measures that state since release 2.1, whose replay gate closes while the head stream waits.
 
 The check was run on ``4_cts.odb`` after clock tree synthesis, with placement parasitics, at commit ``10c7895``. Every pin was annotated in both windows. It passes at 6.5%.
 
