@@ -116,18 +116,19 @@ module pdet_mixer (
   assign sine_positive = signed'({1'b0, quadrant[0] ? quarter[21:11] : quarter[10:0]});
 
   // sample and rotation
+  logic signed [11:0] cosine_next;
   logic signed [11:0] sample_i;
   logic signed [11:0] sample_q;
   logic signed [11:0] cosine;
   logic signed [11:0] sine;
-  logic signed [11:0] sine_negated;
+
+  assign cosine_next = (quadrant[0] ^ quadrant[1]) ? -cosine_positive : cosine_positive;
 
   always_ff @(posedge clk_sample) begin
     sample_i <= in_i;
     sample_q <= in_q;
-    cosine <= (quadrant[0] ^ quadrant[1]) ? -cosine_positive : cosine_positive;
+    cosine <= cosine_next;
     sine <= quadrant[1] ? -sine_positive : sine_positive;
-    sine_negated <= quadrant[1] ? sine_positive : -sine_positive;
   end
 
   // four products on one multiplier: i*c, q*s, then q*c, i*(-s)
@@ -141,26 +142,48 @@ module pdet_mixer (
     end
   end
 
+  // operands one product ahead
+  // The operand and base registers load the selection for the next step,
+  // so the multiplier and the accumulator adder start from flops and the
+  // step decode stays off the sum path. The first product takes the sample
+  // and cosine that load at the same edge.
+  logic clk_operand;
+
+  pdet_clock_gate u_gate_operand (
+    .clk       (clk),
+    .enable    (in_valid | (|step[2:0])),
+    .scan_en   (scan_en),
+    .gated_clk (clk_operand)
+  );
+
   logic signed [11:0] factor_sample;
   logic signed [11:0] factor_rotation;
+  logic               restart;
+
+  always_ff @(posedge clk_operand) begin
+    if (in_valid) begin
+      factor_sample <= in_i;
+      factor_rotation <= cosine_next;
+    end else begin
+      factor_sample <= step[2] ? sample_i : sample_q;
+      if (step[1]) begin
+        factor_rotation <= cosine;
+      end else if (step[0]) begin
+        factor_rotation <= sine;
+      end else begin
+        factor_rotation <= -sine;
+      end
+    end
+    restart <= in_valid | step[1];
+  end
+
+  // multiply and accumulate
   logic signed [23:0] product;
   logic signed [23:0] base;
   logic signed [23:0] sum;
 
-  assign factor_sample = (step[0] | step[3]) ? sample_i : sample_q;
-
-  always_comb begin
-    if (step[0] | step[2]) begin
-      factor_rotation = cosine;
-    end else if (step[1]) begin
-      factor_rotation = sine;
-    end else begin
-      factor_rotation = sine_negated;
-    end
-  end
-
   assign product = factor_sample * factor_rotation;
-  assign base = (step[0] | step[2]) ? ROUND_HALF : sum;
+  assign base = restart ? ROUND_HALF : sum;
 
   always_ff @(posedge clk) begin
     if (|step) begin
