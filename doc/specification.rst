@@ -406,6 +406,11 @@ The front-end gate is open in every cycle of the sustained workload, so the fron
      - input valid
      - NCO phase, sample, cosine and sine
      - once per ADC sample
+   * - ``u_mixer.u_gate_operand``
+     - front end
+     - input valid, first to third product
+     - multiplier operands and accumulator base select
+     - four times per ADC sample
    * - ``u_mixer.u_gate_out``
      - front end
      - third product
