@@ -100,7 +100,27 @@ proc repair_round {round} {
   if {[sta::worst_slack -min] < 0} {
     repair_timing_helper -hold
   }
+
+  # Every cell that repair left as it was stays locked while the new and
+  # resized ones are legalized, as in the ECO stages. Free, they moved: in
+  # release 2.0 round 1 shifted the untouched port buffer of
+  # rpl_req_count[4] by 21 um, and its rerouted net took 256 fF of wire
+  # through a gap in the replay buffer's inner sram row.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $before inst $name]
+        && [dict get $before inst $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 965 "round $round: [llength $locked] unchanged cells locked during legalization"
   check_placement -verbose
 
   # wires of every net whose pins changed, moved or were resized go
