@@ -53,8 +53,12 @@ export PLACEMENT_GROWTH = 1.09
 # standard-cell area from placement to the routed database: clock tree,
 # hold and slew repair (run route-2: 835,000 to 938,067 um2)
 export ROUTE_GROWTH = 1.12
-# outline frozen with the rtl of release 2.0 (commit 1210c99, run placement-4)
-export FROZEN_DIE = 2287.68 1428.84
+# Outline, srams, rows, pins and power grid stay release 2.0's, from tables
+# generated from its revision A (make floorplan-tables), so that chip
+# integration keeps the abstract.
+export FLOORPLAN_TABLE = $(FLOW_DIR)/floorplan.csv
+export PIN_TABLE = $(FLOW_DIR)/pins.csv
+export GRID_TABLE = $(FLOW_DIR)/grid.csv
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/tables.tcl
 
 # measured areas of the synthesized netlist, without the buffers that ABC
 # inserted and the floorplan step removes anyway
@@ -24,12 +25,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Placement adds port buffers, ties and repair buffers on top of the scan
 # flops, and the clock tree, hold and slew repair add more up to routing.
-# PLACEMENT_GROWTH and ROUTE_GROWTH are the ratios measured on earlier runs,
-# so that the routed database lands on the target utilization.
+# PLACEMENT_GROWTH and ROUTE_GROWTH are the ratios measured on earlier runs.
+# With them the report gives the routed utilization to expect on the
+# table's core, and the outline that the target utilization would ask for.
 set growth [expr {$::env(PLACEMENT_GROWTH) * $::env(ROUTE_GROWTH)}]
 set utilization [expr {$::env(TARGET_UTILIZATION) / 100.0}]
-set placed_area [expr {($cell_area + $scan_area) * $growth + $macro_area}]
-set core_area [expr {$placed_area / $utilization}]
+set routed_area [expr {($cell_area + $scan_area) * $growth + $macro_area}]
+set target_core_area [expr {$routed_area / $utilization}]
 
 # The core sits inside the supply ring, and its sides fall on the site and
 # row grid.
@@ -43,42 +45,35 @@ set margin_y [expr {ceil($ring / $row_height) * $row_height}]
 set ratio $::env(TARGET_ASPECT_RATIO)
 set a $ratio
 set b [expr {-2.0 * ($margin_x + $ratio * $margin_y)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
+set c [expr {4.0 * $margin_x * $margin_y - $target_core_area}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set core_width [expr {round(($ratio * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
 set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set measured_die [format "%.2f x %.2f" [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]]
 
-# The outline was frozen with the RTL. A netlist that moves the measured
-# outline keeps the frozen one, and the report shows both.
-set measured_die [format "%.2f x %.2f" $die_width $die_height]
-if {[info exists ::env(FROZEN_DIE)] && $::env(FROZEN_DIE) ne ""} {
-  lassign $::env(FROZEN_DIE) die_width die_height
-  set core_width [expr {$die_width - 2 * $margin_x}]
-  set core_height [expr {$die_height - 2 * $margin_y}]
-  if {$measured_die ne [format "%.2f x %.2f" $die_width $die_height]} {
-    utl::warn FLW 902 "measured outline $measured_die um differs from the frozen $die_width x $die_height um"
+# The outline is release 2.0's, from the committed table, whatever the
+# netlist measures: chip integration keeps that abstract. The measured
+# outline is only reported.
+set die {}
+set core {}
+foreach row [read_table $::env(FLOORPLAN_TABLE)] {
+  if {[dict get $row kind] in {die core}} {
+    set [dict get $row kind] [list [dict get $row x0] [dict get $row y0] [dict get $row x1] [dict get $row y1]]
   }
 }
-
-# the two sram sandwiches must fit side by side with the middle band
-set table [$db findMaster $::table_master]
-set fft [$db findMaster $::fft_master]
-set replay [$db findMaster $::replay_master]
-set south_row [expr {[to_microns [$table getWidth]] + 2 * [to_microns [$fft getWidth]] + 2 * $::macro_gap}]
-set north_row [expr {[to_microns [$table getWidth]] + 2 * [to_microns [$replay getWidth]] + 2 * $::macro_gap}]
-set stack [expr {2 * [to_microns [$fft getHeight]] + $::fft_channel \
-  + 2 * [to_microns [$replay getHeight]] + $::replay_channel + 2 * $::keepout}]
-if {$core_width < $south_row || $core_width < $north_row || $core_height < $stack} {
-  utl::error FLW 901 [format "core %.1f x %.1f um cannot hold the sram rows (%.1f and %.1f um wide, %.1f um tall)" \
-    $core_width $core_height $south_row $north_row $stack]
+if {[llength $die] != 4 || [llength $core] != 4} {
+  utl::error FLW 903 "$::env(FLOORPLAN_TABLE) gives no die or no core"
 }
+lassign $die die_left die_bottom die_right die_top
+lassign $core core_left core_bottom core_right core_top
+set die_size [format "%.2f x %.2f" [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}]]
+if {$measured_die ne $die_size} {
+  utl::warn FLW 902 "measured outline $measured_die um differs from the table's $die_size um"
+}
+set ::env(DIE_AREA) [join $die]
+set ::env(CORE_AREA) [join $core]
 
-set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
-  [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set report [open $::env(REPORTS_DIR)/outline.txt w]
 foreach {label value} [list \
   "standard cells, synthesized (um2)" [format %.0f $cell_area] \
@@ -86,11 +81,12 @@ foreach {label value} [list \
   "scan flop increase (um2)" [format %.0f $scan_area] \
   "growth to the routed database" [format %.3f $growth] \
   "srams (um2)" [format %.0f $macro_area] \
-  "core area (um2)" [format %.0f [expr {$core_width * $core_height}]] \
-  "core (um)" [format "%.2f x %.2f" $core_width $core_height] \
+  "core area (um2)" [format %.0f $core_area] \
+  "core (um)" [format "%.2f x %.2f" [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]] \
+  "utilization, projected to routing" [format "%.1f%%" [expr {100.0 * $routed_area / $core_area}]] \
   "die, measured (um)" $measured_die \
-  "die (um)" [format "%.2f x %.2f" $die_width $die_height] \
-  "die aspect ratio" [format %.3f [expr {$die_width / $die_height}]]] {
+  "die (um)" $die_size \
+  "die aspect ratio" [format %.3f [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]]] {
   puts $report [format "%-36s %s" $label $value]
   puts [format "%-36s %s" $label $value]
 }

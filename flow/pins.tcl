@@ -1,42 +1,52 @@
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/tables.tcl
 
-proc port_names {args} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $args {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
-  }
-  return $names
+# Every signal pin goes to its place in the committed table, on its layer
+# and with its size, and is fixed there, so that the pin placer that runs
+# after this script keeps it.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set table {}
+foreach row [read_table $::env(PIN_TABLE)] {
+  dict set table [dict get $row pin] $row
 }
 
-lassign [core_box] core_left core_bottom core_right core_top
-set replay [srams $::replay_master u_replay]
-set fft [srams $::fft_master u_fft]
-set history [srams $::table_master u_peak]
+# design and table name the same pins
+set missing {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![dict exists $table [$bterm getName]]} {
+    lappend missing [$bterm getName]
+  }
+}
+set unknown {}
+foreach name [dict keys $table] {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+    lappend unknown $name
+  }
+}
+if {[llength $missing] > 0} {
+  utl::error FLW 905 "[llength $missing] pins of the design are not in $::env(PIN_TABLE): [lrange $missing 0 9]"
+}
+if {[llength $unknown] > 0} {
+  utl::error FLW 906 "[llength $unknown] rows of $::env(PIN_TABLE) name no signal pin: [lrange $unknown 0 9]"
+}
 
-# rf side: samples in, gain code out, with the core clock and reset
-set_io_pin_constraint -region left:* -pin_names [port_names adc_* agc_* clk rst_n]
-
-# replay port at the east mouth of the replay channel
-set replay_channel_bottom [lindex [inst_box [lindex $replay 3]] 3]
-set replay_channel_top [lindex [inst_box [lindex $replay 1]] 1]
-set_io_pin_constraint -pin_names [port_names rpl_*] \
-  -region [format "right:%.2f-%.2f" $replay_channel_bottom $replay_channel_top]
-
-# event records at the east mouth of the middle band
-set band_bottom [expr {[lindex [inst_box [lindex $fft 3]] 3] + $::keepout}]
-set band_top [expr {[lindex [inst_box [lindex $replay 3]] 1] - $::keepout}]
-set_io_pin_constraint -pin_names [port_names evt_*] \
-  -region [format "right:%.2f-%.2f" $band_bottom $band_top]
-
-# host in the north-west, west of the bin history
-set host_east [lindex [inst_box [lindex $history 0]] 0]
-set_io_pin_constraint -pin_names [port_names apb_*] \
-  -region [format "top:%.2f-%.2f" $core_left $host_east]
-
-# test pins along the north edge, placed beside their chain ends
-set_io_pin_constraint -region top:* -pin_names [port_names scan_* test_mode]
+dict for {name row} $table {
+  set bterm [$block findBTerm $name]
+  set layer [$tech findLayer [dict get $row layer]]
+  if {$layer eq "NULL"} {
+    utl::error FLW 907 "$name: no layer [dict get $row layer]"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set x [to_dbu [dict get $row x]]
+  set y [to_dbu [dict get $row y]]
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x $y [expr {$x + [to_dbu [dict get $row width]]}] \
+    [expr {$y + [to_dbu [dict get $row height]]}]
+  $bpin setPlacementStatus FIRM
+}
+utl::info FLW 908 "[dict size $table] pins placed from $::env(PIN_TABLE)"

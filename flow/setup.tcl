@@ -1,8 +1,6 @@
 # floorplan figures in microns
 set ::keepout 40.0
 set ::macro_gap 40.0
-set ::fft_channel 220.0
-set ::replay_channel 160.0
 set ::ring_width 5.0
 set ::ring_spacing 2.0
 set ::ring_offset 4.5
