@@ -16,7 +16,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
 	OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(shell command -v yosys)
 
-.PHONY: unit-size synth floorplan place early timing picture check-floorplan check-floorplan-selftest \
+.PHONY: unit-size synth floorplan place early timing picture check-floorplan check-floorplan-selftest floorplan-tables \
 	flow-ci ci clean cts route gds signoff own-checks check-floorplan-routed sram-offset routed-timing routed-picture
 
 synth:
@@ -33,22 +33,49 @@ place:
 early: place
 	$(SIGNOFF) run signoff/jessore_pdet.toml --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff/early -j $(NUM_CORES)
 
+# Pins, outline, srams, rows and power grid of release 2.0, written from
+# its revision A into the committed tables. FLOORPLAN_SOURCE_DB names that
+# database and FLOORPLAN_SOURCE says which it is.
+FLOORPLAN_TABLES := PIN_TABLE=flow/pins.csv FLOORPLAN_TABLE=flow/floorplan.csv GRID_TABLE=flow/grid.csv
+FLOORPLAN_SOURCE ?= revision A of release 2.0 (commit 55ece16), 6_final.odb
+floorplan-tables:
+	@test -n "$(FLOORPLAN_SOURCE_DB)" || { echo "floorplan-tables: set FLOORPLAN_SOURCE_DB"; exit 1; }
+	TABLE_SOURCE_DB=$(FLOORPLAN_SOURCE_DB) TABLE_SOURCE="$(FLOORPLAN_SOURCE)" $(FLOORPLAN_TABLES) \
+	  $(OPENROAD_RUN) scripts/floorplan_tables.tcl
+
 check-floorplan: place
-	PLACED_DB=$(RESULTS)/3_place.odb FLOW_SETTINGS=flow/config.mk \
+	PLACED_DB=$(RESULTS)/3_place.odb FLOW_SETTINGS=flow/config.mk $(FLOORPLAN_TABLES) \
 	  $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
-# the check must fail on a floorplan that breaks its rules
 check-floorplan-routed:
-	PLACED_DB=$(REVA)/6_final.odb CHECK_STAGE=routed FLOW_SETTINGS=flow/config.mk \
+	PLACED_DB=$(REVA)/6_final.odb CHECK_STAGE=routed FLOW_SETTINGS=flow/config.mk $(FLOORPLAN_TABLES) \
 	  $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
-check-floorplan-selftest:
+# The check must fail on a floorplan that breaks its rules, and on copies
+# of the placed database with one pin or one sram changed, each for the
+# reason that tests/cases/floorplan_moved/expected.txt gives.
+FLOORPLAN_SELFTEST_DIR := $(BUILD)/floorplan_selftest
+check-floorplan-selftest: place
 	@if PLACED_DEF=tests/cases/floorplan_bad/placed.def FLOW_SETTINGS=tests/cases/floorplan_bad/config.mk \
-	  $(OPENROAD_RUN) scripts/check_floorplan.tcl; then \
+	  $(FLOORPLAN_TABLES) $(OPENROAD_RUN) scripts/check_floorplan.tcl; then \
 	  echo "check_floorplan passed a floorplan that breaks its rules"; exit 1; \
 	else \
 	  echo "check_floorplan rejected the bad floorplan, as it must"; \
 	fi
+	@mkdir -p $(FLOORPLAN_SELFTEST_DIR); test -f $(RESULTS)/3_place.odb || { echo "no placed database"; exit 1; }; \
+	status=0; while read -r move refusal; do \
+	  log=$(FLOORPLAN_SELFTEST_DIR)/$$move.log; \
+	  SOURCE_DB=$(RESULTS)/3_place.odb OUT_DB=$(FLOORPLAN_SELFTEST_DIR)/$$move.odb MOVE=$$move \
+	    $(OPENROAD_RUN) tests/cases/floorplan_moved/move.tcl > $$log 2>&1 || { echo "$$move: no scratch copy"; status=1; continue; }; \
+	  if PLACED_DB=$(FLOORPLAN_SELFTEST_DIR)/$$move.odb FLOW_SETTINGS=flow/config.mk $(FLOORPLAN_TABLES) \
+	    $(OPENROAD_RUN) scripts/check_floorplan.tcl >> $$log 2>&1; then \
+	    echo "check_floorplan passed the copy with $$move changed"; status=1; \
+	  elif grep -q -- "$$refusal" $$log; then \
+	    echo "check_floorplan rejected the copy with $$move changed, as it must: $$(grep -o -- "$$refusal" $$log | head -1)"; \
+	  else \
+	    echo "check_floorplan rejected the copy with $$move changed, but not for its reason ($$log)"; status=1; \
+	  fi; \
+	done < tests/cases/floorplan_moved/expected.txt; exit $$status
 
 timing: place
 	mkdir -p $(REPORTS)

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. flow tables.tcl]
+
 set utilization_tolerance 2.0
 set aspect_tolerance 0.02
 set keepout 40.0
@@ -94,15 +96,19 @@ figure "core area (um2)" [format %.0f $core_area]
 # The target holds for the routed database. A placed one is judged by its
 # projection with the growth that the clock tree and repair add
 # (ROUTE_GROWTH); CHECK_STAGE = routed judges the figure itself.
+# The outline no longer follows the netlist, so this band is what bounds a
+# change of the RTL.
+set band [format "%s%% +- %.0f, %.1f to %.1f%%" $target $utilization_tolerance \
+  [expr {$target - $utilization_tolerance}] [expr {$target + $utilization_tolerance}]]
 if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "routed"} {
   verdict [expr {abs($utilization - $target) <= $utilization_tolerance}] utilization \
-    [format "%.1f%% (target %s%% +- %.1f)" $utilization $target $utilization_tolerance]
+    [format "%.1f%% (%s)" $utilization $band]
 } else {
   set growth [setting ROUTE_GROWTH]
   set projected [expr {100.0 * ($cell_area * $growth + $macro_area) / $core_area}]
   figure "utilization, placed" [format "%.1f%%" $utilization]
   verdict [expr {abs($projected - $target) <= $utilization_tolerance}] "utilization, projected" \
-    [format "%.1f%% with growth %s to routing (target %s%% +- %.1f)" $projected $growth $target $utilization_tolerance]
+    [format "%.1f%% with growth %s to routing (%s)" $projected $growth $band]
 }
 
 # outline
@@ -184,6 +190,54 @@ foreach bterm [$block getBTerms] {
 figure "pins west, east, north, south" [join [dict values $counted] ", "]
 verdict [expr {[llength $misplaced] == 0}] "pin sides" \
   [expr {[llength $misplaced] ? [join [lrange $misplaced 0 9] ", "] : "every pin on its side"}]
+
+# pins, outline, srams, rows and grid against the committed tables
+proc compare_table {label variable header found} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    verdict 0 $label "$variable is not set"
+    return
+  }
+  if {[catch {read_table $::env($variable)} rows]} {
+    verdict 0 $label $rows
+    return
+  }
+  set wanted {}
+  foreach row $rows {
+    if {[dict keys $row] ne $header} {
+      verdict 0 $label "$::env($variable) has the columns [join [dict keys $row] ,], expected [join $header ,]"
+      return
+    }
+    set fields [dict values $row]
+    switch $variable {
+      PIN_TABLE {set key [lindex $fields 0]}
+      FLOORPLAN_TABLE {set key [string trim [join [lrange $fields 0 1]]]}
+      GRID_TABLE {set key [join [lrange $fields 0 2]]}
+    }
+    dict set wanted $key $fields
+  }
+  set differences {}
+  dict for {key fields} $wanted {
+    if {![dict exists $found $key]} {
+      lappend differences "$key missing"
+    } elseif {[dict get $found $key] ne $fields} {
+      lappend differences "$key moved: [join [dict get $found $key] ,] against [join $fields ,]"
+    }
+  }
+  dict for {key fields} $found {
+    if {![dict exists $wanted $key]} {
+      lappend differences "$key not in the table"
+    }
+  }
+  set name [file tail $::env($variable)]
+  if {[llength $differences] == 0} {
+    verdict 1 $label "[dict size $wanted] rows as in $name"
+  } else {
+    verdict 0 $label "[llength $differences] differ from $name: [join [lrange $differences 0 4] {; }]"
+  }
+}
+compare_table "pins against the table" PIN_TABLE $::pin_header [pin_rows $block]
+compare_table "outline, srams and rows" FLOORPLAN_TABLE $::floorplan_header [floorplan_rows $block]
+compare_table "power grid against the table" GRID_TABLE $::grid_header [grid_rows $block]
 
 # supplies: every supply pin on a net, and each net in one piece
 set open_pins 0
