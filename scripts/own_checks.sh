@@ -32,8 +32,10 @@ if [ ! -f "$db" ]; then
 fi
 spef=${db%.odb}.spef
 
-# floorplan, pins, orientation and keep-outs on the routed database
-if PLACED_DB=$db CHECK_STAGE=routed FLOW_SETTINGS=flow/config.mk openroad_run scripts/check_floorplan.tcl \
+# floorplan, pins, orientation and keep-outs on the routed database, and
+# pins, outline, srams, rows and grid against the committed tables
+if PLACED_DB=$db CHECK_STAGE=routed FLOW_SETTINGS=flow/config.mk PIN_TABLE=flow/pins.csv \
+    FLOORPLAN_TABLE=flow/floorplan.csv GRID_TABLE=flow/grid.csv openroad_run scripts/check_floorplan.tcl \
     > "$out/floorplan.log" 2>&1; then
   verdict floorplan PASS "$(grep -m1 "utilization" "$out/floorplan.log" | sed 's/^ *ok *//;s/  */ /g')"
 else
