@@ -39,6 +39,21 @@ proc tune_sram_branches {suffix offsets} {
   set added 0
   dict for {name corners} $offsets {
     if {![dict exists $corners slow] || ![dict exists $corners fast]} continue
+
+    # A branch inside both windows is left as it is. On global-route
+    # parasitics a delay cell ahead of the leaf took up to 40% more than its
+    # table value at the fast corner, which pushed a lead that had been
+    # inside its window below it.
+    set inside 1
+    foreach corner {slow fast} {
+      lassign [dict get $corners $corner] arrival near
+      lassign [dict get $::sram_lead_window $corner] low high
+      if {$near - $arrival < $low || $near - $arrival > $high} {
+        set inside 0
+      }
+    }
+    if {$inside} continue
+
     set best {}
     set best_cost ""
     foreach choice $choices {
