@@ -18,7 +18,7 @@ report_sram_offsets $offsets $report
 # stage's repair, with the estimator on placement parasitics.
 estimate_parasitics -placement
 global_route -start_incremental
-tune_sram_branches grt $offsets
+tune_sram_branches grt $offsets 1
 global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_sram.rpt

@@ -23,7 +23,7 @@ proc add_buffer {name master input_net x y} {
 # one, so the cells for each sram are chosen to bring both leads nearest the
 # middle of their windows. They go ahead of the leaf buffer that drives the
 # sram's clock pins.
-proc tune_sram_branches {suffix offsets} {
+proc tune_sram_branches {suffix offsets {keep_inside 0}} {
   set cell_delays {
     sg13g2_dlygate4sd1_1 {slow 0.28 fast 0.12}
     sg13g2_dlygate4sd2_1 {slow 0.36 fast 0.16}
@@ -40,11 +40,11 @@ proc tune_sram_branches {suffix offsets} {
   dict for {name corners} $offsets {
     if {![dict exists $corners slow] || ![dict exists $corners fast]} continue
 
-    # A branch inside both windows is left as it is. On global-route
-    # parasitics a delay cell ahead of the leaf took up to 40% more than its
-    # table value at the fast corner, which pushed a lead that had been
-    # inside its window below it.
-    set inside 1
+    # With keep_inside, a branch inside both windows is left as it is. On
+    # global-route parasitics a delay cell ahead of the leaf took up to 40%
+    # more than its table value at the fast corner, which pushed a lead
+    # that had been inside its window below it.
+    set inside $keep_inside
     foreach corner {slow fast} {
       lassign [dict get $corners $corner] arrival near
       lassign [dict get $::sram_lead_window $corner] low high
