@@ -97,7 +97,9 @@ In ``shift`` the scan inputs and outputs get 40% of the 20 ns shift period each 
 Floorplan
 ---------
 
-The outline is computed by ``flow/outline.tcl`` from the synthesized cell area, at 52% utilization (standard cells and SRAMs over the core area, without fill or taps) on the routed database and an aspect ratio of 1.6:1. ABC's buffers are removed before the area is measured, because the floorplan step removes them too. The scan flops' extra area is added, then the growth from that netlist to the placed cells (port buffers, ties and repair, ``PLACEMENT_GROWTH`` = 1.09, run placement-3; 1.15 in release 1.1, run placement-2) and from the placed to the routed cells (clock tree, hold and slew repair, ``ROUTE_GROWTH`` = 1.12, run route-2: 835,000 to 938,067 um2). ``make check-floorplan`` judges a placed database by its utilization projected with ``ROUTE_GROWTH``, and ``make check-floorplan-routed`` the routed database by its own. The macro places and blockages are computed by ``flow/floorplan.tcl``.
+The outline, the SRAM places and orientations and the pins are those of release 2.0, so that chip integration keeps its abstract while the RTL changes. ``scripts/floorplan_tables.tcl`` writes them from release 2.0's revision A (``make floorplan-tables FLOORPLAN_SOURCE_DB=...``) into three committed tables: ``flow/floorplan.csv`` (die, core, SRAMs, rows), ``flow/pins.csv`` (every signal pin with its edge, layer, corner and size) and ``flow/grid.csv`` (the supply shapes of ``VDD`` and ``VSS`` by layer and kind, counted, with their length and extent). ``flow/outline.tcl`` takes the die and core from the first table. ``flow/floorplan.tcl`` places each SRAM at its row of that table and stops if the design holds an SRAM that the table does not place or the table names one that the design does not hold. Rows, blockages and the grid are built from these as before, so they come out as release 2.0's, and the floorplan check compares them with the tables.
+
+``flow/outline.tcl`` still measures the synthesized cell area, without ABC's buffers, because the floorplan step removes them too. It adds the scan flops' extra area, then the growth from that netlist to the placed cells (port buffers, ties and repair, ``PLACEMENT_GROWTH`` = 1.09, run placement-3; 1.15 in release 1.1, run placement-2) and from the placed to the routed cells (clock tree, hold and slew repair, ``ROUTE_GROWTH`` = 1.12, run route-2: 835,000 to 938,067 um2). Its report gives the routed utilization to expect on the fixed core and the outline that 52% at an aspect ratio of 1.6:1 would ask for, and it warns when that differs from the table's. Utilization counts standard cells and SRAMs over the core area, without fill or taps. Since the outline no longer follows the netlist, the utilization band of 52% +- 2 (50 to 54%) bounds a change of the RTL: ``make check-floorplan`` judges a placed database by its utilization projected with ``ROUTE_GROWTH``, and ``make check-floorplan-routed`` the routed database by its own.
 
 Tie cells are shared by nearby pins after global placement (``flow/ties.tcl``): the pins of each tie kind are binned on a 40 um grid by position, and up to eight pins of a bin, the fanout limit, share one tie at their centre. The floorplan step's stock repair gives every tied pin a cell of its own, which in release 1.1 left 5,656 tie cells for the reset pins of about 4,000 flip-flops without a reset and the SRAMs' BIST, mask and delay pins. Release 2.0 places 1,207 (run placement-5). Grouping in name order at the floorplan step, before any pin had a position, gave tie nets up to 1.6 mm long in run route-7, one of them 413 fF.
 
@@ -144,6 +146,8 @@ Tie cells are shared by nearby pins after global placement (``flow/ties.tcl``): 
 The main flow runs from west to east. The front end on the west feeds the discriminator, the lanes and the DSSS correlator, and writes the replay buffer. The FFT store sits as a sandwich on the south edge: F0 and F1 on the edge (MX, pins up), F2 and F3 above them (R0, pins down), with a 220 um channel between the rows for the butterfly, the FFT addressing and the port muxes. The table T sits at the west end of that channel. The replay buffer forms a second sandwich on the north edge at the east: R0 and R1 on the edge (R0, pins down), R2 and R3 below them (MX, pins up), with a 160 um channel for the bank registers, the read mux and the replay output, whose ``rpl_*`` pins sit at the channel's east mouth. The bin history H0 and H1 takes the west end of these rows. The middle band between the sandwiches faces only pinless macro edges and holds the dechirper, the scheduler, the event arbiter with ``evt_*`` at its east mouth, and the clock root with every clock gate.
 
 Macros in a row stand 40 um apart with a hard placement blockage between them, and the rows are cut across those gaps and for one row height above and below every macro. A macro edge off the row grid would otherwise leave a row's n-well closer to the macro's own than NW.b1 allows (1.8 um). Every macro edge has a 40 um soft blockage, so that channel mouths do not fill with logic. No macro is rotated: only R0 and MX are used.
+
+Pins are placed by ``flow/pins.tcl``, which runs before the pin placer (``PRE_IO_PLACEMENT_TCL``). It puts every signal pin at the corner, layer and size that ``flow/pins.csv`` gives and fixes it there, so that the pin placer has no pin left to move. It stops if a pin of the design has no row in the table or a row names no signal pin of the design. The table holds release 2.0's 284 pins, 33 on the west edge, 103 on the north edge and 148 on the east edge, in release 2.0's order, which is not release 1.1's (design-review finding A2). The floorplan check compares every pin's edge, layer, corner and size with the table and fails on any pin that differs. Its self-test (``make check-floorplan-selftest``) gives it copies of the placed database with ``rst_n`` one slot (0.84 um) higher, with ``rst_n`` on Metal2, and with ``u_fft.u_store2`` 0.48 um to the east, and requires each to be rejected for its reason (``tests/cases/floorplan_moved``).
 
 Power grid
 ----------
@@ -366,7 +370,7 @@ After the tree the constraints are read again with propagated clocks, because th
 
 Global routing's estimate misses the detours that detailed routing takes round the SRAM rows: in run route-2, 78 pins came out over the 1.0 ns slew limit at the slow corner (up to 1.5 ns, on port buffers 150 to 250 um from their pins and on flops that drive SRAM pins across a row) and one SRAM output over its 64 fF, although repair at global route had met both with 20% to spare. After detailed routing, ``flow/route_post.tcl`` therefore repairs against the routed wires, timed as sign-off times them. The wires are extracted once with the platform's rules (the same rules and via resistances that sign-off uses), and the slow and fast corners read that SPEF with its capacitance unit at 1.12 and 0.88 (``flow/extract.tcl``). The constraints are then read again, so that the port budgets count from the clock arrivals on the extracted tree. Until run route-5 the flow read the nominal SPEF at both corners with the constraints read before it, and its last slack was 0.25 ns above sign-off's at the slow corner.
 
-Each round repairs slew and capacitance with a 25% margin, then setup and hold. ``repair_design`` finds a long routed net over its margin but does not buffer it, since it estimates the wire of a net it would rebuffer without a route (``EST-0027``). In route-5 a ``sg13g2_nand2_2`` drove 0.20 pF over 480 um to two loads and reached 0.996 ns of slew at sign-off's slow corner. Every signal net that still has an input above 85% of its slew limit (1.0 ns, or 0.595 ns on an SRAM pin) therefore gets a ``sg13g2_buf_8`` beside its driver for all of its loads, and an SRAM output that loads more than 48 fF gets a ``sg13g2_buf_4`` beside its pin. The new and resized cells are legalized, the wires of every net whose pins changed or moved are taken off and routed again with antenna repair, and the wires are extracted again. Rounds repeat, up to three, while a pin is above 85% of a slew or capacitance limit or hold is missed. Since release 2.0 the nets measured over 85% are buffered before ``repair_design`` runs, because ``repair_design`` splits a long routed net from estimates with ``sg13g2_buf_1`` cells. In release 1.1 round 1 put two of them on the net of ``u_fft.u_store3.u_macro/B_DIN[15]``, whose driver stood 441 um from the pin, and the last drove 196 um to the pin, which read 142.6% of its limit once rerouted. Round 2 then gave that net a ``sg13g2_buf_8``. The net of ``B_DIN[6]`` was split the same way, read 132.2% after round 2 and got its ``sg13g2_buf_8`` in round 3. Buffering the nets over 85% first did not end it: in run route-7 the rounds left ``u_replay.u_bank0.u_macro/A_DIN[10]`` at 188.0%, ``u_fft.u_store1.u_macro/B_DIN[30]`` at 114.8% and ``u_fft.u_store3.u_macro/B_DIN[0]`` at 126.8% after rounds 1, 2 and 3, and the ECO stage of revision A buffered the last. Each of these nets had been under 85% before round 1, and round 1's ``repair_design`` split it with a ``sg13g2_buf_1`` that then drove 330 to 470 um to the pin. ``repair_design`` in the rounds and the ECO stages therefore runs with ``sg13g2_buf_1`` and ``sg13g2_buf_2`` barred. In run route-8 no SRAM data input was over its limit after either round (the worst input 83.1% after round 2, ``u_fft.u_store2.u_macro/B_DIN[5]``); round 1 left one port-buffer net at 165.0%, which round 2 buffered (``runs/route-8.rst``). Round 1 had not repaired that net: the legalisation after its repair moved the unchanged port buffer of ``rpl_req_count[4]`` by 21 um, so the net was routed again, and the incremental global route took it 400 um to the west, through a gap in the replay buffer's inner SRAM row (256 fF of wire against 72 fF before), as the databases between the rounds of the release 2.0 run show. In a probe of round 1 on that database with every unchanged cell locked during the legalisation, as the ECO stages do, the net kept its wire, round 1 moved 196 cells instead of 378 and routed 433 nets again instead of 765, and its worst pin read 98.6% instead of 165.0%. The lock is not yet in the flow, since it changes the base run and both revisions (``runs/release-2.0.rst``, Why round 1 leaves a pin over its limit). The rule for the hand-off is 90% at every corner (``scripts/electrical_margin``), which leaves room for the ECO stages' own rerouting.
+Each round repairs slew and capacitance with a 25% margin, then setup and hold. ``repair_design`` finds a long routed net over its margin but does not buffer it, since it estimates the wire of a net it would rebuffer without a route (``EST-0027``). In route-5 a ``sg13g2_nand2_2`` drove 0.20 pF over 480 um to two loads and reached 0.996 ns of slew at sign-off's slow corner. Every signal net that still has an input above 85% of its slew limit (1.0 ns, or 0.595 ns on an SRAM pin) therefore gets a ``sg13g2_buf_8`` beside its driver for all of its loads, and an SRAM output that loads more than 48 fF gets a ``sg13g2_buf_4`` beside its pin. The new and resized cells are legalized, the wires of every net whose pins changed or moved are taken off and routed again with antenna repair, and the wires are extracted again. Rounds repeat, up to three, while a pin is above 85% of a slew or capacitance limit or hold is missed. Since release 2.0 the nets measured over 85% are buffered before ``repair_design`` runs, because ``repair_design`` splits a long routed net from estimates with ``sg13g2_buf_1`` cells. In release 1.1 round 1 put two of them on the net of ``u_fft.u_store3.u_macro/B_DIN[15]``, whose driver stood 441 um from the pin, and the last drove 196 um to the pin, which read 142.6% of its limit once rerouted. Round 2 then gave that net a ``sg13g2_buf_8``. The net of ``B_DIN[6]`` was split the same way, read 132.2% after round 2 and got its ``sg13g2_buf_8`` in round 3. Buffering the nets over 85% first did not end it: in run route-7 the rounds left ``u_replay.u_bank0.u_macro/A_DIN[10]`` at 188.0%, ``u_fft.u_store1.u_macro/B_DIN[30]`` at 114.8% and ``u_fft.u_store3.u_macro/B_DIN[0]`` at 126.8% after rounds 1, 2 and 3, and the ECO stage of revision A buffered the last. Each of these nets had been under 85% before round 1, and round 1's ``repair_design`` split it with a ``sg13g2_buf_1`` that then drove 330 to 470 um to the pin. ``repair_design`` in the rounds and the ECO stages therefore runs with ``sg13g2_buf_1`` and ``sg13g2_buf_2`` barred. In run route-8 no SRAM data input was over its limit after either round (the worst input 83.1% after round 2, ``u_fft.u_store2.u_macro/B_DIN[5]``); round 1 left one port-buffer net at 165.0%, which round 2 buffered (``runs/route-8.rst``). Round 1 had not repaired that net: the legalisation after its repair moved the unchanged port buffer of ``rpl_req_count[4]`` by 21 um, so the net was routed again, and the incremental global route took it 400 um to the west, through a gap in the replay buffer's inner SRAM row (256 fF of wire against 72 fF before), as the databases between the rounds of the release 2.0 run show. In a probe of round 1 on that database with every unchanged cell locked during the legalisation, as the ECO stages do, the net kept its wire, round 1 moved 196 cells instead of 378 and routed 433 nets again instead of 765, and its worst pin read 98.6% instead of 165.0%. The rounds therefore lock every cell that repair left with its master and place while ``detailed_placement`` legalizes the new and resized ones, and set them back to placed after it (``flow/route_post.tcl``, as in the ECO stages). Round 1 of that script, run alone on the same database at 3 threads (the flow runs at 8), repeated the probe's figures (48,139 cells locked, 196 cells added, resized or moved, 433 nets routed again, the worst pin ``place24509/A`` at 98.6%, capacitance at 77.5% of its limit, setup -0.028 ns and hold +0.013 ns against -0.018 ns and +0.014 ns unlocked), and the port buffer ``input5431`` kept its place, with 0.517 ns of slew at ``_83987_/A1``. Why ``place24509/A`` reads 98.6% was not examined, and a second round is still needed there. No whole run of the flow with the lock has been made, so its effect on the base run, on later rounds and on both revisions is not known (``runs/release-2.0.rst``, Why round 1 leaves a pin over its limit). The rule for the hand-off is 90% at every corner (``scripts/electrical_margin``), which leaves room for the ECO stages' own rerouting.
 
 In run route-6 the routed base run read -0.167 ns at 8.333 ns before repair, timed as sign-off times it, where route-5 had read +0.104 ns on the nominal extraction. Three rounds (221, 30 and 3 cells added, resized or moved) left setup at +0.214 ns, hold at +9 ps and the worst input at 82.0% of its slew limit (``u_replay.u_bank3.u_macro/A_MEN``). The rounds cost 46 minutes of the 94 that detailed routing took, since each reroute runs the router's passes over the whole block. On revision A's database the flow's routed timing and sign-off's agree within 1 ps at every corner in both modes (``runs/route-6.rst``). Release 1.1 rebuilt the same database; its rounds name their worst input, which after rounds 1 and 2 was a data input of the FFT store ``u_fft.u_store3`` (``B_DIN[15]`` at 142.6% and ``B_DIN[6]`` at 132.2% of its slew limit), and the flow's routed timing agrees with sign-off's within 1 ps on both revisions of the release (``runs/release-1.1.rst``).
 

@@ -21,6 +21,8 @@ Pins
 
 The position counts the pins of one edge from 1, from the south on the west and east edges and from the west on the north edge. The bits of a bus are not placed in bit order and are interleaved with other ports of the same group. A bus is therefore given by the range of positions and coordinates that it spans. The LEF abstract gives the place of every bit.
 
+Release 2.0's pin placer chose these places. Later builds take every pin, and the outline and SRAM places, from tables written from release 2.0's revision A (``flow/pins.csv`` and ``flow/floorplan.csv``, by ``scripts/floorplan_tables.tcl``), so the pins keep their edges, order, layers and coordinates while the RTL changes. The floorplan check fails on any pin that differs from ``flow/pins.csv``.
+
 .. include:: integration_tables.rst
    :start-after: .. part: edges
    :end-before: .. part: supply-pins
