@@ -95,14 +95,15 @@ inc = ["tb"]
 plusargs = ["+test=full +case=chirp_full_d1", "+test=full +case=chirp_full_d2", "+test=full +case=chirp_full_d4",
             "+test=reset_in_load +load=1 +stall=40", "+test=reset_in_load +load=2 +stall=40"]
 
-# unit gates that follow their own work: late SF enables, waiting streams, long idle, gate edges, resets while idle
+# unit gates that follow their own work: late SF enables, waiting streams, long idle, gate edges, idle resets, stream timing
 [[extra_bench]]
 top = "pdet_power_tb"
 files = ["tests/pdet_power_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=sf_enable +case=power_sf_d2", "+test=sf_enable +case=power_sf_d4", "+test=rpl_wait",
             "+test=idle_queued +quiet=32000", "+test=sample_edges", "+test=window_edges +phase=0",
-            "+test=window_edges +phase=1", "+test=request_edges", "+test=idle_resets"]
+            "+test=window_edges +phase=1", "+test=request_edges", "+test=idle_resets",
+            "+test=stream_pace"]
 
 # record fields that the format leaves at 0: kinds are 1 to 3 and sources 0 to 3
 [[allow]]

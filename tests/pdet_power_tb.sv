@@ -720,6 +720,195 @@ module pdet_power_tb;
     expect_status_clean();
   endtask
 
+  // stream timing at the pins
+  bit          pace_on = 1'b0;
+  bit          pace_steady = 1'b0;
+  bit          pace_mid = 1'b0;
+  bit          pace_offered = 1'b0;
+  int unsigned pace_accepts [$];
+  int unsigned pace_offers [$];
+  int unsigned pace_firsts [$];
+  int unsigned pace_lasts [$];
+  int unsigned pace_words [$];
+
+  always @(posedge clk) begin
+    if (pace_on && rst_n) begin
+      if (pace_steady && pace_mid && rpl_ready && !rpl_valid) fail("stream paused with rpl_ready high");
+      if (rpl_req_valid && rpl_req_ready) pace_accepts.push_back(cycle);
+      if (rpl_valid && !pace_mid && !pace_offered) begin
+        pace_offers.push_back(cycle);
+        pace_offered = 1'b1;
+      end
+      if (rpl_valid && rpl_ready) begin
+        pace_words.push_back(cycle);
+        if (!pace_mid) pace_firsts.push_back(cycle);
+        if (rpl_last) pace_lasts.push_back(cycle);
+        pace_mid = !rpl_last;
+        pace_offered = 1'b0;
+      end
+    end
+  end
+
+  function automatic void pace_clear();
+    pace_accepts.delete();
+    pace_offers.delete();
+    pace_firsts.delete();
+    pace_lasts.delete();
+    pace_words.delete();
+  endfunction
+
+  // a cycle count that must be the same in every round
+  function automatic void same_cycles(ref int reference, input int value, input string what);
+    if (reference < 0) begin
+      reference = value;
+      $display("%s: %0d cycles", what, value);
+    end else if (value != reference) begin
+      fail($sformatf("%s after %0d cycles, %0d in the first round", what, value, reference));
+    end
+  endfunction
+
+  // P4: streams of held samples with the strobes stopped, A and then B placed a swept gap
+  // after A's acceptance, so that B arrives before, at and after the end of A. Without
+  // ring writes or window loads nothing but rpl_ready may pause a stream.
+  localparam int FIRST_WORD_LIMIT = 16;
+
+  int take_up_cycles = -1;
+  int follow_cycles = -1;
+
+  task automatic pace_round(int first_a, int count_a, int first_b, int count_b, int gap, int mode, int low);
+    int accepted;
+    int unsigned end_a;
+    pace_clear();
+    rpl_ready_mode = (low > 0) ? READY_LOW : mode;
+    accepted = rpl_accepted;
+    replay_now(replay_request(first_a, count_a));
+    wait_accepted(accepted + 1, 400, "request A");
+    fork
+      begin
+        clk_wait(gap);
+        replay_now(replay_request(first_b, count_b));
+      end
+      begin
+        if (low > 0) begin
+          clk_wait(low);
+          rpl_ready_mode = mode;
+        end
+      end
+    join
+    wait_replay_idle(count_a + count_b + 4000);
+    if (pace_accepts.size() != 2 || pace_offers.size() != 2 || pace_firsts.size() != 2 || pace_lasts.size() != 2) begin
+      fail($sformatf("round with gap %0d: %0d accepts, %0d first words offered, %0d taken, %0d last words",
+                     gap, pace_accepts.size(), pace_offers.size(), pace_firsts.size(), pace_lasts.size()));
+      return;
+    end
+
+    // first words within the limit
+    end_a = pace_lasts[0];
+    if (pace_offers[0] > pace_accepts[0] + FIRST_WORD_LIMIT) begin
+      fail($sformatf("first word of A offered %0d cycles after its acceptance", pace_offers[0] - pace_accepts[0]));
+    end
+    if (pace_offers[1] > ((pace_accepts[1] > end_a) ? pace_accepts[1] : end_a) + FIRST_WORD_LIMIT) begin
+      fail($sformatf("first word of B offered %0d cycles after A ended and %0d after its acceptance",
+                     pace_offers[1] - end_a, pace_offers[1] - pace_accepts[1]));
+    end
+
+    // with rpl_ready high throughout, the same cycles in every round
+    if (mode == READY_HIGH && low == 0) begin
+      same_cycles(take_up_cycles, pace_firsts[0] - pace_accepts[0], "first word of A after its acceptance");
+      if (pace_accepts[1] < end_a) begin
+        same_cycles(follow_cycles, pace_firsts[1] - end_a, "first word of a queued B after the last word of A");
+      end else begin
+        same_cycles(take_up_cycles, pace_firsts[1] - pace_accepts[1], "first word of B after its acceptance");
+      end
+    end
+  endtask
+
+  // P4: a stream that waits for unwritten samples, alone or with a request for held
+  // samples queued behind it; each sample's word must follow its last strobe by the same
+  // number of cycles as with the gate open, however long the stream has waited
+  int wake_cycles = -1;
+
+  task automatic wake_round(int count, int quiet, bit queued);
+    int    written;
+    int    accepted;
+    string what;
+    written = written_after(adc_sent);
+    pace_clear();
+    rpl_ready_mode = READY_HIGH;
+    accepted = rpl_accepted;
+    replay_now(replay_request(written, count));
+    if (queued) replay_now(replay_request(written - 40, 6));
+    wait_accepted(accepted + (queued ? 2 : 1), 400, "request behind the write count");
+    clk_wait(quiet);
+    if (pace_words.size() != 0) fail("a word is offered for a sample not yet written");
+    play_adc(8 * (written + count), resume_gap);
+    wait_replay_idle(4000);
+    if (pace_words.size() != count + (queued ? 6 : 0)) begin
+      fail($sformatf("%0d words after a wait of %0d cycles, expected %0d", pace_words.size(), quiet,
+                     count + (queued ? 6 : 0)));
+      return;
+    end
+    what = queued ? "request queued" : "alone";
+    what = $sformatf("word of a waiting stream after its sample's last strobe (%s, waited %0d cycles)", what, quiet);
+    for (int k = 0; k < count; k++) begin
+      same_cycles(wake_cycles, pace_words[k] - strobe_cycle[8 * (written + k) + 7], what);
+    end
+  endtask
+
+  task automatic test_stream_pace();
+    int modes [4];
+    int written;
+    int rounds;
+    modes = '{READY_HIGH, READY_HIGH, READY_RANDOM, READY_BURSTS};
+    power_on();
+    if (!load_case("dsss_only")) return;
+    set_stage("dsss_only: registers", 100000);
+    apply_case_regs();
+    evt_mode = EVT_CHECK;
+    arm_events();
+    evt_ready_mode = READY_RANDOM;
+    rpl_ready_mode = READY_HIGH;
+    adc_sent = 0;
+    player_stop = 1'b0;
+    play_adc(8 * 300, resume_gap);
+    clk_wait(600);
+    written = written_after(adc_sent);
+    pace_on = 1'b1;
+    pace_steady = 1'b1;
+
+    set_stage("held streams with strobes stopped", 400000);
+    rounds = 0;
+    for (int gap = 0; gap < 48; gap++) begin
+      for (int m = 0; m < 4; m++) begin
+        int count_a;
+        int low;
+        count_a = 1 + (gap * 7 + m * 5) % 24;
+        low = (m == 1) ? 1 + (gap * 13) % 60 : 0;
+        pace_round(written - 200 + (gap * 3 + m) % 150, count_a, written - 40 + gap % 30, 1 + (gap + m) % 9,
+                   gap, modes[m], low);
+        clk_wait((gap % 3 == 0) ? 0 : 40 + gap * 11);
+        rounds++;
+      end
+    end
+    $display("%0d rounds of two streams", rounds);
+    pace_steady = 1'b0;
+
+    set_stage("streams that wait with strobes stopped", 400000);
+    for (int k = 0; k < 16; k++) begin
+      int quiets [4];
+      quiets = '{0, 30, 400, 3000};
+      wake_round(1 + k % 3, quiets[(k / 2) % 4], k % 2);
+    end
+    pace_on = 1'b0;
+    rpl_ready_mode = READY_HIGH;
+
+    set_stage("dsss_only: drain", 250000);
+    play_adc(n_adc, resume_gap);
+    finish_case(200000);
+    $display("%0d replay requests answered, %0d data words", rpl_answered, rpl_data_words);
+    expect_status_clean();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "sf_enable";
@@ -733,6 +922,7 @@ module pdet_power_tb;
       "window_edges":  test_window_edges();
       "request_edges": test_request_edges();
       "idle_resets":   test_idle_resets();
+      "stream_pace":   test_stream_pace();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
