@@ -187,7 +187,7 @@ Clock tree
 
 The SRAM clock pins are taken off their gated nets while the tree is built and get a branch of their own afterwards (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``). At each gate a ``sg13g2_buf_16`` starts one line to each SRAM of the unit, repeated at most every 400 um, which ends in a ``sg13g2_buf_8`` beside the SRAM's clock pins. The branch has none of the tree's clustering levels, so the SRAMs are clocked ahead of the registers. Every register tree (the always-clocked one and each gate's) starts with two ``sg13g2_dlygate4sd1_1``, which give the lead its fast-corner part and keep the registers balanced with each other. Each SRAM then gets the delay cells ahead of its leaf buffer that bring its slow and fast leads nearest the middle of the window. The branches are tuned once after the tree and again on global-route parasitics, because routed clock wires detour round the SRAM rows.
 
-The tree builder now and then hangs a register straight on an upper-level net whose wire runs round an SRAM row (``u_fft.bin_last`` had 177 ps of clock slew at the typical corner in run route-2, against 150 ps). After the tree, every register whose clock pin lies more than 120 um from its driver gets a ``sg13g2_buf_4`` beside it, so that the long wire ends in a buffer input.
+The tree builder now and then hangs a register straight on an upper-level net whose wire runs round an SRAM row (``u_fft.bin_last`` had 177 ps of clock slew at the typical corner in run route-2, against 150 ps). After the tree, every register whose clock pin lies more than 120 um from its driver gets a ``sg13g2_buf_2`` beside it (``sg13g2_buf_4`` before release 2.1), so that the long wire ends in a buffer input.
 
 .. list-table:: SRAM clock lead over the registers that drive and capture the SRAM
    :header-rows: 1

@@ -79,10 +79,13 @@ export SCAN_CHAINS_HOST = 1
 # Given no buffer list, the tree builder takes sg13g2_buf_16 for every
 # buffer, which drew 34 mW of release 2.0's 61 mW; sg13g2_buf_4 leaves and
 # sg13g2_buf_2/4 above them carry the same tree at a third of the power.
+# The root buffer is also the cell of the delay chains that balance the
+# always-clocked registers against the gated trees, and those toggle in
+# idle, so it is the smallest buffer.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
-  -sink_clustering_size $(CTS_CLUSTER_SIZE) -buf_list {sg13g2_buf_2 sg13g2_buf_4} -root_buf sg13g2_buf_8 \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -buf_list {sg13g2_buf_2 sg13g2_buf_4} -root_buf sg13g2_buf_2 \
   -sink_clustering_buffer sg13g2_buf_4
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl

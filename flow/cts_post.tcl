@@ -97,7 +97,7 @@ foreach inst [$block getInsts] {
   lassign [$driver getLocation] driver_x driver_y
   lassign [$inst getLocation] sink_x sink_y
   if {abs($sink_x - $driver_x) + abs($sink_y - $driver_y) <= $far_sink_distance} continue
-  set local [add_buffer "far_sink_clock_$far_sinks" sg13g2_buf_4 $net $sink_x [expr {$sink_y + 3780}]]
+  set local [add_buffer "far_sink_clock_$far_sinks" sg13g2_buf_2 $net $sink_x [expr {$sink_y + 3780}]]
   $clock_pin disconnect
   $clock_pin connect [[$local findITerm X] getNet]
   incr far_sinks
