@@ -511,3 +511,53 @@ Where the workload power goes is measured on a routed database with the windows,
 The sums equal ``report_power``'s total within rounding. The tables of release 2.0 come from revision A's routed database and the typical-corner SPEF of its sign-off (``runs/power-1.rst``).
 
 .. include:: power_release_2.0.rst
+
+Release 2.0 draws 61% of its workload power in the clock network, and 34.2 of its 60.8 mW in the 1,635 ``sg13g2_buf_16`` of the tree, because the tree builder was given no buffer list. Its sequential power is mostly the flops' own clock pins, about 5.1 uW for a flop behind an open gate at 8.68 ns whether or not it loads, and every gate but the event arbiter's and the register file's is open in every workload cycle. Idle power is the clock trunk (2.86 of 4.47 mW), the 167 always-clocked registers (0.84 mW), the ``apb_pclk`` branch (0.40 mW) and the leakage of the logic (0.33 mW).
+
+Release 2.1 therefore makes four changes, each predicted from the table of release 2.0 and then measured at the tree stage.
+
+1. The tree builder gets a buffer list: ``sg13g2_buf_4`` leaves, ``sg13g2_buf_2`` and ``sg13g2_buf_4`` above them, and ``sg13g2_buf_2`` as its root buffer, which is also the cell of its balancing chains (``flow/config.mk``, ``runs/power-1.rst``, ``runs/cts-2.rst``).
+2. Unit gates follow each unit's own work (:doc:`specification`, Clock gating and idle). In the workload window the enables of the discriminator, the lanes, the DSSS correlator, the replay controller, the dechirper, the FFT and the peak finder are high in 30%, 3 to 4%, 7%, 12%, 19%, 16% and 2% of the cycles (``make gate-duty`` on the RTL).
+3. Leaf gates for the front end's register groups that load once per ADC sample or once per channel sample, 12 gates over 366 flops.
+4. The idle floor: the ADC sample pin registers, the replay request registers and their queue entry, and the APB request and read-data registers move behind gates of their own, which takes 112 flops off the always-clocked ``clk`` logic and 77 off the ``apb_pclk`` branch.
+
+.. list-table:: Predicted and measured power, typical corner, own windows (mW)
+   :header-rows: 1
+
+   * - step
+     - workload, predicted
+     - idle, predicted
+     - ratio, predicted
+     - measured
+   * - release 2.0, routed, sign-off SPEF
+     - 60.84
+     - 4.47
+     - 7.3%
+     - 60.84, idle 4.47, waiting 10.25 (7.4% and 17.0% of standard cells)
+   * - 1, tree buffers
+     - 36.8
+     - 2.68
+     - 7.3%
+     - tree stage of release 2.0's placement: 55.90 to 34.86 (``runs/power-1.rst``)
+   * - 1 and 2, unit gates
+     - 13.4
+     - 2.68
+     - 20.0%
+     -
+   * - 1 to 3, front-end leaf gates
+     - 10.9
+     - 2.56
+     - 23.6%
+     -
+   * - 1 to 4, idle floor, root buffer ``sg13g2_buf_8``
+     - 10.3
+     - 1.3
+     - 12.7%
+     - tree stage of the 2.1 RTL: 10.62, idle 1.91, waiting 1.90 (18.2% and 18.2%, ``runs/cts-2.rst``)
+   * - 1 to 4, root buffer ``sg13g2_buf_2``
+     -
+     -
+     -
+     - the same placement: 9.88, idle 1.31 (13.3%)
+
+The predictions scale the clock network by the tree stage's ratio (0.345, and 0.433 on the trunk), the clock and sequential power of each gated domain by its enable duty, and the front end's gated flops by their leaf gates' duty. They missed the tree builder's balancing chains: the always-clocked registers are balanced against the gated trees by chains of the root buffer, 92 of them on ``clk`` at the tree stage of the 2.1 RTL, and those chains toggle in idle (0.80 mW with ``sg13g2_buf_8``, 0.22 mW with ``sg13g2_buf_2``). The measured workload is 83% below release 2.0's, far past the 30% of the goal, and the idle limit is what bounds the cut, as finding P4 of :doc:`design_review` expected. No change is held back, because the idle floor came down with them.
