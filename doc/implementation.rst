@@ -518,7 +518,7 @@ Release 2.1 therefore makes four changes, each predicted from the table of relea
 
 1. The tree builder gets a buffer list: ``sg13g2_buf_4`` leaves, ``sg13g2_buf_2`` and ``sg13g2_buf_4`` above them, and ``sg13g2_buf_2`` as its root buffer, which is also the cell of its balancing chains (``flow/config.mk``, ``runs/power-1.rst``, ``runs/cts-2.rst``).
 2. Unit gates follow each unit's own work (:doc:`specification`, Clock gating and idle). In the workload window the enables of the discriminator, the lanes, the DSSS correlator, the replay controller, the dechirper, the FFT and the peak finder are high in 30%, 3 to 4%, 7%, 12%, 19%, 16% and 2% of the cycles (``make gate-duty`` on the RTL).
-3. Leaf gates for the front end's register groups that load once per ADC sample or once per channel sample, 12 gates over 366 flops.
+3. Leaf gates for the front end's register groups that load once per ADC sample, once per product or once per channel sample, 11 gates over about 350 flops.
 4. The idle floor: the ADC sample pin registers, the replay request registers and their queue entry, and the APB request and read-data registers move behind gates of their own, which takes 112 flops off the always-clocked ``clk`` logic and 77 off the ``apb_pclk`` branch.
 
 .. list-table:: Predicted and measured power, typical corner, own windows (mW)
