@@ -14,6 +14,8 @@ Release 2.0 is commit `55ece16`, recorded in `runs/release-2.0.rst`: one `make s
 
 Revision A is the base run with its ECO stage at 8.68 ns (`make reva`: 6 hold buffers added), and revision B is revision A after the ECO stage at 120 MHz (`make revb`: 25 cells resized, 0.05% of the instances, on the path to `u_mixer.sum[8]`). Every figure below comes from release 2.0 unless a row names another run.
 
+Release 2.1, the power recovery, is being built and is not signed off; release 2.0 stays the signed-off design until a release run of 2.1 passes. Release 2.1 keeps release 2.0's function, outline, SRAM places, pins and grid, and cuts power in four ways (`doc/implementation.rst`, Power by unit): a buffer list for the clock tree, whose `sg13g2_buf_16` drew 34 of release 2.0's 61 mW; unit gates that follow each unit's own work; leaf gates in the front end; and gates of their own for the wide always-clocked registers. At the tree stage of its RTL the workload draws 9.9 mW against 57.1 mW for release 2.0's RTL at the same stage, and idle is 13.3% of it (`runs/cts-2.rst`). What holds it back: no routed database of release 2.1 has been signed off yet, `runs/signoff.csv` still holds release 2.0's figures, so `record` must be renewed by a run with `SIGNOFF_ARGS=--record`, and the release run itself has not been made. The run table and `runs/` name each step.
+
 Release 1.1 (commit `8962be1`, `runs/release-1.1.rst`, RTL frozen at `3d7266f`) was signed off in both revisions at 61,333 routed cells on a die of 2,396.16 x 1,496.88 um. It is rebuilt by `make signoff` in a checkout of commit `8962be1`, with the lock of that release beside it.
 
 | target | specification | measured | run |
@@ -49,14 +51,14 @@ Closed: specification, reference model, full RTL with all units and all 11 SRAMs
 Open:
 
 - Listed in `signoff/pending`: the design is above the planned cell count. Release 2.0 routes 48,375 cells (61,333 in release 1.1) against about 31,000 (29,000 to 35,000 accepted). The three attempts and what limits the count are in the pending row and in `doc/implementation.rst`, Size by unit.
-- The design review's fix for A2 asks for the pins on the same sides and in the same order as release 1.1. Release 2.0 keeps every pin on its side and layer (33 west, 103 north, 148 east), but the pin placer, which places each group inside its region, gave another order on every edge (`rst_n`, for example, is the 25th west pin instead of the 3rd; `doc/integration_tables.rst` against release 1.1's). No run has held the order.
-- Revision B's worst path runs through 21 `sg13g2_buf_1` repeaters in series (3.0 ns, from the global-route stage's setup repair) to `u_mixer.sum[8]`; its ECO stage only resizes and swaps pins, since rebuffering stops on this database's global routes (RSZ-0074) and buffer removal crashes (`runs/route-9.rst`), and its margin is +0.063 ns.
-- The repair rounds after detailed routing legalize with every cell free, so they move cells that repair did not touch and route their nets again (`runs/release-2.0.rst`, Why round 1 leaves a pin over its limit). Locking the unchanged cells, as the ECO stages do, halved the cells moved and the nets rerouted in a probe of round 1, but is not in the flow yet, since it needs its own run through both sign-offs.
+- The design review's fix for A2 asks for the pins on the same sides and in the same order as release 1.1. Release 2.0 keeps every pin on its side and layer (33 west, 103 north, 148 east), but the pin placer, which places each group inside its region, gave another order on every edge (`rst_n`, for example, is the 25th west pin instead of the 3rd; `doc/integration_tables.rst` against release 1.1's). Since release 2.1 the flow places every pin from a table written from release 2.0's database (`flow/pins.csv`, `make floorplan-tables`), and the floorplan check fails on a pin that moved, so release 2.0's order is held; release 1.1's order is not.
+- Revision B's worst path in release 2.0 runs through 21 `sg13g2_buf_1` repeaters in series (3.0 ns, from the global-route stage's setup repair) to `u_mixer.sum[8]`; its ECO stage only resizes and swaps pins, since rebuffering stops on this database's global routes (RSZ-0074) and buffer removal crashes (`runs/route-9.rst`), and its margin is +0.063 ns. The chain's cells lie within 70 x 90 um: the repair built it on the mixer's one-cycle multiply and accumulate, and only the start point was pulled away, by scan links ordered before the final placement (`runs/placement-6.rst`). Release 2.1 stitches the chains after the final global placement and registers the mixer's operands one product ahead (worst sum path 5.613 to 5.031 ns in synthesis), and `make repeater-chains` fails on any chain over 1 ns on a path within 5% of the worst (3.0 ns on release 2.0's revision B). No routed database of release 2.1 has been checked with it yet.
+- The repair rounds after detailed routing legalized with every cell free in release 2.0, so they moved cells that repair did not touch and routed their nets again (`runs/release-2.0.rst`, Why round 1 leaves a pin over its limit). Since release 2.1 the rounds lock the unchanged cells, as the ECO stages do; round 1 alone on release 2.0's database then moved 196 cells instead of 378 and routed 433 nets instead of 765. No whole run with the lock has ended yet.
 
 Weaknesses found and listed:
 
-- A replay request that waits for unwritten samples keeps the replay gate open (2 to 5 mW).
-- Six mutants survive in release 1.1 and four in release 2.0's RTL, each named in `doc/verification.rst` with why no test at the pins can show it. The testbench reaches no state inside the design, because sign-off runs it on the netlists too.
+- In release 2.0 a replay request that waits for unwritten samples keeps the replay gate open (5.8 mW on its routed database, so that idle state is 17.0% of the workload). Release 2.1's replay gate closes while the head stream waits, and at the tree stage that state costs what idle costs (`runs/cts-2.rst`); the weakness stays listed until a routed database of release 2.1 passes the idle limit in that state.
+- Six mutants survive in release 1.1, four in release 2.0's RTL and two in release 2.1's RTL so far (one that only changes power, and `STATUS.chirp_missed`), each named in `doc/verification.rst` with why no test at the pins can show it. The testbench reaches no state inside the design, because sign-off runs it on the netlists too.
 - The repair rounds after detailed routing take most of the routing time, since each reroute runs the router's passes over the whole block (46 of 94 minutes in route-6). In release 1.1 rounds 1 and 2 left a data input of the FFT store over its slew limit, because `repair_design` split long routed nets with `sg13g2_buf_1` cells from estimates; with `sg13g2_buf_1` and `sg13g2_buf_2` barred from it (since run route-8) no SRAM input is over its limit after a round. Round 1 of release 2.0 still leaves the input of one multiplexer at 165.0%, on the net of the port buffer of `rpl_req_count[4]`, which the legalisation after round 1's repair moved by 21 um and the incremental global route then took 400 um to the west through a gap in an SRAM row; round 2 buffers it (`runs/release-2.0.rst`).
 - The chirp bench cannot reach the dechirper's saturation or a product sum of 2^31 or more from the pins, and the model's table lookup returns +32,768 where the specification negates -32,768 to itself (`doc/verification.rst`, Chirp bench).
 - The pin-access check routes to every pin and strap, but its routes end on the pins' own layer, so a via dropped onto a pin from the layer above is not exercised. The detailed router warns 103 times, once for each of the 103 Metal2 pins, that no track passes through the centre of the pin (DRT-0422), since the test top lies half a pitch off the block's Metal2 tracks on purpose; it still routes every one. The covering of cell and SRAM shapes inside a pin window has found none to cover in this design, so that path of the abstract writer has not run on real data.
@@ -86,7 +88,11 @@ It runs the model's self-checks, the four-state reset simulation, `signoff run -
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-floorplan-routed` | the same on the routed database, with its own utilization |
 | `make sram-offset` | the SRAM clock lead at the slow and fast corners |
-| `make scan-shift`, `make idle-power` | the scan shift simulation and the idle power ratio |
+| `make scan-shift`, `make idle-power` | the scan shift simulation and the idle power ratio in both idle states (the testbench's idle window, and a waiting replay stream with a second request queued, from `tests/pdet_power_tb.sv`) |
+| `make power-table` | after `make idle-power`: power by clock domain, idle power by part and the change duty of each register group of eight bits or more |
+| `make gate-duty`, `make gate-compare`, `make gate-compare-selftest` | the share of cycles each root gate is open, on the RTL in the idle-power windows; the locked testbench's ports in every cycle against the same RTL with the unit gates held open, and its self-test |
+| `make repeater-chains`, `make path-picture` | repeater chains over 1 ns on setup paths within 5% of the worst; a picture of a path's cells |
+| `make floorplan-tables` | writes `flow/pins.csv`, `flow/floorplan.csv` and `flow/grid.csv` from a database (release 2.0's revision A) |
 | `make reva`, `make revb` | the timing ECO stages on the routed databases: revision A at 8.68 ns from the base run (variant `reva`), revision B at 8.333 ns from revision A (variant `revb`) |
 | `make signoff` | from a clean checkout: the flow to GDS, both ECO stages, `signoff` on both revisions and its layout checks on the base run, the own checks on both databases, the views and their self-test, and a summary of the verdicts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make revb-signoff` | revision B's sign-off alone |
