@@ -105,8 +105,14 @@ ECO stages (``eco_changes.txt`` of each variant):
          added 0, resized 25, moved 0, removed 0: 25 (0.05%, limit 2%)
 
 The resizer reports 26 resized instances, and the stage, which compares
-each instance's master and place before and after, counts 25; the one
-apart was not examined.
+each instance's master and place before and after, counts 25. The
+resizer's figure counts accepted size-up moves, not distinct instances:
+the buffer ``place21420`` was sized up twice, from ``sg13g2_buf_2`` to
+``sg13g2_buf_4`` and then to ``sg13g2_buf_8``, and the stage counts it once,
+as resized from ``sg13g2_buf_2`` to ``sg13g2_buf_8``. Revision B's repair,
+repeated later on this release's revision A database with the resizer's
+size-up messages on, made the same 26 moves, and its 25 changed instances
+are those between this release's revision A and B databases.
 
 Why round 1 leaves a pin over its limit
 ---------------------------------------
