@@ -8,6 +8,8 @@ The block is one flat level, ``jessore_pdet``, in IHP SG13G2. Revision A runs at
 RTL freeze
 ----------
 
+The RTL of release 2.1 is frozen at commit ``3cd2fb0``. It recovers power with the function unchanged: each unit's clock gate follows the unit's own work, the front end's register groups that load once per sample have leaf gates, and the wide always-clocked registers have gates of their own. The reasons are the power table of release 2.0 (:doc:`implementation`, Power by unit) and findings P1 to P4 (:doc:`design_review`). The mixer's operands are registered one product ahead, with its outputs in the same cycles, because the path through its multiply and accumulate drew a 3.0 ns chain of repeaters in release 2.0's revision B (``runs/placement-6.rst``). The outline, SRAM places, pins and grid are release 2.0's, from the tables in ``flow/``. Release 2.1 is not signed off yet.
+
 The RTL of release 2.0 is frozen at commit ``1210c99``. It recovers area with the function unchanged: one complex multiplier for the dechirper and the FFT, a narrower event FIFO and smaller peak finder and replay queue, for the units that the size table showed at two to four times their estimates (:doc:`implementation`, Size by unit) and for findings A1 to A3 (:doc:`design_review`). The outline that 52% utilization gives for its synthesized area is 2,287.68 x 1,428.84 um (3,268,729 um2 of die, 3,132,845 um2 of core, 1.601:1, run placement-4). From then on an RTL change needs a reason from a report, a review or a failing test. Release 2.0, built from commit ``55ece16`` with this RTL, is signed off in both revisions (``runs/release-2.0.rst``).
 
 The RTL of release 1.1 was frozen at commit ``3d7266f``, with an outline of 2,396.16 x 1,496.88 um (3,586,764 um2), and release 1.1 is rebuilt from its commit ``8962be1``.
