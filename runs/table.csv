@@ -42,3 +42,7 @@ route-9b,timing ECO revb,8.333,-0.020,,0.055,,,,,,2287.68 x 1428.84,ECO in round
 route-9b2,timing ECO revb,8.333,0.063,0.000,0.054,,,,804870,52.9,2287.68 x 1428.84,revb of 674be2b on route-9a (setup margin 0.5 ns; 25 resized 0.05%); SIGNOFF PASS 30 checks (record renewed); own checks all PASS; idle 7.4%
 release-2.0a,timing ECO reva,8.68,0.317,0.000,0.054,0,0,48375,804786,52.9,2287.68 x 1428.84,release 2.0: make signoff of 55ece16 in a fresh clone; SIGNOFF PASS 30 checks (record compared with route-9); base DRC PASS; own checks and views PASS
 release-2.0b,timing ECO revb,8.333,0.063,0.000,0.054,,0,48375,804873,52.9,2287.68 x 1428.84,release 2.0: 25 cells resized (0.05%); SIGNOFF PASS 31 checks with frozen (record compared); own checks and views PASS
+power-1a,tree (release 2.0 placement),8.333,0.080,0.000,0.255,,,,,,2287.68 x 1428.84,tree stage again with no buffer list (sg13g2_buf_16): 55.90 mW workload at placement parasitics; clock network 32.15 mW
+power-1b,tree (release 2.0 placement),8.333,0.071,0.000,0.222,,,,,,2287.68 x 1428.84,buffer list buf_2/4 with buf_4 leaves and root buf_8: 34.86 mW workload; clock network 11.10 mW; trunk 2.35 -> 1.02 mW
+cts-2a,tree,8.333,0.100,0.000,0.161,,,,,,,2.1 RTL at d9396fb (unit gates; leaf gates; idle floor) root buf_8: workload 10.47 mW; idle 1.905 and waiting 1.901 mW (18.2%; IDLE POWER FAIL); 80 balancing buffers draw 0.80 mW in idle
+cts-2b,tree (cts-2a placement),8.333,0.121,0.000,0.103,,,,,,,root buf_2: workload 9.88 mW; idle 1.31 mW (13.3%) on cts-2a's windows; SRAM leads inside their windows
