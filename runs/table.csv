@@ -46,3 +46,4 @@ power-1a,tree (release 2.0 placement),8.333,0.080,0.000,0.255,,,,,,2287.68 x 142
 power-1b,tree (release 2.0 placement),8.333,0.071,0.000,0.222,,,,,,2287.68 x 1428.84,buffer list buf_2/4 with buf_4 leaves and root buf_8: 34.86 mW workload; clock network 11.10 mW; trunk 2.35 -> 1.02 mW
 cts-2a,tree,8.333,0.100,0.000,0.161,,,,,,,2.1 RTL at d9396fb (unit gates; leaf gates; idle floor) root buf_8: workload 10.47 mW; idle 1.905 and waiting 1.901 mW (18.2%; IDLE POWER FAIL); 80 balancing buffers draw 0.80 mW in idle
 cts-2b,tree (cts-2a placement),8.333,0.121,0.000,0.103,,,,,,,root buf_2: workload 9.88 mW; idle 1.31 mW (13.3%) on cts-2a's windows; SRAM leads inside their windows
+placement-6,global route (release 2.0 floorplan),8.333,-0.424,,,,,,,,2287.68 x 1428.84,scan chains stitched on the final global placement: scan links over 200 um 239 -> 43; repeater chains to u_mixer.sum remain (make repeater-chains FAIL 3.549 ns)
