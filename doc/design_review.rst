@@ -121,9 +121,9 @@ The plan was reviewed against the requirements before design work began. Each fi
      - Request A waits for 74 unwritten samples and request B is queued behind it. The filled queue entry holds the replay gate open through the whole idle.
      - serious
      - While the head stream waits, the filled queue entry counts neither as pending nor as work. The gate opens for a transfer on the request pins and for the take-up after a write.
-     - ``pdet_power_tb``, ``test=idle_queued``: both streams complete after a quiet stretch of 32,000 cycles with no pin traffic, which is also the second idle state of the idle-power measurement (power open)
+     - ``pdet_power_tb``, ``test=idle_queued``: both streams complete after a quiet stretch of 32,000 cycles with no pin traffic, which is also the second idle state of the idle-power measurement; at the tree stage of the 2.1 RTL that state draws 1.122 mW against 1.125 mW in idle (11.8% of the workload, run route-10), and the routed figure is open
    * - P4
      - The unit-gate change alone cuts workload power to about 25.5 mW, which puts the idle ratio near 17.5%.
      - serious
      - Idle power by part and the workload after each change are predicted in a table, and idle power is cut first where the ratio would pass about 13.5%.
-     - ``make idle-power`` in both revisions and both idle states (open)
+     - the power table of release 2.0 (``runs/power-1.rst``) and the predictions and tree-stage measurements of :doc:`implementation`, Power by unit: with the tree builder's balancing chains on ``sg13g2_buf_8`` the ratio read 18.2% (``runs/cts-2.rst``), with ``sg13g2_buf_2`` and the idle floor's gates 11.8% in both idle states at the tree stage of run route-10, no change held back; ``make idle-power`` on both routed revisions is open
