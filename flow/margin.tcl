@@ -76,8 +76,12 @@ proc buffer_slow_nets {round threshold} {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+    # insert_buffer appends a number to both names, so equal stems let a
+    # buffer and a net of two counts come out with one name (slew_1_2 and
+    # slew_1_25 gave slew_1_2525737 twice in run route-10), which the
+    # netlist readers of sign-off and Verilator refuse
     insert_buffer -buffer_cell sg13g2_buf_8 -net $name -load_pins $loads -location [list $x $y] \
-      -buffer_name "slew_${round}_$count" -net_name "slew_${round}_$count"
+      -buffer_name "slew_${round}_${count}_buffer" -net_name "slew_${round}_${count}_net"
     incr count
   }
   utl::info FLW 963 "round $round: $count nets over [expr {round(100 * $threshold)}]% of the slew limit buffered at the driver"

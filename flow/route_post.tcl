@@ -70,7 +70,7 @@ proc buffer_sram_outputs {round} {
         set y [expr {[$box yMax] / double($dbu) + 2.0}]
       }
       insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins $loads -location [list $x $y] \
-        -buffer_name "sram_out_${round}_$count" -net_name "sram_out_${round}_$count"
+        -buffer_name "sram_out_${round}_${count}_buffer" -net_name "sram_out_${round}_${count}_net"
       incr count
     }
   }

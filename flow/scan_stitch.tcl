@@ -122,11 +122,27 @@ foreach chain $chains {
     }
   }
 
+  # Stitched after global placement, the port already has its buffer, which
+  # stays between the gate and the pin; its tie goes.
   set port_out [$block findBTerm "scan_out\[$index\]"]
-  set tied [$port_out getNet]
-  $port_out disconnect
   set out_net [odb::dbNet_create $block "scan_out_$index"]
-  $port_out connect $out_net
+  set port_buffer ""
+  if {[$port_out getNet] ne "NULL"} {
+    foreach iterm [[$port_out getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match output* [[$iterm getInst] getName]]} {
+        set port_buffer [$iterm getInst]
+      }
+    }
+  }
+  if {$port_buffer ne ""} {
+    set tied [[$port_buffer findITerm A] getNet]
+    [$port_buffer findITerm A] disconnect
+    [$port_buffer findITerm A] connect $out_net
+  } else {
+    set tied [$port_out getNet]
+    $port_out disconnect
+    $port_out connect $out_net
+  }
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0
       && [lsearch -all -not -exact [lmap pin [$tied getITerms] {$pin isOutputSignal}] 1] eq ""} {
     foreach iterm [$tied getITerms] {
