@@ -47,3 +47,8 @@ power-1b,tree (release 2.0 placement),8.333,0.071,0.000,0.222,,,,,,2287.68 x 142
 cts-2a,tree,8.333,0.100,0.000,0.161,,,,,,,2.1 RTL at d9396fb (unit gates; leaf gates; idle floor) root buf_8: workload 10.47 mW; idle 1.905 and waiting 1.901 mW (18.2%; IDLE POWER FAIL); 80 balancing buffers draw 0.80 mW in idle
 cts-2b,tree (cts-2a placement),8.333,0.121,0.000,0.103,,,,,,,root buf_2: workload 9.88 mW; idle 1.31 mW (13.3%) on cts-2a's windows; SRAM leads inside their windows
 placement-6,global route (release 2.0 floorplan),8.333,-0.424,,,,,,,,2287.68 x 1428.84,scan chains stitched on the final global placement: scan links over 200 um 239 -> 43; repeater chains to u_mixer.sum remain (make repeater-chains FAIL 3.549 ns)
+route-10,tree,8.333,0.062,0.000,0.112,,,,,,2287.68 x 1428.84,e004b14 (RTL 3cd2fb0): idle power at the tree stage 1.125 of 9.512 mW (11.8% in both idle states; IDLE POWER PASS)
+route-10,global route,8.333,-0.131,-0.344,0.088,,,,,,2287.68 x 1428.84,mixer chains gone (longest 0.418 ns); repeater-chains FAIL 1.780 ns on placement buffer trees (221 of 655 paths)
+route-10,detailed route,8.333,0.015,0.000,0.059,0,,,,,2287.68 x 1428.84,rounds with unchanged cells locked: round 1 180 cells 339 nets (worst slew 142.9%); round 2 16 cells 37 nets (83.1%)
+route-10a,timing ECO reva,8.68,,,,,,,,,2287.68 x 1428.84,30 cells added (0.06%); sign-off slack PASS 39/39; netlist readers stopped on an instance and a net named alike; scan_out without port buffers; port skew 0.589 ns; idle 15.7% (10.688 mW workload; flow extraction)
+route-10b,timing ECO revb,8.333,,,,,,,,,2287.68 x 1428.84,1 added and 21 resized (0.05%); not signed off before the session ended
