@@ -139,9 +139,15 @@ foreach chain $chains {
     [$port_buffer findITerm A] disconnect
     [$port_buffer findITerm A] connect $out_net
   } else {
+    # the port was tied when the port buffers went in, so it has none yet;
+    # flow/port_buffers.tcl moves this one beside the pin
     set tied [$port_out getNet]
     $port_out disconnect
-    $port_out connect $out_net
+    set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+    $port_out connect $port_net
+    set port_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "output_scan_$index"]
+    [$port_buffer findITerm A] connect $out_net
+    [$port_buffer findITerm X] connect $port_net
   }
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0
       && [lsearch -all -not -exact [lmap pin [$tied getITerms] {$pin isOutputSignal}] 1] eq ""} {
@@ -157,6 +163,10 @@ foreach chain $chains {
   lassign [$last getLocation] x y
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
+  if {[$port_buffer getPlacementStatus] ne "PLACED"} {
+    $port_buffer setLocation $x $y
+    $port_buffer setPlacementStatus PLACED
+  }
 
   set clock [clock_source [[$last findITerm CLK] getNet]]
   puts $report [format "chain %d  clock %-8s  flops %5d  last %s" $index $clock $length [$last getName]]
