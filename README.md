@@ -14,7 +14,13 @@ Release 2.0 is commit `55ece16`, recorded in `runs/release-2.0.rst`: one `make s
 
 Revision A is the base run with its ECO stage at 8.68 ns (`make reva`: 6 hold buffers added), and revision B is revision A after the ECO stage at 120 MHz (`make revb`: 25 cells resized, 0.05% of the instances, on the path to `u_mixer.sum[8]`). Every figure below comes from release 2.0 unless a row names another run.
 
-Release 2.1, the power recovery, is being built and is not signed off; release 2.0 stays the signed-off design until a release run of 2.1 passes. Release 2.1 keeps release 2.0's function, outline, SRAM places, pins and grid, and cuts power in four ways (`doc/implementation.rst`, Power by unit): a buffer list for the clock tree, whose `sg13g2_buf_16` drew 34 of release 2.0's 61 mW; unit gates that follow each unit's own work; leaf gates in the front end; and gates of their own for the wide always-clocked registers. At the tree stage of its RTL the workload draws 9.9 mW against 57.1 mW for release 2.0's RTL at the same stage, and idle is 13.3% of it (`runs/cts-2.rst`). What holds it back: no routed database of release 2.1 has been signed off yet, `runs/signoff.csv` still holds release 2.0's figures, so `record` must be renewed by a run with `SIGNOFF_ARGS=--record`, and the release run itself has not been made. The run table and `runs/` name each step.
+Release 2.1, the power recovery, is being built and is not signed off; release 2.0 stays the signed-off design until a release run of 2.1 passes. Release 2.1 keeps release 2.0's function, outline, SRAM places, pins and grid, and cuts power in four ways (`doc/implementation.rst`, Power by unit): a buffer list for the clock tree, whose `sg13g2_buf_16` drew 34 of release 2.0's 61 mW; unit gates that follow each unit's own work; leaf gates in the front end; and gates of their own for the wide always-clocked registers. Its RTL is frozen at commit `3cd2fb0`. Run route-10 (`make signoff` of commit `e004b14`, `runs/route-10.rst`) built the base run and both ECO stages; on revision A, sign-off's timing passed at 8.68 ns in every corner and mode, and the workload drew 10.69 mW of standard cells against 60.47 mW in release 2.0 (82% lower, typical corner, the idle-power check's windows with the flow's extraction). The mixer's repeater chains are gone. What holds release 2.1 back:
+
+- Idle is 15.7% of the workload on revision A, in both idle states, over the 15% limit (11.8% at the tree stage). The clock trunk draws 0.90 of the 1.68 mW, a third of it in the tree builder's balancing chains, which are the next cut.
+- Sign-off of route-10's revision A failed three ways. An instance and a net of the repair rounds had the same name, which stopped sign-off's netlist reader (fixed in the flow), the `scan_out` ports had no port buffer since the chains are stitched after placement (fixed in the flow), and the port skew was 0.589 ns against 0.5 ns, because the front end's registers, which now end the scan chains, arrive 0.5 to 0.6 ns before the mean (open). Neither fix has been through a run.
+- `runs/signoff.csv` holds release 2.0's figures, so the `record` check must be renewed by a run with `SIGNOFF_ARGS=--record`, and the release run of 2.1 has not been made.
+
+The run table and `runs/` name each step.
 
 Release 1.1 (commit `8962be1`, `runs/release-1.1.rst`, RTL frozen at `3d7266f`) was signed off in both revisions at 61,333 routed cells on a die of 2,396.16 x 1,496.88 um. It is rebuilt by `make signoff` in a checkout of commit `8962be1`, with the lock of that release beside it.
 
@@ -52,8 +58,8 @@ Open:
 
 - Listed in `signoff/pending`: the design is above the planned cell count. Release 2.0 routes 48,375 cells (61,333 in release 1.1) against about 31,000 (29,000 to 35,000 accepted). The three attempts and what limits the count are in the pending row and in `doc/implementation.rst`, Size by unit.
 - The design review's fix for A2 asks for the pins on the same sides and in the same order as release 1.1. Release 2.0 keeps every pin on its side and layer (33 west, 103 north, 148 east), but the pin placer, which places each group inside its region, gave another order on every edge (`rst_n`, for example, is the 25th west pin instead of the 3rd; `doc/integration_tables.rst` against release 1.1's). Since release 2.1 the flow places every pin from a table written from release 2.0's database (`flow/pins.csv`, `make floorplan-tables`), and the floorplan check fails on a pin that moved, so release 2.0's order is held; release 1.1's order is not.
-- Revision B's worst path in release 2.0 runs through 21 `sg13g2_buf_1` repeaters in series (3.0 ns, from the global-route stage's setup repair) to `u_mixer.sum[8]`; its ECO stage only resizes and swaps pins, since rebuffering stops on this database's global routes (RSZ-0074) and buffer removal crashes (`runs/route-9.rst`), and its margin is +0.063 ns. The chain's cells lie within 70 x 90 um: the repair built it on the mixer's one-cycle multiply and accumulate, and only the start point was pulled away, by scan links ordered before the final placement (`runs/placement-6.rst`). Release 2.1 stitches the chains after the final global placement and registers the mixer's operands one product ahead (worst sum path 5.613 to 5.031 ns in synthesis), and `make repeater-chains` fails on any chain over 1 ns on a path within 5% of the worst (3.0 ns on release 2.0's revision B). No routed database of release 2.1 has been checked with it yet.
-- The repair rounds after detailed routing legalized with every cell free in release 2.0, so they moved cells that repair did not touch and routed their nets again (`runs/release-2.0.rst`, Why round 1 leaves a pin over its limit). Since release 2.1 the rounds lock the unchanged cells, as the ECO stages do; round 1 alone on release 2.0's database then moved 196 cells instead of 378 and routed 433 nets instead of 765. No whole run with the lock has ended yet.
+- Revision B's worst path in release 2.0 runs through 21 `sg13g2_buf_1` repeaters in series (3.0 ns, from the global-route stage's setup repair) to `u_mixer.sum[8]`; its ECO stage only resizes and swaps pins, since rebuffering stops on this database's global routes (RSZ-0074) and buffer removal crashes (`runs/route-9.rst`), and its margin is +0.063 ns. The chain's cells lie within 70 x 90 um: the repair built it on the mixer's one-cycle multiply and accumulate, and only the start point was pulled away, by scan links ordered before the final placement (`runs/placement-6.rst`). Release 2.1 stitches the chains after the final global placement and registers the mixer's operands one product ahead (worst sum path 5.613 to 5.031 ns in synthesis), and `make repeater-chains` fails on any chain over 1 ns on a path within 5% of the worst (3.0 ns on release 2.0's revision B). On route-10's global-route database the mixer's longest repeater run is 0.418 ns, but the check still fails on placement's buffer trees of far or many loads (1.780 ns on `u_freq_disc.step[0]`, 221 of 655 paths, `runs/route-10.rst`), which are not yet explained one by one.
+- The repair rounds after detailed routing legalized with every cell free in release 2.0, so they moved cells that repair did not touch and routed their nets again (`runs/release-2.0.rst`, Why round 1 leaves a pin over its limit). Since release 2.1 the rounds lock the unchanged cells, as the ECO stages do; round 1 alone on release 2.0's database then moved 196 cells instead of 378 and routed 433 nets instead of 765. In route-10 round 1 changed 180 cells and 339 nets, but still left one input at 142.9% of its slew limit, which round 2 buffered; why was not examined.
 
 Weaknesses found and listed:
 
