@@ -126,4 +126,4 @@ The plan was reviewed against the requirements before design work began. Each fi
      - The unit-gate change alone cuts workload power to about 25.5 mW, which puts the idle ratio near 17.5%.
      - serious
      - Idle power by part and the workload after each change are predicted in a table, and idle power is cut first where the ratio would pass about 13.5%.
-     - the power table of release 2.0 (``runs/power-1.rst``) and the predictions and tree-stage measurements of :doc:`implementation`, Power by unit: with the tree builder's balancing chains on ``sg13g2_buf_8`` the ratio read 18.2% (``runs/cts-2.rst``), with ``sg13g2_buf_2`` and the idle floor's gates 11.8% in both idle states at the tree stage of run route-10, no change held back; ``make idle-power`` on both routed revisions is open
+     - the power table of release 2.0 (``runs/power-1.rst``) and the predictions and tree-stage measurements of :doc:`implementation`, Power by unit: with the tree builder's balancing chains on ``sg13g2_buf_8`` the ratio read 18.2% (``runs/cts-2.rst``), with ``sg13g2_buf_2`` and the idle floor's gates 11.8% in both idle states at the tree stage of run route-10, but 15.7% on its routed revision A (``runs/route-10.rst``), so the idle floor must come down further (open)

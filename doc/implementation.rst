@@ -558,6 +558,6 @@ Release 2.1 therefore makes four changes, each predicted from the table of relea
      -
      -
      -
-     - the same placement: 9.88, idle 1.31 (13.3%)
+     - the same placement: 9.88, idle 1.31 (13.3%); frozen RTL at the tree stage of run route-10: 9.51, idle 1.125, waiting 1.122 (11.8%); route-10's revision A, flow extraction: 10.69, idle 1.68, waiting 1.68 (15.7%, ``runs/route-10.rst``)
 
-The predictions scale the clock network by the tree stage's ratio (0.345, and 0.433 on the trunk), the clock and sequential power of each gated domain by its enable duty, and the front end's gated flops by their leaf gates' duty. They missed the tree builder's balancing chains: the always-clocked registers are balanced against the gated trees by chains of the root buffer, 92 of them on ``clk`` at the tree stage of the 2.1 RTL, and those chains toggle in idle (0.80 mW with ``sg13g2_buf_8``, 0.22 mW with ``sg13g2_buf_2``). The measured workload is 83% below release 2.0's, far past the 30% of the goal, and the idle limit is what bounds the cut, as finding P4 of :doc:`design_review` expected. No change is held back, because the idle floor came down with them.
+The predictions scale the clock network by the tree stage's ratio (0.345, and 0.433 on the trunk), the clock and sequential power of each gated domain by its enable duty, and the front end's gated flops by their leaf gates' duty. They missed the tree builder's balancing chains: the always-clocked registers are balanced against the gated trees by chains of the root buffer, 92 of them on ``clk`` at the tree stage of the 2.1 RTL, and those chains toggle in idle (0.80 mW with ``sg13g2_buf_8``, 0.22 mW with ``sg13g2_buf_2``). The measured workload is 82% below release 2.0's on the routed revision A, far past the 30% of the goal, and the idle limit is what bounds the cut, as finding P4 of :doc:`design_review` expected. Routed wires raised the trunk's idle power from 0.53 to 0.90 mW, and the ratio from 11.8% to 15.7%, over the limit. The tree of the 51 always-clocked registers (0.34 mW) and the balancing chains (0.33 mW) are most of it, and the chains are the next cut. No change has been held back so far, because the idle floor can still come down.
