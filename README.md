@@ -98,6 +98,7 @@ It runs the model's self-checks, the four-state reset simulation, `signoff run -
 | `make power-table` | after `make idle-power`: power by clock domain, idle power by part and the change duty of each register group of eight bits or more |
 | `make gate-duty`, `make gate-compare`, `make gate-compare-selftest` | the share of cycles each root gate is open, on the RTL in the idle-power windows; the locked testbench's ports in every cycle against the same RTL with the unit gates held open, and its self-test |
 | `make repeater-chains`, `make path-picture` | repeater chains over 1 ns on setup paths within 5% of the worst; a picture of a path's cells |
+| `sh scripts/mixer_compare/run.sh REV` | the mixer of a git revision beside the working one, outputs compared in every cycle, with a self-test (`selftest`) |
 | `make floorplan-tables` | writes `flow/pins.csv`, `flow/floorplan.csv` and `flow/grid.csv` from a database (release 2.0's revision A) |
 | `make reva`, `make revb` | the timing ECO stages on the routed databases: revision A at 8.68 ns from the base run (variant `reva`), revision B at 8.333 ns from revision A (variant `revb`) |
 | `make signoff` | from a clean checkout: the flow to GDS, both ECO stages, `signoff` on both revisions and its layout checks on the base run, the own checks on both databases, the views and their self-test, and a summary of the verdicts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
