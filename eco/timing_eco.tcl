@@ -93,43 +93,50 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # the changes, against the 2% budget
-set added 0
-set resized 0
-set moved 0
-set changed_insts {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $before $name]} {
-    incr added
-    dict set changed_insts $name 1
-    continue
+proc count_changes {before} {
+  set block [ord::get_db_block]
+  set counts {added 0 resized 0 moved 0 removed 0}
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before $name]} {
+      dict incr counts added
+      dict set changed $name 1
+    } elseif {[lindex [dict get $before $name] 0] ne [lindex $now 0]} {
+      dict incr counts resized
+      dict set changed $name 1
+    } elseif {[dict get $before $name] ne $now} {
+      dict incr counts moved
+      dict set changed $name 1
+    }
   }
-  set start [dict get $before $name]
-  if {[lindex $start 0] ne [lindex $now 0]} {
-    incr resized
-    dict set changed_insts $name 1
-  } elseif {$start ne $now} {
-    incr moved
-    dict set changed_insts $name 1
+  dict for {name state} $before {
+    if {[$block findInst $name] eq "NULL"} {
+      dict incr counts removed
+    }
   }
+  return [list $counts $changed]
 }
-set removed 0
-dict for {name state} $before {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
+
+proc report_changes {file mode title counts instances} {
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  set report [open $file $mode]
+  puts $report [format "%-30s added %d, resized %d, moved %d, removed %d: %d of %d (%.3f%%, limit 2%%)" $title \
+    [dict get $counts added] [dict get $counts resized] [dict get $counts moved] [dict get $counts removed] \
+    $total $instances [expr {100.0 * $total / $instances}]]
+  close $report
+  return $total
 }
-set changes [expr {$added + $resized + $moved + $removed}]
-set report [open $::env(REPORTS_DIR)/eco_changes.txt w]
-puts $report [format "instances of the source database (no fill)  %d" $instances]
-puts $report [format "added %d, resized %d, moved %d, removed %d: %d (%.2f%%, limit 2%%)" \
-  $added $resized $moved $removed $changes [expr {100.0 * $changes / $instances}]]
-close $report
+
+lassign [count_changes $before] counts changed_insts
+set changes [report_changes $::env(REPORTS_DIR)/eco_changes.txt w "after legalization" $counts $instances]
 if {$changes > $limit} {
   utl::error FLW 980 "the ECO changes $changes instances, more than 2% ($limit)"
 }
-utl::info FLW 981 "ECO: $added added, $resized resized, $moved moved, $removed removed of $instances"
+utl::info FLW 981 "ECO: [dict get $counts added] added, [dict get $counts resized] resized,\
+  [dict get $counts moved] moved, [dict get $counts removed] removed of $instances"
 
 # wires of every net whose pins changed, moved or were resized go
 set rerouted 0
@@ -169,6 +176,15 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# The router and the antenna repair can still move neighbours, so the
+# changes are counted again on the database that is written, as sign-off
+# counts them.
+lassign [count_changes $before] counts
+set changes [report_changes $::env(REPORTS_DIR)/eco_changes.txt a "written database" $counts $instances]
+if {$changes > $limit} {
+  utl::error FLW 983 "the routed ECO changes $changes instances, more than 2% ($limit)"
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc $::env(RESULTS_DIR)/5_route.sdc

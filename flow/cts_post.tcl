@@ -181,6 +181,125 @@ puts $report "after delay cells"
 report_sram_offsets [sram_offsets] $report
 close $report
 
+# port registers near the mean
+# Sign-off holds each register on a port path within 0.5 ns of its clock's
+# mean arrival. The small gated trees of the front end came out 0.5 to
+# 0.6 ns early (run route-10), so a port register more than port_early ns
+# ahead of the mean gets delay cells in front of its clock pin.
+source /opt/signoff/sdc.tcl
+set port_early 0.25
+set port_report [open $::env(REPORTS_DIR)/4_port_registers.txt w]
+
+proc port_registers {} {
+  set skipped {clk apb_pclk rst_n apb_presetn scan_en test_mode}
+  set pins {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in $skipped} continue
+    lappend pins {*}[all_fanout -from $port -flat -endpoints_only]
+  }
+  foreach port [all_outputs] {
+    lappend pins {*}[all_fanin -to $port -flat -startpoints_only]
+  }
+  set registers {}
+  foreach pin $pins {
+    if {[$pin is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match sg13g2_slgcp* [$master getName]]} continue
+    dict set registers [$inst getName] $inst
+  }
+  return $registers
+}
+
+# {register {corner early_ns}} against the mean of the register's clock
+proc port_offsets {registers} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set offsets {}
+  dict for {clock pins} $latencies {
+    set sums {}
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend sums $corner $time
+      }
+    }
+    dict for {pin corners} $pins {
+      set name [[sta::sta_to_db_inst [$pin instance]] getName]
+      if {![dict exists $registers $name]} continue
+      dict for {corner time} $corners {
+        set values [dict get $sums $corner]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        dict set offsets $name $corner [expr {($mean - $time) * 1e9}]
+      }
+    }
+  }
+  return $offsets
+}
+
+proc report_port_offsets {offsets channel title} {
+  set worst {}
+  dict for {name corners} $offsets {
+    dict for {corner early} $corners {
+      if {![dict exists $worst $corner] || abs($early) > abs([lindex [dict get $worst $corner] 0])} {
+        dict set worst $corner [list $early $name]
+      }
+    }
+  }
+  puts $channel "$title: [dict size $offsets] port registers"
+  dict for {corner entry} $worst {
+    puts $channel [format "  %-5s largest offset from the mean %+.3f ns (%s, + is early)" $corner {*}$entry]
+  }
+}
+
+set registers [port_registers]
+set offsets [port_offsets $registers]
+report_port_offsets $offsets $port_report "after the tree"
+set port_delays {
+  {} sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
+  sg13g2_dlygate4sd3_1 {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+}
+set cell_delays {sg13g2_dlygate4sd1_1 {slow 0.28 fast 0.12} sg13g2_dlygate4sd2_1 {slow 0.36 fast 0.16}
+  sg13g2_dlygate4sd3_1 {slow 0.66 fast 0.29}}
+set delayed 0
+dict for {name corners} $offsets {
+  if {[tcl::mathfunc::max {*}[dict values $corners]] <= $port_early} continue
+  set best {}
+  set best_cost ""
+  foreach choice $port_delays {
+    set cost 0.0
+    dict for {corner early} $corners {
+      foreach master $choice {
+        set early [expr {$early - [dict get $cell_delays $master $corner]}]
+      }
+      set cost [expr {max($cost, abs($early))}]
+    }
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best $choice
+      set best_cost $cost
+    }
+  }
+  set inst [dict get $registers $name]
+  set clock_pin [$inst findITerm CLK]
+  set line [$clock_pin getNet]
+  lassign [$inst getLocation] x y
+  set index 0
+  foreach master $best {
+    set delay [add_buffer "port_clock_${delayed}_$index" $master $line $x $y]
+    set line [[$delay findITerm X] getNet]
+    incr index
+  }
+  $clock_pin disconnect
+  $clock_pin connect $line
+  puts $port_report [format "  %-50s %s" $name [join $best { and }]]
+  incr delayed
+}
+utl::info FLW 957 "$delayed port registers more than $port_early ns ahead of their clock's mean got delay cells"
+if {$delayed > 0} {
+  global_connect
+  estimate_parasitics -placement
+  report_port_offsets [port_offsets $registers] $port_report "after delay cells"
+}
+close $port_report
+
 set ::clock_tree_built 1
 source $::env(JESSORE_SDC)
 set_propagated_clock [all_clocks]

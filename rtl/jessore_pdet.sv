@@ -81,6 +81,7 @@ module jessore_pdet
   logic             regs_busy;
   logic             rpl_req_pending;
   logic             ctrl_write;
+  logic             gain_write;
   logic             chan_soon;
   logic             freq_soon;
   logic             ring_writing;
@@ -207,6 +208,7 @@ module jessore_pdet
     .dsss_enable       (dsss_enable),
     .chirp_enable      (|chirp_sf_enable),
     .ctrl_write        (ctrl_write),
+    .gain_write        (gain_write),
     .fe_busy           (fe_busy),
     .chan_soon         (chan_soon),
     .chan_valid        (chan_valid),
@@ -560,7 +562,8 @@ module jessore_pdet
     .hist_ack           (hist_ack),
     .hist_rdata         (hist_rdata),
     .busy               (regs_busy),
-    .ctrl_write         (ctrl_write)
+    .ctrl_write         (ctrl_write),
+    .gain_write         (gain_write)
   );
 
 endmodule

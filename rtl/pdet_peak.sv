@@ -101,6 +101,8 @@ module pdet_peak
   logic [14:0] evt_peak;
   logic [8:0]  evt_bin;
   logic [31:0] evt_index;
+  logic        record_enabled;
+  logic        record_free;
 
   // bin history ports
   logic        hist0_enable;
@@ -341,22 +343,33 @@ module pdet_peak
   end
 
   // event record, held until taken, and a detection meanwhile is dropped
+  // a record whose sf is disabled while it waits is discarded
+  always_comb begin
+    case (evt_sf)
+      2'd0:    record_enabled = sf_enable[0];
+      2'd1:    record_enabled = sf_enable[1];
+      default: record_enabled = sf_enable[2];
+    endcase
+  end
+
+  assign record_free = !evt_valid || evt_ack || !record_enabled;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       evt_valid <= 1'b0;
       evt_drop  <= 1'b0;
     end else begin
-      evt_drop <= decide3 && detect && evt_valid && !evt_ack;
-      if (decide3 && detect && (!evt_valid || evt_ack)) begin
+      evt_drop <= decide3 && detect && !record_free;
+      if (decide3 && detect && record_free) begin
         evt_valid <= 1'b1;
-      end else if (evt_ack) begin
+      end else if (record_free) begin
         evt_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (decide3 && detect && (!evt_valid || evt_ack)) begin
+    if (decide3 && detect && record_free) begin
       evt_sf    <= window_sf;
       evt_peak  <= best_mag[16:2];
       evt_bin   <= best_index;

@@ -16,6 +16,7 @@ module pdet_power #(
   input  logic             dsss_enable,
   input  logic             chirp_enable,
   input  logic             ctrl_write,
+  input  logic             gain_write,
   input  logic             fe_busy,
   input  logic             chan_soon,
   input  logic             chan_valid,
@@ -58,6 +59,7 @@ module pdet_power #(
   logic             sample_next;
   logic             chirp_write;
   logic             fe_enable;
+  logic             fe_active;
   logic             disc_enable;
   logic [LANES-1:0] lane_gate_enable;
   logic             dsss_gate_enable;
@@ -171,6 +173,7 @@ module pdet_power #(
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       fe_enable        <= 1'b1;
+      fe_active        <= 1'b1;
       disc_enable      <= 1'b1;
       lane_gate_enable <= '1;
       dsss_gate_enable <= 1'b1;
@@ -181,7 +184,8 @@ module pdet_power #(
       event_enable     <= 1'b1;
       regs_enable      <= 1'b1;
     end else begin
-      fe_enable        <= front;
+      fe_enable        <= front || gain_write;
+      fe_active        <= front;
       disc_enable      <= chan_soon || chan_valid || disc_busy;
       lane_gate_enable <= (sample_next ? lane_enable : '0) | lane_busy | {LANES{settling}};
       dsss_gate_enable <= (sample_next && dsss_enable) || dsss_busy || settling;
@@ -199,7 +203,7 @@ module pdet_power #(
     if (!core_rst_n) begin
       fe_resume <= 1'b0;
     end else begin
-      fe_resume <= adc_strobe && !fe_enable;
+      fe_resume <= adc_strobe && !fe_active;
     end
   end
 

@@ -44,7 +44,8 @@ module pdet_regs
   input  logic             hist_ack,
   input  logic [31:0]      hist_rdata,
   output logic             busy,
-  output logic             ctrl_write
+  output logic             ctrl_write,
+  output logic             gain_write
 );
 
   typedef enum logic [1:0] {
@@ -176,12 +177,15 @@ module pdet_regs
   end
 
   // A CTRL write is announced one edge ahead, so that the detectors' gates
-  // pass the first edge that sees the new enables.
+  // pass the first edge that sees the new enables. A CTRL or AGC_CFG write
+  // likewise opens the front end's gate for the edge that loads agc_gain.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_write <= 1'b0;
+      gain_write <= 1'b0;
     end else begin
       ctrl_write <= phase_next == ACCESS && xwrite && xaddr == ADDR_CTRL;
+      gain_write <= phase_next == ACCESS && xwrite && (xaddr == ADDR_CTRL || xaddr == ADDR_AGC_CFG);
     end
   end
 
@@ -214,11 +218,10 @@ module pdet_regs
     endcase
   end
 
-  always_ff @(posedge clk_regs or negedge rst_n) begin
-    if (!rst_n) begin
-      xrdata <= '0;
-      xerr   <= 1'b0;
-    end else if (finish) begin
+  // Not reset: the apb side can still take the answer for two of its
+  // edges after a core reset, and must then see the word that was read.
+  always_ff @(posedge clk_regs) begin
+    if (finish) begin
       if (phase == WAIT) begin
         xrdata <= hist_req ? hist_rdata : table_rdata;
       end else begin

@@ -141,7 +141,7 @@ reason = "core reset flag, its acknowledge and the apb reset, each through a two
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.xwrite", "u_apb.xaddr", "u_apb.xwdata", "u_regs.xrdata", "u_regs.xerr"]
-reason = "held stable from before the request (or acknowledge) is raised until the other side has used it"
+reason = "loaded before the request (or acknowledge) is raised and held until the other side has used it; none of these registers has a reset, so neither reset alone changes them while the handshake is in flight"
 
 # Static drop is fed where the chip's TopMetal2 straps cross the block's
 # TopMetal1 straps. The chip grid is taken at the block's 75.6 um pitch, in

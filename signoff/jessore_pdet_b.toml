@@ -97,6 +97,14 @@ what = "constant_output"
 names = ["evt_data[58]", "evt_data[59]", "evt_data[62]", "evt_data[63]"]
 reason = "the record kind (bits 63:60) is 1, 2 or 3 and the source (bits 59:56) is a lane, phase or SF offset below 4, so these bits are 0 in every record"
 
+# benches of the same top beside the locked one
+[[extra_bench]]
+top = "pdet_chirp_tb"
+files = ["tests/pdet_chirp_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=full +case=chirp_full_d1", "+test=full +case=chirp_full_d2", "+test=full +case=chirp_full_d4",
+            "+test=reset_in_load +load=1 +stall=40", "+test=reset_in_load +load=2 +stall=40"]
+
 # the ECO only resizes cells and adds buffers: RTL, SRAM placement, pins,
 # power grid and clock gates stay as revision A has them
 [frozen]
@@ -134,7 +142,7 @@ reason = "core reset flag, its acknowledge and the apb reset, each through a two
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.xwrite", "u_apb.xaddr", "u_apb.xwdata", "u_regs.xrdata", "u_regs.xerr"]
-reason = "held stable from before the request (or acknowledge) is raised until the other side has used it"
+reason = "loaded before the request (or acknowledge) is raised and held until the other side has used it; none of these registers has a reset, so neither reset alone changes them while the handshake is in flight"
 
 # Static drop is fed where the chip's TopMetal2 straps cross the block's
 # TopMetal1 straps. The chip grid is taken at the block's 75.6 um pitch, in
@@ -432,9 +440,11 @@ sources.VSS = [
   ["TopMetal1", 2223.76, 1323.20], ["TopMetal1", 2223.76, 1398.80],
 ]
 
-# at most 2% of revision A's 61,188 routed cells (fill aside, run route-4)
-# may be added, resized, moved or removed by the ECO
+# at most 2% of revision A's instances may be added, resized, moved or
+# removed by the ECO. Revision A's count is taken from the database under
+# sign-off: its placed cells (fill, decap and taps aside) less those the
+# ECO added, plus those it removed.
 [[goal]]
 figure = "eco_changed_pct"
-value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 61188"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / (placed_cells - cells_added + cells_removed)"
 max = 2.0
