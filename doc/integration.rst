@@ -109,7 +109,7 @@ Both resets are active low. Each is asserted asynchronously and released through
      - Clears every ``clk``-domain register. ``agc_gain`` returns to 0, the channel sample index and ``write_count`` restart at 0 and the replay ring is empty. SRAM contents are kept, but the twiddle and chirp table must be loaded again. While the core is in reset, ``evt_valid``, ``rpl_valid`` and ``rpl_req_ready`` are low and ADC strobes are ignored. An APB access during or across the reset ends at once with ``apb_pslverr``, and ``STATUS.core_reset`` is set.
    * - ``apb_presetn``
      - ``apb_pclk``
-     - Returns the APB slave to idle and abandons an access in flight. The core half of the crossing is cleared synchronously, and a register write that the core has already performed stays. Detection, replay and events continue, and every register keeps its value.
+     - Returns the APB slave to idle and abandons an access in flight. The core half of the crossing is cleared synchronously, and a register write that the core has already performed stays. Detection, replay and events continue, and every register keeps its value, except ``STATUS.core_reset``, which is set.
 
 After ``rst_n`` rises the core stays in reset for two rising edges of ``clk``, so no output changes before the third edge and a strobe at either of the two edges is ignored (:doc:`verification`, Rules applied by the testbench). APB accesses in about the first 100 ns after ``rst_n`` rises still end with ``apb_pslverr``, because the APB side learns of the end of the core reset through a synchronizer (:doc:`interface`, APB).
 

@@ -163,7 +163,7 @@ Event records
      - channel sample index
      - index of the window's last sample
 
-Unused bits are 0. ``evt_valid`` stays high until the record is taken. Records of one detector leave in the order of detection. Records that different detectors make in the same cycle leave in source order (lanes by number, then DSSS, then chirp). The order of chirp records of different windows is free. When the FIFO is full the newest record of a detector is dropped, as described in :doc:`specification`, and ``STATUS.evt_overflow`` and ``EVT_DROPS`` show the loss.
+Unused bits are 0. ``evt_valid`` stays high until the record is taken. Records of one lane, and those of the DSSS correlator, leave in the order of detection. Chirp records of one SF leave in the order of their windows. The order between SFs is free. Records that different detectors make in the same cycle leave in source order (lanes by number, then DSSS, then chirp). When the FIFO is full the newest record of a detector is dropped, as described in :doc:`specification`, and ``STATUS.evt_overflow`` and ``EVT_DROPS`` show the loss.
 
 Sample replay
 -------------
@@ -186,7 +186,7 @@ A request names the absolute index of its first channel sample (``rpl_req_start`
 
 ``rpl_last`` marks the last word. If the writer overwrites a sample before it has been read, the stream ends at that sample with a word carrying ``rpl_last``, ``rpl_err`` and data 0, and the rest of the request is dropped. A sample that has been read is delivered even if it is overwritten while it waits in the output stage.
 
-The request registers are always clocked. A valid request opens the replay controller's clock gate while no request waits in the queue, and ``rpl_req_ready`` is low while that gate is closed, while the core is in reset, and while the two-entry request queue is not empty. It rises two edges after the controller has requested its clock and falls for at least one edge after every transfer. Requests accepted before ``rpl_req_ready`` falls wait in the queue, so no accepted request is lost.
+The request registers are always clocked. A valid request opens the replay controller's clock gate while no request waits in the queue, and ``rpl_req_ready`` is low while that gate is closed, while the core is in reset, and while the two-entry request queue is not empty. A request leaves the queue when the controller takes it up, so a request can be accepted while the stream before it runs. It rises two edges after the controller has requested its clock and falls for at least one edge after every transfer. Requests accepted before ``rpl_req_ready`` falls wait in the queue, so no accepted request is lost.
 
 The gate also closes while the stream being answered waits for a sample that is not yet written and none of its words is in flight or held in the output stage (``rpl_valid`` low). A request queued behind a waiting stream does not hold the gate open. The ring write of each sample opens the gate a cycle before the controller needs it, so a waiting stream delivers the sample at the same edge as with the gate open, and a queued request is taken up once the stream before it has put its last word in the output stage. A stream that waits with a word held keeps the gate open, so ``rpl_ready`` may rise at any time during the wait and each word is still taken exactly once. Acceptance, order and the words of every stream do not depend on the gate.
 
@@ -195,7 +195,7 @@ A sample is written, and counted in ``write_count``, at the edge after the chann
 APB
 ---
 
-The slave follows APB3. Every access takes at least one wait state while it crosses to the core through a four-phase request/acknowledge handshake. ``apb_pslverr`` is raised, with read data 0, for an address that holds no register or is not word-aligned, a write to a read-only register, a table access while chirp detection is enabled, and any access during or across a core reset. Such an access changes nothing. A register access takes 7 ``apb_pclk`` cycles including the setup phase, or 8 when a synchronizer resolves late. The APB side learns of the end of a core reset through a synchronizer, so accesses in about the first 100 ns after ``rst_n`` rises still end with ``apb_pslverr``.
+The slave follows APB3. Every access takes at least one wait state while it crosses to the core through a four-phase request/acknowledge handshake. ``apb_pslverr`` is raised, with read data 0, for an address that holds no register or is not word-aligned, a write to a read-only register, a table access while chirp detection is enabled, and any access during or across a core reset. Such an access changes nothing. An access that is open when ``rst_n`` falls may still end normally if ``apb_pready`` rises at one of the first two ``apb_pclk`` edges after ``rst_n`` falls, so the transfer completes at the third at the latest. That access was performed before the reset, and a read returns the register's value then. A register access takes 7 ``apb_pclk`` cycles including the setup phase, or 8 when a synchronizer resolves late. A ``TABLE``, ``HIST0`` or ``HIST1`` word takes one cycle more when its memory is free, and longer when it is not (Requests that meet). The APB side learns of the end of a core reset through a synchronizer, so accesses in about the first 100 ns after ``rst_n`` rises still end with ``apb_pslverr``.
 
 Registers
 ---------
@@ -219,7 +219,7 @@ All registers are 32 bits wide. Bits not listed read as 0 and are ignored on wri
      - ``CTRL``
      - RW
      - 0
-     - [5:0] lane enable, [8] DSSS enable, [12:10] chirp enable for SF7, SF8, SF9, [14:13] chirp decimation (0: D = 1, 1: D = 2, 2 and 3: D = 4, changed only while chirp detection is disabled), [16] AGC manual
+     - [5:0] lane enable (bits of lanes at ``LANES`` and above read as 0), [8] DSSS enable, [12:10] chirp enable for SF7, SF8, SF9, [14:13] chirp decimation (0: D = 1, 1: D = 2, 2 and 3: D = 4, changed only while chirp detection is disabled), [16] AGC manual
    * - 0x008
      - ``STATUS``
      - RO, W1C
@@ -298,6 +298,8 @@ All registers are 32 bits wide. Bits not listed read as 0 and are ignored on wri
 
 Lane registers exist for lanes 0 to ``LANES - 1``. Addresses of lanes beyond that hold no register.
 
+A detector's registers (``LANEk_*``, ``DSSS_CFG`` and ``DSSS_CODE``, ``CHIRP_CFG``) are written while it is disabled. After a write while it runs, its records are not specified until it is disabled and enabled again.
+
 DSSS code
 ---------
 
@@ -310,7 +312,7 @@ Ring write against the two readers
   The write always wins its bank. The dechirper and the replay port wait, and the read data is never older than the write of the same cycle would make it.
 
 Window loads, FFT and APB on the table
-  A window load wins, the FFT stalls. APB cannot meet either, because table accesses are refused while chirp detection is enabled.
+  A window load wins, the FFT stalls. While chirp detection is enabled, table accesses are refused. After it is disabled, a table access waits while a window that started before the disable still reads the table, and that window uses the old words.
 
 Peak finder and APB on the bin history
   The peak finder wins, and the APB read waits. The word read is the one held when the read is performed, so it may belong to a window that finished after the access began.
@@ -319,7 +321,7 @@ Detectors at the event arbiter
   One record a cycle is taken, lowest source first. See the event records above.
 
 APB against the core's own updates
-  A write of ``CTRL`` takes effect in the cycle in which the core performs it. A sticky status bit that a unit sets in the cycle in which the host clears it stays set. ``EVT_DROPS`` reads the count at the time the core performs the read.
+  A write of ``CTRL`` takes effect in the cycle in which the core performs it. A sticky status bit that a unit sets in the cycle in which the host clears it stays set, and a drop in that cycle is counted in the cleared ``EVT_DROPS``. ``EVT_DROPS`` reads the count at the time the core performs the read.
 
 Replay requests against the request queue
   A request that is accepted is always answered. Requests are answered in order of acceptance, and a second request is taken up only after the previous stream's last word has been put in the output stage.

@@ -87,7 +87,7 @@ AGC
 
 The pin registers capture ``adc_i``, ``adc_q`` and ``adc_strobe`` in every cycle. A sample is taken when ``adc_strobe`` is high in the cycle before a rising edge of ``clk``. The edge that captures it is called edge 0.
 
-The gain control follows "802.15.4 Low Intermediate Receiver", section 5.5 (software component 7, PGA feedback). Samples are counted in frames of ``AGC_CFG.period`` samples (values below 64 act as 64). A frame ends with the current sample when its position is at or beyond the frame length less one, which also holds when the length is lowered in mid-frame. The sample count restarts at 0 after a core reset and with the first sample after the front end has been idle (its clock gate closed). For each sample the power is ``p = i*i + q*q``.
+The gain control follows "802.15.4 Low Intermediate Receiver", section 5.5 (software component 7, PGA feedback). Samples are counted in frames of ``AGC_CFG.period`` samples (values below 64 act as 64). A frame ends with the current sample when its position is at or beyond the frame length less one, which also holds when the length is lowered in mid-frame. The sample count restarts at 0 after a core reset and with the first sample after the front end has been idle (its clock gate closed), that is, a strobe 129 or more cycles after the previous one. For each sample the power is ``p = i*i + q*q``.
 
 * Sample 0 of a frame sets the gain state to 1 and clears the peak.
 * Samples 16 to 60 update ``peak = max(peak, p)``.
@@ -139,7 +139,7 @@ Sample 0 of every frame therefore sets ``agc_gain`` to 0 until sample 60 decides
      - 6.00
      - 62
 
-The reference's thresholds in volts are scaled so that 2 Vpp is the ADC's full scale, and each gain is given in steps of 0.25 dB (``round(80 * log10(gain))``). With ``AGC_CFG.manual`` set, ``agc_gain`` follows ``AGC_CFG.manual_gain`` from the cycle after the core performs the write, and the state machine keeps running unseen.
+The reference's thresholds in volts are scaled so that 2 Vpp is the ADC's full scale, and each gain is given in steps of 0.25 dB (``round(80 * log10(gain))``). The reference gives both 0.83 and 0.833 Vpp for the boundary between states 4 and 5, and 0.833 is taken. With ``CTRL`` AGC manual (bit 16) set, ``agc_gain`` follows ``AGC_CFG.manual_gain`` from the cycle after the core performs the write, and the state machine keeps running unseen. Clearing it shows the state machine's code from the cycle after the write.
 
 The pipeline is capture (edge 0), two squaring stages, sum, compare, state update and the output register (edge 6). A new code is therefore on ``agc_gain`` in the seventh cycle after the cycle in which its sample was on the pins. This is the limit set by the analog loop model, so no stage can be added. The front-end clock gate is opened by ``adc_strobe`` at edge 0 itself, so the first sample after idle costs no cycle.
 
@@ -158,7 +158,7 @@ Channel filter
 
 The image-reject filter follows "802.15.4 Low Intermediate Receiver", section 5.1. The reference moves a low-pass prototype to the IF by cross-coupling the I and Q integrators, so that the wanted side passes and the image at the negative IF is stopped. Here the mixer has already moved the wanted channel to zero, and the same complex band-pass response reduces to one real low-pass applied to I and to Q. The image then lies at twice the IF below zero and falls in the stop band.
 
-The prototype is a 32-tap Hamming-windowed sinc with a 500 kHz cut-off at 9.6 MS/s, scaled to a DC gain of 4,096. Its coefficients ``h[0..31]`` are:
+The prototype is a 32-tap Hamming-windowed sinc with a 500 kHz cut-off at 9.6 MS/s, scaled to a DC gain of 4,096. The two centre taps are 426 rather than the rounded 428, so that the DC gain is exactly 4,096. Its coefficients ``h[0..31]`` are:
 
 .. code-block:: text
 
@@ -201,7 +201,7 @@ The angle of ``(re, im)`` is found by 14 CORDIC iterations in 16-bit binary angl
 FSK lanes
 ---------
 
-Each lane is set to one 2-FSK or 4-FSK rate by its registers (``LANEk_RATE``, ``LANEk_LEVEL``, ``LANEk_SYNC``, ``LANEk_SYNC_MAG``, ``LANEk_MAXERR``). A lane runs only while its enable in ``CTRL`` is high at a clock edge and was high at the previous one. An edge at which the enable is low, and the first edge after it rises, clear the lane as a reset does, so a lane starts again as after reset. A record still waiting when its detector is disabled is discarded and is not counted as a drop.
+Each lane is set to one 2-FSK or 4-FSK rate by its registers (``LANEk_RATE``, ``LANEk_LEVEL``, ``LANEk_SYNC``, ``LANEk_SYNC_MAG``, ``LANEk_MAXERR``). A lane runs only while its enable in ``CTRL`` is high at a clock edge and was high at the previous one. An edge at which the enable is low, and the first edge after it rises, clear the lane as a reset does, so a lane starts again as after reset.
 
 Resampler
   A 16-bit accumulator adds ``step`` for every channel sample. When the sum carries out of 16 bits, the current ``freq`` is passed on as resampled value ``r[k]``. ``step`` is ``round(8 * symbol_rate / 1.2 MHz * 65536)``, so there are eight resampled values a symbol. Symbol rates up to 149.99 kBd (``step`` at most 65,535) can be set.
@@ -217,7 +217,7 @@ Timing recovery
   * otherwise, if ``mid`` is non-zero and has the sign of ``prev``, sampling is early and ``L = 9``;
   * otherwise (``mid`` is zero) ``L = 8``.
 
-  The sign of ``s`` and of ``prev`` is positive for a value of zero. The first decision after reset or enable is taken on the eighth resampled value, and its ``mid`` is the filter value on the fourth.
+  The reference names the late and early cases the other way round. With the matched filter here, whose value peaks at the end of a symbol, this assignment keeps the decisions at the symbol ends. The sign of ``s`` and of ``prev`` is positive for a value of zero. The first decision after reset or enable is taken on the eighth resampled value, and its ``mid`` is the filter value on the fourth.
 
 Slicer
   The sign bit is 1 when ``s >= 0``. In 4-FSK the magnitude bit is 1 when ``|s| >= level``, and in 2-FSK it is 0. The symbols +3, +1, -1 and -3 therefore read as sign/magnitude 11, 10, 00 and 01.
@@ -256,9 +256,9 @@ Windows
   Each enabled spreading factor SF (7, 8 or 9, ``N = 2**SF`` points) with decimation ``D`` (1, 2 or 4, from ``CHIRP_CFG``) looks at windows of ``L = N*D`` channel samples every ``P = L/4`` samples. Window ``w`` covers samples ``w*P`` to ``w*P + L - 1``. When an SF is enabled, its first window is the lowest ``w`` whose last sample is not yet written. Windows of an SF are processed in order, and every window is processed unless its first sample is overwritten before its load starts, which sets ``STATUS.chirp_missed``.
 
 Scheduler
-  A window is ready once its last sample is written. Among ready windows the one whose first sample will be overwritten first is loaded first (earliest deadline). A load needs a free FFT buffer. The SF9 window at D = 4 covers the whole ring, so its first group is overwritten 96 cycles after it is ready, and its load starts within that time. Window loads take the table before the FFT, which stalls meanwhile. With SF7, SF8 and SF9 enabled the detector uses about 65/D percent of the cycles. The order in which the records of different windows leave is free.
+  A window is ready once its last sample is written. Among ready windows the one whose first sample will be overwritten first is loaded first (earliest deadline). A load needs a free FFT buffer. The SF9 window at D = 4 covers the whole ring, so its first group is overwritten 96 cycles after it is ready, and its load starts within that time. Window loads take the table before the FFT, which stalls meanwhile. With SF7, SF8 and SF9 enabled the detector uses about 65/D percent of the cycles. Chirp records of one SF leave in the order of their windows. The order between SFs is free.
 
-The dechirper holds one finished job at a time and starts the next load only after the FFT has taken it. When both FFT buffers are free, buffer 0 is used. Disabling an SF stops new windows, and a load already started completes. A window whose first sample is overwritten before its first read is granted counts as missed.
+The dechirper holds one finished job at a time and starts the next load only after the FFT has taken it. When both FFT buffers are free, buffer 0 is used. Disabling an SF stops new windows, and a load already started completes. A window whose peak search ends while its SF is disabled gives no record and writes no bin history. One whose search ends after the SF is enabled again counts as a processed window of that enable. A window whose first sample is overwritten before its first read is granted counts as missed.
 
 Load
   Point ``n`` (0 to N-1) is the mean of D consecutive samples, for I and Q separately:
@@ -329,7 +329,7 @@ Repeated upchirp test
 Event arbiter
 -------------
 
-Every detector holds one record until the arbiter takes it. A detection at the edge at which the previous record is taken replaces it and is not a drop. The arbiter moves at most one record a cycle into an 8-entry FIFO, taking the lowest-numbered source first (lanes, then DSSS, then chirp). Records of one source therefore leave in the order of detection, and the order between sources follows the cycle of detection. The FIFO feeds the two-entry output stage of the ``evt_*`` port.
+Every detector holds one record until the arbiter takes it. A detection at the edge at which the previous record is taken replaces it and is not a drop. A record still waiting when its detector is disabled is discarded and is not counted as a drop. A chirp record still waiting when its SF is disabled is discarded. The arbiter moves at most one record a cycle into an 8-entry FIFO, taking the lowest-numbered source first (lanes, then DSSS, then chirp). Records of one source therefore leave in the order of detection, and the order between sources follows the cycle of detection. The FIFO feeds the two-entry output stage of the ``evt_*`` port.
 
 When the FIFO is full, records wait at their sources. A detector that detects again while its previous record still waits drops the new record. Every drop sets ``STATUS.evt_overflow`` and increments ``EVT_DROPS``, which saturates at 65,535. The oldest records survive, so the host sees a gap after the last record that left before the overflow.
 
@@ -357,7 +357,7 @@ Core reset alone
   Every ``clk``-domain register is cleared, ``agc_gain`` returns to 0, ``write_count`` and the channel index restart at 0, and the ring is empty. SRAM contents are kept, but the table must be loaded again. While the core is in reset, ``evt_valid``, ``rpl_valid`` and ``rpl_req_ready`` are low and ADC strobes are ignored. An APB access during or across a core reset ends at once with ``apb_pslverr``, and ``STATUS.core_reset`` is set in the APB domain.
 
 APB reset alone
-  The APB slave returns to idle and an access in flight is abandoned. The core half of the crossing is cleared synchronously, and a register write that the core has already performed stays. Detection, replay and events continue undisturbed, and every register keeps its value.
+  The APB slave returns to idle and an access in flight is abandoned. The core half of the crossing is cleared synchronously, and a register write that the core has already performed stays. Detection, replay and events continue undisturbed, and every register keeps its value, except ``STATUS.core_reset``, which is set.
 
 The registers that drive SRAM enables take the reset as a synchronous clear, so an asynchronous reset never cuts a write inside the macro's hold window.
 
