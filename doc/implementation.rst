@@ -386,7 +386,7 @@ Two timing ECOs run on routed databases, each in a flow variant of its own with 
 
 With the flow timed as sign-off times it, the base run closes revision A on its own figures, and the revision A stage only keeps the margins below: in run route-6 it added 8 hold buffers to raise hold from +9 ps to its 0.05 ns margin, and the revision B stage found nothing to repair, since revision A already met 8.333 ns with +0.212 ns. Before, the flow closed at 8.333 ns on its nominal extraction while sign-off timed the slow corner with 1.12 times that capacitance, and an input path behind a long net missed at sign-off even at 8.68 ns (``rpl_ready`` to ``u_replay.rpl_data[20]`` by 0.8 ps in the base run of route-5), which the revision A stage then mended.
 
-The ECO reads the parasitics of the source database, extracted in a session of its own and scaled per corner as in the flow, and then the constraints at the variant's period with the tree built. Fill is removed and every cell is locked. Slew and capacitance are repaired with a 15% margin, with a buffer beside the driver of any net still above 85% of its slew limit. Setup is repaired with a 0.15 ns margin (0.05 ns left one input path 3 ps short at sign-off, run eco-1) by resizing, pin swaps and buffer removal (no gate cloning), then hold with a 0.05 ns margin and buffers limited to 1% of the instances. Setup repair builds no new buffers: rebuffering builds its trees from the global routes kept in the database, and on revision A of run route-8 it stopped the stage with ``RSZ-0074`` on a net whose guides no longer reached a pin that the repair rounds had moved. New and resized cells are legalized while the rest stay locked, and the wires of every net whose pins changed are removed and routed again incrementally, with antenna repair. The resizer's own view after repair is optimistic for the nets that it changes: +0.079 ns where sign-off read +0.023 ns in run eco-1, and +0.155 ns where sign-off read -0.020 ns on revision B of run route-8, where the repair resized one cell and swapped 13 pin pairs on a path that a chain of 21 ``sg13g2_buf_1`` cells made 3.0 ns long (``runs/route-9.rst``). Repair rounds that end on routed and extracted wires were tried on that database (run route-9): the first round reproduced -0.020 ns, and the second stopped with ``RSZ-0074`` on global-route parasitics and with a crash (signal 11) on placement parasitics, so the stage stays one pass. Revision B's stage therefore repairs setup with a 0.5 ns margin and without buffer removal, which crashed (signal 11) at that margin: on route-9's revision A it resized 25 cells of that path (0.05% of the instances), and sign-off read +0.063 ns at 8.333 ns (``runs/route-9.rst``). Fill is placed again. The script counts the added, resized, moved and removed cells against the 2% budget and stops if it is exceeded. For revision B, sign-off's ``frozen`` check and a goal on its figures count them again.
+The ECO reads the parasitics of the source database, extracted in a session of its own and scaled per corner as in the flow, and then the constraints at the variant's period with the tree built. Fill is removed and every cell is locked. Slew and capacitance are repaired with a 15% margin, with a buffer beside the driver of any net still above 85% of its slew limit. Setup is repaired with a 0.15 ns margin (0.05 ns left one input path 3 ps short at sign-off, run eco-1) by resizing, pin swaps and buffer removal (no gate cloning), then hold with a 0.05 ns margin and buffers limited to 1% of the instances. Setup repair builds no new buffers: rebuffering builds its trees from the global routes kept in the database, and on revision A of run route-8 it stopped the stage with ``RSZ-0074`` on a net whose guides no longer reached a pin that the repair rounds had moved. New and resized cells are legalized while the rest stay locked, and the wires of every net whose pins changed are removed and routed again incrementally, with antenna repair. The resizer's own view after repair is optimistic for the nets that it changes: +0.079 ns where sign-off read +0.023 ns in run eco-1, and +0.155 ns where sign-off read -0.020 ns on revision B of run route-8, where the repair resized one cell and swapped 13 pin pairs on a path that a chain of 21 ``sg13g2_buf_1`` cells made 3.0 ns long (``runs/route-9.rst``). Repair rounds that end on routed and extracted wires were tried on that database (run route-9): the first round reproduced -0.020 ns, and the second stopped with ``RSZ-0074`` on global-route parasitics and with a crash (signal 11) on placement parasitics, so the stage stays one pass. Revision B's stage therefore repairs setup with a 0.5 ns margin and without buffer removal, which crashed (signal 11) at that margin: on route-9's revision A it resized 25 cells of that path (0.05% of the instances), and sign-off read +0.063 ns at 8.333 ns (``runs/route-9.rst``). Fill is placed again. The script counts the added, resized, moved and removed cells against the 2% budget of the source database's instances (fill aside) after legalization, and again on the database that it writes, because the router and the antenna repair can still move neighbours, and stops if either count exceeds it (``eco_changes.txt``). For revision B, sign-off's ``frozen`` check counts them again, and the goal ``eco_changed_pct`` divides them by revision A's instances, which it takes from the database under sign-off (its placed cells less those added plus those removed).
 
 Revision B has its own sign-off configuration, ``signoff/jessore_pdet_b.toml``: the same limits, the functional mode at 8.333 ns, the workload for power at 8.333 ns, and ``[frozen]`` against revision A's database, keeping logic, pins, pin order, outline and clock tree.
 

@@ -8,7 +8,9 @@ The block is one flat level, ``jessore_pdet``, in IHP SG13G2. Revision A runs at
 RTL freeze
 ----------
 
-The RTL of release 2.1 is frozen at commit ``3cd2fb0``. It recovers power with the function unchanged: each unit's clock gate follows the unit's own work, the front end's register groups that load once per sample have leaf gates, and the wide always-clocked registers have gates of their own. The reasons are the power table of release 2.0 (:doc:`implementation`, Power by unit) and findings P1 to P4 (:doc:`design_review`). The mixer's operands are registered one product ahead, with its outputs in the same cycles, because the path through its multiply and accumulate drew a 3.0 ns chain of repeaters in release 2.0's revision B (``runs/placement-6.rst``). The outline, SRAM places, pins and grid are release 2.0's, from the tables in ``flow/``. Release 2.1 is not signed off yet.
+The RTL of release 2.1 is frozen at commit ``3840411``. It recovers power with the function unchanged: each unit's clock gate follows the unit's own work, the front end's register groups that load once per sample have leaf gates, and the wide always-clocked registers have gates of their own. The reasons are the power table of release 2.0 (:doc:`implementation`, Power by unit) and findings P1 to P4 (:doc:`design_review`). The mixer's operands are registered one product ahead, with its outputs in the same cycles, because the path through its multiply and accumulate drew a 3.0 ns chain of repeaters in release 2.0's revision B (``runs/placement-6.rst``). The outline, SRAM places, pins and grid are release 2.0's, from the tables in ``flow/``. The power changes were first frozen at commit ``3cd2fb0``.
+
+The freeze at ``3840411`` adds three mends of faults that release 2.0 also has, each shown by a failing run of the port bench (``tests/pdet_port_tb.sv``). The APB answer's read word and error flag have no reset, because the APB side can still take the answer for two of its edges after a core reset, and read 0 from the cleared word. A write of ``CTRL`` or ``AGC_CFG`` opens the front end's clock gate for the edge that loads ``agc_gain``, which otherwise waited for the next strobe. A chirp record waiting at its source is discarded when its SF is disabled. Release 2.1 is not signed off yet.
 
 The RTL of release 2.0 is frozen at commit ``1210c99``. It recovers area with the function unchanged: one complex multiplier for the dechirper and the FFT, a narrower event FIFO and smaller peak finder and replay queue, for the units that the size table showed at two to four times their estimates (:doc:`implementation`, Size by unit) and for findings A1 to A3 (:doc:`design_review`). The outline that 52% utilization gives for its synthesized area is 2,287.68 x 1,428.84 um (3,268,729 um2 of die, 3,132,845 um2 of core, 1.601:1, run placement-4). From then on an RTL change needs a reason from a report, a review or a failing test. Release 2.0, built from commit ``55ece16`` with this RTL, is signed off in both revisions (``runs/release-2.0.rst``).
 
