@@ -195,10 +195,10 @@ proc port_registers {} {
   set pins {}
   foreach port [all_inputs] {
     if {[get_full_name $port] in $skipped} continue
-    lappend pins {*}[all_fanout -from $port -flat -endpoints_only]
+    lappend pins {*}[get_fanout -from $port -flat -endpoints_only]
   }
   foreach port [all_outputs] {
-    lappend pins {*}[all_fanin -to $port -flat -startpoints_only]
+    lappend pins {*}[get_fanin -to $port -flat -startpoints_only]
   }
   set registers {}
   foreach pin $pins {

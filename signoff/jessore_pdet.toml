@@ -96,6 +96,17 @@ plusargs = ["+test=full +case=chirp_full_d1", "+test=full +case=chirp_full_d2", 
             "+test=reset_in_load +load=1 +stall=40", "+test=reset_in_load +load=2 +stall=40"]
 
 # unit gates that follow their own work: late SF enables, waiting streams, long idle, gate edges, idle resets, stream timing
+# port-level rules: apb answers across a core reset, the manual agc code
+# with the front end idle, a chirp record discarded at its source
+[[extra_bench]]
+top = "pdet_port_tb"
+files = ["tests/pdet_port_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=read_across_reset +apb_ns=25", "+test=read_across_reset +apb_ns=34",
+            "+test=read_across_reset +apb_ns=56", "+test=read_across_reset +apb_ns=82",
+            "+test=read_across_reset +apb_ns=95", "+test=agc_manual_idle",
+            "+test=chirp_disable_waiting"]
+
 [[extra_bench]]
 top = "pdet_power_tb"
 files = ["tests/pdet_power_tb.sv"]
