@@ -183,8 +183,9 @@ module pdet_port_tb;
       outcome = $sformatf("no apb_pslverr, data 0x%08h", apb_rdata);
     end
 
-    // a write to ID is refused in any case; a read may end normally only before the reset
-    // has crossed into the APB domain, and then with the register's value
+    // A read may still end normally with the register's value if apb_pready rose at the first
+    // or second apb_pclk edge after the fall, so the transfer completes by the third edge.
+    // A write to ID is refused in any case.
     if (!across) begin
       legal = write ? apb_err : (!apb_err && apb_rdata == expected);
       if (legal) before_reset[kind]++;
@@ -192,7 +193,7 @@ module pdet_port_tb;
       legal = edges <= 6;
       if (legal) refused[kind]++;
     end else begin
-      legal = !write && edges <= 2 && apb_rdata == expected;
+      legal = !write && edges <= 3 && apb_rdata == expected;
       if (legal) late_normal[kind]++;
     end
 
@@ -201,7 +202,7 @@ module pdet_port_tb;
       if (wrong[kind] <= 4) begin
         fail($sformatf("%s opened at %0.1f ns, rst_n low from %0.1f ns for %0.1f ns: ended at %0.1f ns, %0d apb_pclk edges after the fall, %s (expected %s)",
                        kind_names[kind], opened, fall_time - opened, width, end_time - opened, edges, outcome,
-                       write ? "apb_pslverr" : across && edges > 2 ? "apb_pslverr within 6 edges"
+                       write ? "apb_pslverr" : across && edges > 3 ? "apb_pslverr within 6 edges"
                        : $sformatf("apb_pslverr or data 0x%08h", expected)));
       end
     end
