@@ -195,7 +195,7 @@ A sample is written, and counted in ``write_count``, at the edge after the chann
 APB
 ---
 
-The slave follows APB3. Every access takes at least one wait state while it crosses to the core through a four-phase request/acknowledge handshake. ``apb_pslverr`` is raised, with read data 0, for an address that holds no register or is not word-aligned, a write to a read-only register, a table access while chirp detection is enabled, and any access during or across a core reset. Such an access changes nothing. An access that is open when ``rst_n`` falls may still end normally if ``apb_pready`` rises at one of the first two ``apb_pclk`` edges after ``rst_n`` falls, so the transfer completes at the third at the latest. That access was performed before the reset, and a read returns the register's value then. A register access takes 7 ``apb_pclk`` cycles including the setup phase, or 8 when a synchronizer resolves late. A ``TABLE``, ``HIST0`` or ``HIST1`` word takes one cycle more when its memory is free, and longer when it is not (Requests that meet). The APB side learns of the end of a core reset through a synchronizer, so accesses in about the first 100 ns after ``rst_n`` rises still end with ``apb_pslverr``.
+The slave follows APB3. Every access takes at least one wait state while it crosses to the core through a four-phase request/acknowledge handshake. ``apb_pslverr`` is raised, with read data 0, for an address that holds no register or is not word-aligned, a write to a read-only register, a table access while chirp detection is enabled, and any access during or across a core reset. Such an access changes nothing. An access that is open when ``rst_n`` falls may still end normally if ``apb_pready`` rises at one of the first two ``apb_pclk`` edges after ``rst_n`` falls, so the transfer completes at the third at the latest. That access was performed before the reset, and a read returns the register's value then. At 40 MHz a register access takes 7 ``apb_pclk`` cycles including the setup phase, or 8 when a synchronizer resolves late. A slower ``apb_pclk`` can take one cycle less. A ``TABLE``, ``HIST0`` or ``HIST1`` word takes one cycle more when its memory is free, and longer when it is not (Requests that meet). The APB side learns of the end of a core reset through a synchronizer, so accesses in about the first 100 ns after ``rst_n`` rises still end with ``apb_pslverr``.
 
 Registers
 ---------
