@@ -14,7 +14,9 @@ Release 2.0 is commit `55ece16`, recorded in `runs/release-2.0.rst`: one `make s
 
 Revision A is the base run with its ECO stage at 8.68 ns (`make reva`: 6 hold buffers added), and revision B is revision A after the ECO stage at 120 MHz (`make revb`: 25 cells resized on the path to `u_mixer.sum[8]` and 12 neighbours moved by its router, 37 of revision A's 48,375 instances, 0.08%). Every figure below comes from release 2.0 unless a row names another run.
 
-Release 2.1, the power recovery, is being built and is not signed off; release 2.0 stays the signed-off design until a release run of 2.1 passes. Release 2.1 keeps release 2.0's function, outline, SRAM places, pins and grid, and cuts power in four ways (`doc/implementation.rst`, Power by unit): a buffer list for the clock tree, whose `sg13g2_buf_16` drew 34 of release 2.0's 61 mW; unit gates that follow each unit's own work; leaf gates in the front end; and gates of their own for the wide always-clocked registers. Its RTL is frozen at commit `3cd2fb0`. Run route-10 (`make signoff` of commit `e004b14`, `runs/route-10.rst`) built the base run and both ECO stages; on revision A, sign-off's timing passed at 8.68 ns in every corner and mode, and the workload drew 10.69 mW of standard cells against 60.47 mW in release 2.0 (82% lower, typical corner, the idle-power check's windows with the flow's extraction). The mixer's repeater chains are gone. What holds release 2.1 back:
+Release 2.0 has three faults at its pins, which the port bench (`tests/pdet_port_tb.sv`) shows: an APB read whose answer meets a core reset can end normally with read data 0 (and a write to `ID` without `apb_pslverr`), the manual AGC code reaches `agc_gain` only at the next `adc_strobe` while the front end is idle, and a chirp record waiting at its source is still delivered after its SF is disabled. Release 2.1's RTL mends all three.
+
+Release 2.1, the power recovery, is being built and is not signed off; release 2.0 stays the signed-off design until a release run of 2.1 passes. Release 2.1 keeps release 2.0's function, outline, SRAM places, pins and grid, and cuts power in four ways (`doc/implementation.rst`, Power by unit): a buffer list for the clock tree, whose `sg13g2_buf_16` drew 34 of release 2.0's 61 mW; unit gates that follow each unit's own work; leaf gates in the front end; and gates of their own for the wide always-clocked registers. Its RTL is frozen at commit `3840411`, which adds the three mends to the power changes of `3cd2fb0`. Run route-10 (`make signoff` of commit `e004b14`, `runs/route-10.rst`) built the base run and both ECO stages; on revision A, sign-off's timing passed at 8.68 ns in every corner and mode, and the workload drew 10.69 mW of standard cells against 60.47 mW in release 2.0 (82% lower, typical corner, the idle-power check's windows with the flow's extraction). The mixer's repeater chains are gone. What holds release 2.1 back:
 
 - Idle is 15.7% of the workload on revision A, in both idle states, over the 15% limit (11.8% at the tree stage). The clock trunk draws 0.90 of the 1.68 mW, a third of it in the tree builder's balancing chains, which are the next cut.
 - Sign-off of route-10's revision A failed three ways. An instance and a net of the repair rounds had the same name, which stopped sign-off's netlist reader (fixed in the flow), the `scan_out` ports had no port buffer since the chains are stitched after placement (fixed in the flow), and the port skew was 0.589 ns against 0.5 ns, because the front end's registers, which now end the scan chains, arrive 0.5 to 0.6 ns before the mean (open). Neither fix has been through a run.
