@@ -34,29 +34,34 @@ proc clock_source {net} {
 
 # Scan flops by clock. The second stage of a synchronizer follows its first
 # stage in the chain, so a first stage only ever feeds its own second stage
-# and no chain ends on it.
+# and no chain ends on it. The second stage is the flop that the first
+# stage's output drives, since synthesis may name it after the output port.
 set units [dict create clk {} apb_pclk {} {} {}]
-set first_stages {}
-set second_stages {}
 set flops {}
+set first_stages {}
 foreach inst [$block getInsts] {
   if {![is_scan_flop [[$inst getMaster] getName]]} continue
   regsub {\$.*$} [$inst getName] "" register
   if {[string match *stage1* $register]} {
-    dict set first_stages [string map {stage1 stage} $register] $inst
-  } elseif {[string match *stage2* $register]} {
-    dict set second_stages [string map {stage2 stage} $register] $inst
+    lappend first_stages $inst
   }
   lappend flops $inst
 }
 set second_stage {}
 set following {}
-dict for {key first} $first_stages {
-  if {[dict exists $second_stages $key]} {
-    set second [dict get $second_stages $key]
-    dict set second_stage [$first getName] $second
-    dict set following [$second getName] 1
+foreach first $first_stages {
+  set second ""
+  foreach iterm [[[$first findITerm Q] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [is_scan_flop [[$load getMaster] getName]]} {
+      set second $load
+    }
   }
+  if {$second eq ""} {
+    utl::error FLW 931 "synchronizer stage [$first getName] drives no flop"
+  }
+  dict set second_stage [$first getName] $second
+  dict set following [$second getName] 1
 }
 foreach inst $flops {
   if {[dict exists $following [$inst getName]]} continue
