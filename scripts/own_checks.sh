@@ -117,5 +117,26 @@ else
   verdict idle-power FAIL "$(grep -E "(idle|waiting) over workload|FAIL" "$out/idle_power.log" | head -3 | tr "\n" " ")"
 fi
 
+# chirp and port benches on the routed netlist, for revision a also on the
+# synthesized one, then the self-test
+netlists=$db
+[ "$name" = a ] && netlists="$netlists build/flow/results/ihp-sg13g2/jessore_pdet/base/1_2_yosys.v"
+for netlist in $netlists; do
+  kind=routed
+  case "$netlist" in *.v) kind=synthesized ;; esac
+  if DFT_THREADS=$threads BENCH_CONFIG=signoff/jessore_pdet.toml sh scripts/netlist_benches/run.sh "$netlist" \
+      "$out/netlist_benches_$kind" > "$out/netlist_benches_$kind.log" 2>&1; then
+    verdict netlist-benches-$kind PASS "$(tail -1 "$out/netlist_benches_$kind.log")"
+  else
+    verdict netlist-benches-$kind FAIL "$(grep -E "^FAIL|NETLIST BENCHES" "$out/netlist_benches_$kind.log" | head -3 | tr "\n" " ")"
+  fi
+done
+if DFT_THREADS=$threads sh scripts/netlist_benches/run.sh "$db" "$out/netlist_benches_selftest" selftest \
+    > "$out/netlist_benches_selftest.log" 2>&1; then
+  verdict netlist-benches-selftest PASS "$(tail -1 "$out/netlist_benches_selftest.log")"
+else
+  verdict netlist-benches-selftest FAIL "$(tail -1 "$out/netlist_benches_selftest.log")"
+fi
+
 cat "$verdicts"
 exit $status

@@ -44,8 +44,10 @@ for revision in a b; do
     continue
   fi
   count=$(wc -l < "$verdicts")
-  if [ "$count" -ne 10 ]; then
-    echo "$revision own checks FAIL: $count verdicts of 10"
+  expected=12
+  [ "$revision" = a ] && expected=13
+  if [ "$count" -ne "$expected" ]; then
+    echo "$revision own checks FAIL: $count verdicts of $expected"
     status=1
   fi
   cat "$verdicts"

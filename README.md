@@ -105,7 +105,7 @@ It runs the model's self-checks, the four-state reset simulation, `signoff run -
 | `make reva`, `make revb` | the timing ECO stages on the routed databases: revision A at 8.68 ns from the base run (variant `reva`), revision B at 8.333 ns from revision A (variant `revb`) |
 | `make signoff` | from a clean checkout: the flow to GDS, both ECO stages, `signoff` on both revisions and its layout checks on the base run, the own checks on both databases, the views and their self-test, and a summary of the verdicts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make revb-signoff` | revision B's sign-off alone |
-| `make own-checks`, `make own-checks-b` | utilization and outline, pins, orientation and keep-outs, SRAM clock lead, routed timing by mode at the slow, typical and fast corners with a case that must fail, slew and capacitance within 90% of every limit at each corner with its self-test, scan shift with its self-test, idle power at the revision's period |
+| `make own-checks`, `make own-checks-b` | utilization and outline, pins, orientation and keep-outs, SRAM clock lead, routed timing by mode at the slow, typical and fast corners with a case that must fail, slew and capacitance within 90% of every limit at each corner with its self-test, scan shift with its self-test, idle power at the revision's period, the chirp and port benches on the routed netlist (and for revision A on the synthesized one) with a self-test that swaps two `agc_gain` drivers |
 | `make base-drc` | sign-off's layout checks (`--only drc`) on the base run's database, before any ECO |
 | `make routed-timing` | the base run's (or `ROUTED_TIMING_DB`'s) routed slack per mode and corner on the flow's own extraction, as sign-off scales it |
 | `make integration-tables RELEASE_RUN=NAME`, `make integration-tables-selftest` | the pin, edge, supply, keep-out and chain tables of `doc/integration.rst` from revision A's database, and the generator's self-test |
