@@ -366,7 +366,7 @@ With the hierarchy kept the units total 41,417 cells, against 47,525 in release 
 Timing repair
 -------------
 
-After the tree the constraints are read again with propagated clocks, because the port budgets count from the registers' mean clock arrival. Repair then runs at both corners: ``repair_design`` first, since the enable flops at the root drive long nets, then setup, then hold with a margin of 0.1 ns. Slew and capacitance are repaired with a 20% margin, because sign-off extracts the slow corner with 12% more capacitance than the flow estimates, and the SRAMs' data and enable pins allow only 0.595 ns of slew at the slow corner (0.476 ns typical). Setup repair can leave long chains of ``rebuffer`` cells on a side path, which are removed before setup is repaired once more without new buffers. After global routing the stage's own repair runs again on global-route parasitics.
+Sign-off holds every register on a port path within 0.5 ns of its clock's mean arrival. The small gated trees of the front end came out 0.5 to 0.6 ns early in run route-10, so before the constraints are read again each port register more than 0.25 ns ahead of the mean gets one or two delay cells in front of its clock pin, chosen to bring it nearest the mean at both corners (``4_port_registers.txt``). A late register cannot be mended there, and is only reported. After the tree the constraints are read again with propagated clocks, because the port budgets count from the registers' mean clock arrival. Repair then runs at both corners: ``repair_design`` first, since the enable flops at the root drive long nets, then setup, then hold with a margin of 0.1 ns. Slew and capacitance are repaired with a 20% margin, because sign-off extracts the slow corner with 12% more capacitance than the flow estimates, and the SRAMs' data and enable pins allow only 0.595 ns of slew at the slow corner (0.476 ns typical). Setup repair can leave long chains of ``rebuffer`` cells on a side path, which are removed before setup is repaired once more without new buffers. After global routing the stage's own repair runs again on global-route parasitics.
 
 Global routing's estimate misses the detours that detailed routing takes round the SRAM rows: in run route-2, 78 pins came out over the 1.0 ns slew limit at the slow corner (up to 1.5 ns, on port buffers 150 to 250 um from their pins and on flops that drive SRAM pins across a row) and one SRAM output over its 64 fF, although repair at global route had met both with 20% to spare. After detailed routing, ``flow/route_post.tcl`` therefore repairs against the routed wires, timed as sign-off times them. The wires are extracted once with the platform's rules (the same rules and via resistances that sign-off uses), and the slow and fast corners read that SPEF with its capacitance unit at 1.12 and 0.88 (``flow/extract.tcl``). The constraints are then read again, so that the port budgets count from the clock arrivals on the extracted tree. Until run route-5 the flow read the nominal SPEF at both corners with the constraints read before it, and its last slack was 0.25 ns above sign-off's at the slow corner.
 
