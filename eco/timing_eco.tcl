@@ -13,6 +13,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_a.odb 5_route_a.sdc
 source $::env(FLOW_DIR)/timing_summary.tcl
 source $::env(FLOW_DIR)/margin.tcl
+source $::env(FLOW_DIR)/procs.tcl
 
 set block [ord::get_db_block]
 
@@ -57,6 +58,53 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# late port registers
+# The tree builder balances a gated branch against the free ones with
+# chains of delaybuf cells, and sign-off holds every port register within
+# 0.5 ns of its clock's mean arrival. Where a port register arrives more
+# than ECO_LATE_PORT_NS after the mean at the slow corner, the chain cell
+# nearest above it is taken out, which moves only its own branch earlier
+# (about 0.11 ns). Revision A only: revision B keeps A's clock tree.
+if {[info exists ::env(ECO_LATE_PORT_NS)] && $::env(ECO_LATE_PORT_NS) ne ""} {
+  set late_report [open $::env(REPORTS_DIR)/eco_port_registers.txt w]
+  set registers [port_registers]
+  set offsets [port_offsets $registers]
+  report_port_offsets $offsets $late_report "source database"
+  set chain_cells {}
+  dict for {name corners} $offsets {
+    if {![dict exists $corners slow] || [dict get $corners slow] >= -$::env(ECO_LATE_PORT_NS)} continue
+    set net [[[dict get $registers $name] findITerm CLK] getNet]
+    for {set depth 0} {$depth < 40} {incr depth} {
+      set driver [output_driver $net]
+      if {$driver eq ""} break
+      if {[string match delaybuf_* [$driver getName]]} {
+        dict set chain_cells [$driver getName] $driver
+        puts $late_report [format "  %-45s %+.3f ns, %s taken out" $name [dict get $corners slow] [$driver getName]]
+        break
+      }
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} {
+        set input [$driver findITerm CLK]
+      }
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+  }
+  dict for {cell_name cell} $chain_cells {
+    set input_net [[$cell findITerm A] getNet]
+    set output_net [[$cell findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] eq $cell} continue
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output_net
+  }
+  close $late_report
+  utl::info FLW 984 "ECO: [dict size $chain_cells] chain cells above late port registers taken out"
+}
 # the weakest buffers are barred, as in the repair rounds (flow/route_post.tcl)
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 15 -cap_margin 15

@@ -190,66 +190,6 @@ source /opt/signoff/sdc.tcl
 set port_early 0.25
 set port_report [open $::env(REPORTS_DIR)/4_port_registers.txt w]
 
-proc port_registers {} {
-  set skipped {clk apb_pclk rst_n apb_presetn scan_en test_mode}
-  set pins {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] in $skipped} continue
-    lappend pins {*}[get_fanout -from $port -flat -endpoints_only]
-  }
-  foreach port [all_outputs] {
-    lappend pins {*}[get_fanin -to $port -flat -startpoints_only]
-  }
-  set registers {}
-  foreach pin $pins {
-    if {[$pin is_top_level_port]} continue
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set master [$inst getMaster]
-    if {![$master isSequential] || [string match sg13g2_slgcp* [$master getName]]} continue
-    dict set registers [$inst getName] $inst
-  }
-  return $registers
-}
-
-# {register {corner early_ns}} against the mean of the register's clock
-proc port_offsets {registers} {
-  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-  set offsets {}
-  dict for {clock pins} $latencies {
-    set sums {}
-    dict for {pin corners} $pins {
-      dict for {corner time} $corners {
-        dict lappend sums $corner $time
-      }
-    }
-    dict for {pin corners} $pins {
-      set name [[sta::sta_to_db_inst [$pin instance]] getName]
-      if {![dict exists $registers $name]} continue
-      dict for {corner time} $corners {
-        set values [dict get $sums $corner]
-        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        dict set offsets $name $corner [expr {($mean - $time) * 1e9}]
-      }
-    }
-  }
-  return $offsets
-}
-
-proc report_port_offsets {offsets channel title} {
-  set worst {}
-  dict for {name corners} $offsets {
-    dict for {corner early} $corners {
-      if {![dict exists $worst $corner] || abs($early) > abs([lindex [dict get $worst $corner] 0])} {
-        dict set worst $corner [list $early $name]
-      }
-    }
-  }
-  puts $channel "$title: [dict size $offsets] port registers"
-  dict for {corner entry} $worst {
-    puts $channel [format "  %-5s largest offset from the mean %+.3f ns (%s, + is early)" $corner {*}$entry]
-  }
-}
-
 set registers [port_registers]
 set offsets [port_offsets $registers]
 report_port_offsets $offsets $port_report "after the tree"
