@@ -366,7 +366,7 @@ With the hierarchy kept the units total 41,417 cells, against 47,525 in release 
 Timing repair
 -------------
 
-Sign-off holds every register on a port path within 0.5 ns of its clock's mean arrival. The small gated trees of the front end came out 0.5 to 0.6 ns early in run route-10, so before the constraints are read again each port register more than 0.25 ns ahead of the mean gets one or two delay cells in front of its clock pin, chosen to bring it nearest the mean at both corners (``4_port_registers.txt``). A late register cannot be mended there, and is only reported. After the tree the constraints are read again with propagated clocks, because the port budgets count from the registers' mean clock arrival. Repair then runs at both corners: ``repair_design`` first, since the enable flops at the root drive long nets, then setup, then hold with a margin of 0.1 ns. Slew and capacitance are repaired with a 20% margin, because sign-off extracts the slow corner with 12% more capacitance than the flow estimates, and the SRAMs' data and enable pins allow only 0.595 ns of slew at the slow corner (0.476 ns typical). Setup repair can leave long chains of ``rebuffer`` cells on a side path, which are removed before setup is repaired once more without new buffers. After global routing the stage's own repair runs again on global-route parasitics.
+Sign-off holds every register on a port path within 0.5 ns of its clock's mean arrival. The small gated trees of the front end came out 0.5 to 0.6 ns early in run route-10, so before the constraints are read again each port register more than 0.25 ns ahead of the mean gets one or two delay cells in front of its clock pin, chosen to bring it nearest the mean at both corners (``4_port_registers.txt``). A late register cannot be mended there, and is only reported. In run route-11 the replay request registers arrived 0.52 ns late behind a chain of ``delaybuf`` cells ahead of their gate, so revision A's ECO stage takes out the chain cell nearest above every port register more than 0.4 ns after the mean (``ECO_LATE_PORT_NS``). Revision B keeps revision A's tree. After the tree the constraints are read again with propagated clocks, because the port budgets count from the registers' mean clock arrival. Repair then runs at both corners: ``repair_design`` first, since the enable flops at the root drive long nets, then setup, then hold with a margin of 0.1 ns. Slew and capacitance are repaired with a 20% margin, because sign-off extracts the slow corner with 12% more capacitance than the flow estimates, and the SRAMs' data and enable pins allow only 0.595 ns of slew at the slow corner (0.476 ns typical). Setup repair can leave long chains of ``rebuffer`` cells on a side path, which are removed before setup is repaired once more without new buffers. After global routing the stage's own repair runs again on global-route parasitics.
 
 Global routing's estimate misses the detours that detailed routing takes round the SRAM rows: in run route-2, 78 pins came out over the 1.0 ns slew limit at the slow corner (up to 1.5 ns, on port buffers 150 to 250 um from their pins and on flops that drive SRAM pins across a row) and one SRAM output over its 64 fF, although repair at global route had met both with 20% to spare. After detailed routing, ``flow/route_post.tcl`` therefore repairs against the routed wires, timed as sign-off times them. The wires are extracted once with the platform's rules (the same rules and via resistances that sign-off uses), and the slow and fast corners read that SPEF with its capacitance unit at 1.12 and 0.88 (``flow/extract.tcl``). The constraints are then read again, so that the port budgets count from the clock arrivals on the extracted tree. Until run route-5 the flow read the nominal SPEF at both corners with the constraints read before it, and its last slack was 0.25 ns above sign-off's at the slow corner.
 
@@ -558,6 +558,6 @@ Release 2.1 therefore makes four changes, each predicted from the table of relea
      -
      -
      -
-     - the same placement: 9.88, idle 1.31 (13.3%); frozen RTL at the tree stage of run route-10: 9.51, idle 1.125, waiting 1.122 (11.8%); route-10's revision A, flow extraction: 10.69, idle 1.68, waiting 1.68 (15.7%, ``runs/route-10.rst``)
+     - the same placement: 9.88, idle 1.31 (13.3%); frozen RTL at the tree stage of run route-10: 9.51, idle 1.125, waiting 1.122 (11.8%); route-10's revision A, flow extraction: 10.69, idle 1.68, waiting 1.68 (15.7%, ``runs/route-10.rst``); route-11's revision A with the three mends, sign-off's parasitics: 10.80, idle 1.69, waiting 1.68 (15.7% and 15.6%, ``runs/route-11.rst``)
 
 The predictions scale the clock network by the tree stage's ratio (0.345, and 0.433 on the trunk), the clock and sequential power of each gated domain by its enable duty, and the front end's gated flops by their leaf gates' duty. They missed the tree builder's balancing chains: the always-clocked registers are balanced against the gated trees by chains of the root buffer, 92 of them on ``clk`` at the tree stage of the 2.1 RTL, and those chains toggle in idle (0.80 mW with ``sg13g2_buf_8``, 0.22 mW with ``sg13g2_buf_2``). The measured workload is 82% below release 2.0's on the routed revision A, far past the 30% of the goal, and the idle limit is what bounds the cut, as finding P4 of :doc:`design_review` expected. Routed wires raised the trunk's idle power from 0.53 to 0.90 mW, and the ratio from 11.8% to 15.7%, over the limit. The tree of the 51 always-clocked registers (0.34 mW) and the balancing chains (0.33 mW) are most of it, and the chains are the next cut. No change has been held back so far, because the idle floor can still come down.

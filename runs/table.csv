@@ -52,3 +52,7 @@ route-10,global route,8.333,-0.131,-0.344,0.088,,,,,,2287.68 x 1428.84,mixer cha
 route-10,detailed route,8.333,0.015,0.000,0.059,0,,,,,2287.68 x 1428.84,rounds with unchanged cells locked: round 1 180 cells 339 nets (worst slew 142.9%); round 2 16 cells 37 nets (83.1%)
 route-10a,timing ECO reva,8.68,,,,,,,,,2287.68 x 1428.84,30 cells added (0.06%); sign-off slack PASS 39/39; netlist readers stopped on an instance and a net named alike; scan_out without port buffers; port skew 0.589 ns; idle 15.7% (10.688 mW workload; flow extraction)
 route-10b,timing ECO revb,8.333,,,,,,,,,2287.68 x 1428.84,1 added and 21 resized (0.05%); not signed off before the session ended
+route-11,global route,8.333,-0.099,,0.016,0,,,,,2287.68 x 1428.84,RTL 3840411 with the three port mends; 76 port registers with delay cells at the tree
+route-11,detailed route,8.333,0.187,0.000,0.007,0,,,,,2287.68 x 1428.84,rounds: 229 cells 423 nets (109.5%); 14 cells 26 nets (82.1%)
+route-11a,timing ECO reva,8.68,0.378,,0.051,,0,47598,746586,51.0,2287.68 x 1428.84,24 added 1 removed (delaybuf_0_clk above 44 late port registers); SIGNOFF PASS; port skew 0.346 ns; 10.20 mW; idle 15.7% (FAIL)
+route-11b,timing ECO revb,8.333,0.360,,0.051,,0,47598,746615,51.0,2287.68 x 1428.84,9 resized (sign-off 9 resized 5 moved; eco_changed_pct 0.029); SIGNOFF PASS; 10.64 mW; idle 15.6% (FAIL)

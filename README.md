@@ -12,15 +12,14 @@ The specification is in `doc/` (reStructuredText): `specification.rst` (the desi
 
 Release 2.0 is commit `55ece16`, recorded in `runs/release-2.0.rst`: one `make signoff` in a fresh clone with an empty `build/` and the lock beside it built both revisions from the RTL to GDS, exited 0 and ended RELEASE CHECKS PASS (3 hours 52 minutes; its summary line says "with local changes" because `make integration-tables` had written `doc/integration_tables.rst` into the clone after both sign-offs, which no step of the run reads, as the record explains). Its sign-off ended SIGNOFF PASS for revision A (`signoff/jessore_pdet.toml`, 30 checks passed, `lock` compared, 8.68 ns) and for revision B (`signoff/jessore_pdet_b.toml`, 31 checks passed with `frozen` and `lock`, 8.333 ns); both `record` checks passed against `runs/signoff.csv` (17 of 17 and 18 of 18, the figures of run route-9), sign-off's DRC passed on the base run's own database, and every own check and view passed on both databases. Release 2.0 is the area recovery, and it replaces release 1.1 as a whole, both revisions, on a smaller outline. Its RTL is frozen at commit `1210c99` (`doc/specification.rst`, RTL freeze): one complex multiplier for the dechirper and the FFT, a narrower event FIFO and a smaller peak finder and replay queue, with the function unchanged under the locked testbench and a second testbench for the new logic (`tests/pdet_chirp_tb.sv`, module `pdet_chirp_tb`). The table against release 1.1 is in `runs/release-2.0.rst`, Against release 1.1.
 
-Revision A is the base run with its ECO stage at 8.68 ns (`make reva`: 6 hold buffers added), and revision B is revision A after the ECO stage at 120 MHz (`make revb`: 25 cells resized on the path to `u_mixer.sum[8]` and 12 neighbours moved by its router, 37 of revision A's 48,375 instances, 0.08%). Every figure below comes from release 2.0 unless a row names another run.
+Revision A is the base run with its ECO stage at 8.68 ns (`make reva`: 6 hold buffers added), and revision B is revision A after the ECO stage at 120 MHz (`make revb`: 25 cells resized on the path to `u_mixer.sum[8]`, 0.05% of revision A's 48,375 instances, with 12 moves that sign-off counted besides, at most 37 instances or 0.08%). Every figure below comes from release 2.0 unless a row names another run.
 
 Release 2.0 has three faults at its pins, which the port bench (`tests/pdet_port_tb.sv`) shows: an APB read whose answer meets a core reset can end normally with read data 0 (and a write to `ID` without `apb_pslverr`), the manual AGC code reaches `agc_gain` only at the next `adc_strobe` while the front end is idle, and a chirp record waiting at its source is still delivered after its SF is disabled. Release 2.1's RTL mends all three.
 
-Release 2.1, the power recovery, is being built and is not signed off; release 2.0 stays the signed-off design until a release run of 2.1 passes. Release 2.1 keeps release 2.0's function, outline, SRAM places, pins and grid, and cuts power in four ways (`doc/implementation.rst`, Power by unit): a buffer list for the clock tree, whose `sg13g2_buf_16` drew 34 of release 2.0's 61 mW; unit gates that follow each unit's own work; leaf gates in the front end; and gates of their own for the wide always-clocked registers. Its RTL is frozen at commit `3840411`, which adds the three mends to the power changes of `3cd2fb0`. Run route-10 (`make signoff` of commit `e004b14`, `runs/route-10.rst`) built the base run and both ECO stages; on revision A, sign-off's timing passed at 8.68 ns in every corner and mode, and the workload drew 10.69 mW of standard cells against 60.47 mW in release 2.0 (82% lower, typical corner, the idle-power check's windows with the flow's extraction). The mixer's repeater chains are gone. What holds release 2.1 back:
+Release 2.1, the power recovery with the three mends, is built from commit `efb85bc` (RTL frozen at `3840411`, `doc/specification.rst`, RTL freeze) and recorded in `runs/route-11.rst`. It keeps release 2.0's function, outline, SRAM places, pins and grid, and cuts power in four ways (`doc/implementation.rst`, Power by unit): a buffer list for the clock tree, whose `sg13g2_buf_16` drew 34 of release 2.0's 61 mW; unit gates that follow each unit's own work; leaf gates in the front end; and gates of their own for the wide always-clocked registers. In run route-11 (`make signoff` in a fresh clone, stopped and continued four times as the record lists, with `SIGNOFF_ARGS=--record`), both revisions ended SIGNOFF PASS: revision A with 29 checks passed at 8.68 ns (setup +0.378 ns, hold +0.051 ns, port skew 0.346 ns, 10.20 mW against release 2.0's 58.20 mW), and revision B with 30 checks passed at 8.333 ns (setup +0.360 ns, 10.64 mW against 60.61 mW; 9 cells resized, `eco_changed_pct` 0.029 of revision A's 47,598 cells, `frozen` 0 changes). `runs/signoff.csv` holds that run's figures. The chirp and port benches pass on the synthesized netlist and on both routed netlists (own checks). Release 2.1 is still not signed off as a release, and release 2.0 stays the signed-off design:
 
-- Idle is 15.7% of the workload on revision A, in both idle states, over the 15% limit (11.8% at the tree stage). The clock trunk draws 0.90 of the 1.68 mW, a third of it in the tree builder's balancing chains, which are the next cut.
-- Sign-off of route-10's revision A failed three ways. An instance and a net of the repair rounds had the same name, which stopped sign-off's netlist reader (fixed in the flow), the `scan_out` ports had no port buffer since the chains are stitched after placement (fixed in the flow), and the port skew was 0.589 ns against 0.5 ns, because the front end's registers, which now end the scan chains, arrive 0.5 to 0.6 ns before the mean (open). Neither fix has been through a run.
-- `runs/signoff.csv` holds release 2.0's figures, so the `record` check must be renewed by a run with `SIGNOFF_ARGS=--record`, and the release run of 2.1 has not been made.
+- Idle is 15.7% of the workload on revision A and 15.6% while a stream waits, the same on revision B, over the 15% limit (own check `idle-power`, so `make signoff` ends RELEASE CHECKS FAIL). The idle floor of 1.69 mW is mostly clock: 90 balancing buffers (0.32 mW), the always-on register tree (0.32 mW) and far-sink buffers (0.13 mW). Release 2.0 drew 4.46 mW idle, but its workload was 60.5 mW. Replacing the balancing chains with delay cells is the next cut.
+- No release run of 2.1 has been made: route-11 was continued after flow mends rather than run once from start to end.
 
 The run table and `runs/` name each step.
 
@@ -29,7 +28,7 @@ Release 1.1 (commit `8962be1`, `runs/release-1.1.rst`, RTL frozen at `3d7266f`) 
 | target | specification | measured | run |
 |---|---|---|---|
 | whole sign-off, revision A at 8.68 ns | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (`lock` compared) | release-2.0 |
-| whole sign-off, revision B at 8.333 ns | SIGNOFF PASS, at most 2% of instances changed | SIGNOFF PASS, 31 checks passed; 37 instances changed (25 resized, 12 moved), 0.076% of revision A's 48,375; `frozen`: 0 changes of logic, pins, pin order, outline and clock tree | release-2.0 |
+| whole sign-off, revision B at 8.333 ns | SIGNOFF PASS, at most 2% of instances changed | SIGNOFF PASS, 31 checks passed; 25 cells resized and 12 moves counted by sign-off, at most 37 instances, 0.076% of revision A's 48,375; `frozen`: 0 changes of logic, pins, pin order, outline and clock tree | release-2.0 |
 | sign-off's layout checks on the base run alone | 0 markers | `drc` PASS, 862 KLayout rules, 0 markers | release-2.0 |
 | throughput | one ADC sample every 12 cycles, nothing dropped | 12 cycles | `test=workload`, release-2.0 |
 | AGC latency, pins to pins | at most 7 cycles | 7 cycles | same |
