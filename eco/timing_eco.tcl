@@ -105,6 +105,141 @@ if {[info exists ::env(ECO_LATE_PORT_NS)] && $::env(ECO_LATE_PORT_NS) ne ""} {
   close $late_report
   utl::info FLW 984 "ECO: [dict size $chain_cells] chain cells above late port registers taken out"
 }
+# balancing chains as delay cells
+# With ECO_CHAIN_CELLS set, every run of three or more delaybuf cells on a
+# clock net, each driving only the next, is replaced by the delay cells
+# whose table delays come nearest the run's own at both corners. The chains
+# toggle in every cycle, idle included.
+if {[info exists ::env(ECO_CHAIN_CELLS)] && $::env(ECO_CHAIN_CELLS) ne ""} {
+  set chain_report [open $::env(REPORTS_DIR)/eco_chain_cells.txt w]
+  set chain_delays {sg13g2_dlygate4sd1_1 {slow 0.28 fast 0.12} sg13g2_dlygate4sd2_1 {slow 0.36 fast 0.16}
+    sg13g2_dlygate4sd3_1 {slow 0.66 fast 0.29}}
+  # every set of up to four delay cells
+  set chain_choices {}
+  set masters [dict keys $chain_delays]
+  foreach first {0 1 2 3} {
+    foreach second {0 1 2 3} {
+      foreach third {0 1 2 3} {
+        foreach fourth {0 1 2 3} {
+          set choice {}
+          foreach pick [list $first $second $third $fourth] {
+            if {$pick > 0} {
+              lappend choice [lindex $masters [expr {$pick - 1}]]
+            }
+          }
+          if {[llength $choice] > 0 && [lsearch -exact $chain_choices [lsort $choice]] < 0} {
+            lappend chain_choices [lsort $choice]
+          }
+        }
+      }
+    }
+  }
+
+  # chain heads: a delaybuf whose driver is no delaybuf with a single load
+  proc chain_next {inst} {
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [string match delaybuf_* [[lindex $loads 0] getName]]} {
+      return [lindex $loads 0]
+    }
+    return ""
+  }
+  set heads {}
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set driver [output_driver [[$inst findITerm A] getNet]]
+    if {$driver ne "" && [string match delaybuf_* [$driver getName]] && [chain_next $driver] eq $inst} continue
+    lappend heads $inst
+  }
+
+  # {corner seconds} of the latest rising clock arrival at a pin
+  proc pin_arrival {pin_name} {
+    set vertex [lindex [[lindex [get_pins $pin_name] 0] vertices] 0]
+    set found {}
+    dict for {key time} [::clock_arrival::edges $vertex rise max] {
+      lassign $key clock corner edge
+      if {$edge eq "rise"} {
+        dict set found $corner $time
+      }
+    }
+    return $found
+  }
+
+  set replaced 0
+  set removed_cells 0
+  foreach head $heads {
+    set chain [list $head]
+    while {[set next [chain_next [lindex $chain end]]] ne ""} {
+      lappend chain $next
+    }
+    if {[llength $chain] < 3} continue
+    set last [lindex $chain end]
+    set start [pin_arrival "[$head getName]/A"]
+    set end [pin_arrival "[$last getName]/X"]
+    if {![dict exists $start slow] || ![dict exists $end slow] || ![dict exists $start fast] || ![dict exists $end fast]} continue
+    set delay [dict create slow [expr {([dict get $end slow] - [dict get $start slow]) * 1e9}] \
+      fast [expr {([dict get $end fast] - [dict get $start fast]) * 1e9}]]
+    set best {}
+    set best_cost ""
+    foreach choice $chain_choices {
+      set cost 0.0
+      foreach corner {slow fast} {
+        set sum 0.0
+        foreach master $choice {
+          set sum [expr {$sum + [dict get $chain_delays $master $corner]}]
+        }
+        set cost [expr {max($cost, abs($sum - [dict get $delay $corner]))}]
+      }
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best $choice
+        set best_cost $cost
+      }
+    }
+    set head_name [$head getName]
+    set input_net [[$head findITerm A] getNet]
+    set output_net [[$last findITerm X] getNet]
+    set locations {}
+    foreach inst $chain {
+      lappend locations [$inst getLocation]
+    }
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $last} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    foreach inst $chain {
+      set net [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+    set line $input_net
+    set index 0
+    foreach master $best {
+      lassign [lindex $locations [expr {$index * [llength $locations] / [llength $best]}]] x y
+      set cell [add_buffer "chain_${replaced}_$index" $master $line $x $y]
+      set line [[$cell findITerm X] getNet]
+      incr index
+    }
+    foreach iterm $loads {
+      $iterm connect $line
+    }
+    puts $chain_report [format "%-24s %2d cells, %.3f / %.3f ns: %s (table %.3f off)" $head_name [llength $chain] \
+      [dict get $delay slow] [dict get $delay fast] [join $best { and }] $best_cost]
+    incr replaced
+    incr removed_cells [llength $chain]
+  }
+  close $chain_report
+  utl::info FLW 985 "ECO: $replaced balancing chains of $removed_cells cells replaced by delay cells"
+}
+
 # the weakest buffers are barred, as in the repair rounds (flow/route_post.tcl)
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 15 -cap_margin 15
