@@ -53,7 +53,7 @@ Release 1.1 (commit `8962be1`, `runs/release-1.1.rst`, RTL frozen at `3d7266f`) 
 | SRAM clock lead (finding R8) | about 0.8 ns slow, 0.4 ns fast | 0.73 to 0.88 ns slow, 0.31 to 0.39 ns fast, all 22 inside the window, both revisions | own checks, release-2.0 |
 | hand-off views | every view of both revisions reads back, pins reachable | all 13 views of each revision read back; `pin_access` routes all 284 nets and feeds all 64 straps with 0 violations; the self-test rejects the abstract of release 1.0's kind, one without supply pins and a truncated Liberty model | `make views`, release-2.0 |
 
-Closed: specification, reference model, full RTL with all units and all 11 SRAMs (release 2.0 frozen at `1210c99`), the testbench with coverage and mutants in CI and the chirp bench for the shared multiplier, constraints for `func` and `shift` with the test controller's rule for the flow mode's multicycle (`doc/specification.rst`, Scan), the flow from RTL to GDS with scan, the Metal5 core grid with legal rail stacks from the floorplan step, clock tree, repair after routing timed as sign-off times it and with slew and capacitance margin, the timing ECO stages of revision A and revision B, the whole sign-off of both revisions of release 2.0 in one release run, the hand-off views with pin access in the abstract and the integration tables from release 2.0's database, and the project's own scripts for the floorplan, four-state reset, scan shift, idle power, routed timing per corner, slew and capacitance margin and SRAM clock lead.
+Closed: specification, reference model, full RTL with all units and all 11 SRAMs (release 2.0 frozen at `1210c99`), the testbench with coverage and mutants in CI and the chirp bench for the shared multiplier, constraints for `func` and `shift` with the test controller's rule for the flow mode's multicycle (`doc/specification.rst`, Scan), the flow from RTL to GDS with scan, the Metal5 core grid with legal rail stacks from the floorplan step, clock tree, repair after routing timed as sign-off times it and with slew and capacitance margin, the timing ECO stages of revision A and revision B, the whole sign-off of both revisions of release 2.0 in one release run, the hand-off views with pin access in the abstract and the integration tables from release 2.0's database, and the project's own scripts for the floorplan, four-state reset, scan shift, idle power, routed timing per corner, slew and capacitance margin and SRAM clock lead. For release 2.1: the RTL freeze at `3840411` with the three port mends, the port bench (`tests/pdet_port_tb.sv`), the chirp and port benches on the synthesized and routed netlists, revision B's ECO budget against revision A's own instance count, and SIGNOFF PASS for both revisions in run route-11.
 
 Open:
 
