@@ -222,8 +222,12 @@ ECO_HOLD_MARGIN ?= 0.05
 # arrives more than this after its clock's mean (sign-off allows 0.5 ns).
 # In run route-11 six replay request registers read up to 0.523 ns late.
 ECO_LATE_PORT_NS ?= 0.4
+# Set to 1, revision A's stage replaces the tree builder's balancing chains
+# by delay cells, which draw less in idle (run idle-1).
+ECO_CHAIN_CELLS ?=
 
-# variant, source results, clk period, setup margin, late port limit (ns)
+# variant, source results, clk period, setup margin, late port limit (ns),
+# balancing chains as delay cells
 define timing_eco
 	mkdir -p $(VARIANTS)/$(1) $(FLOW_WORK)/objects/ihp-sg13g2/jessore_pdet/$(1)
 	cp $(2)/6_final.odb $(VARIANTS)/$(1)/5_route_a.odb
@@ -232,7 +236,7 @@ define timing_eco
 	  EXTRACT_CORNERS="slow:1.12 fast:0.88" RCX_RULES=$(RCX_RULES) $(OPENROAD_RUN) flow/extract.tcl
 	$(ORFS) FLOW_VARIANT=$(1) CORE_PERIOD=$(3) run RUN_SCRIPT=$(CURDIR)/eco/timing_eco.tcl RUN_LOG_NAME_STEM=5_eco \
 	  ECO_SPEF_STEM=$(FLOW_WORK)/objects/ihp-sg13g2/jessore_pdet/$(1)/5_route_a \
-	  ECO_SETUP_MARGIN=$(4) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_LATE_PORT_NS=$(5)
+	  ECO_SETUP_MARGIN=$(4) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_LATE_PORT_NS=$(5) ECO_CHAIN_CELLS=$(6)
 	test -f $(VARIANTS)/$(1)/5_route.odb
 	$(ORFS) FLOW_VARIANT=$(1) CORE_PERIOD=$(3) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@cat $(FLOW_WORK)/reports/ihp-sg13g2/jessore_pdet/$(1)/eco_changes.txt
@@ -244,7 +248,7 @@ reva: gds
 	@$(MAKE) --no-print-directory $(REVA)/6_final.odb
 
 $(REVA)/6_final.odb: $(RESULTS)/6_final.odb eco/timing_eco.tcl flow/margin.tcl flow/extract.tcl flow/procs.tcl
-	$(call timing_eco,reva,$(RESULTS),8.68,$(ECO_SETUP_MARGIN),$(ECO_LATE_PORT_NS))
+	$(call timing_eco,reva,$(RESULTS),8.68,$(ECO_SETUP_MARGIN),$(ECO_LATE_PORT_NS),$(ECO_CHAIN_CELLS))
 
 revb: reva
 	@$(MAKE) --no-print-directory $(REVB)/6_final.odb
