@@ -183,8 +183,7 @@ if {[info exists ::env(ECO_CHAIN_CELLS)] && $::env(ECO_CHAIN_CELLS) ne ""} {
     if {![dict exists $start slow] || ![dict exists $end slow] || ![dict exists $start fast] || ![dict exists $end fast]} continue
     set delay [dict create slow [expr {([dict get $end slow] - [dict get $start slow]) * 1e9}] \
       fast [expr {([dict get $end fast] - [dict get $start fast]) * 1e9}]]
-    set best {}
-    set best_cost ""
+    set costs {}
     foreach choice $chain_choices {
       set cost 0.0
       foreach corner {slow fast} {
@@ -194,9 +193,17 @@ if {[info exists ::env(ECO_CHAIN_CELLS)] && $::env(ECO_CHAIN_CELLS) ne ""} {
         }
         set cost [expr {max($cost, abs($sum - [dict get $delay $corner]))}]
       }
-      if {$best_cost eq "" || $cost < $best_cost} {
+      lappend costs [list $cost [llength $choice] $choice]
+    }
+    # fewest cells within 0.05 ns of the closest match
+    set closest [lindex [lsort -real -index 0 $costs] 0 0]
+    set best_cost ""
+    foreach entry [lsort -integer -index 1 [lsort -real -index 0 $costs]] {
+      lassign $entry cost count choice
+      if {$cost <= $closest + 0.05} {
         set best $choice
         set best_cost $cost
+        break
       }
     }
     set head_name [$head getName]
