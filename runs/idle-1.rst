@@ -54,3 +54,29 @@ variant was not signed off, so its timing, clocks and port skew at
 sign-off are not known, and it is not revision A. The always-on register
 tree (26 ``sg13g2_buf_4``, 0.316 mW) and the far-sink buffers on it
 (0.129 mW) are the next parts of the floor.
+
+Sign-off of the option
+----------------------
+
+``make signoff ECO_CHAIN_CELLS=1`` was then started in the same clone from
+revision A's stage, with the choice that takes the fewest cells within
+0.05 ns of the closest table match (commit ``285d700``). The stage again
+replaced 13 chains of 85 cells and read +0.408 ns setup and +0.052 ns fast
+hold before routing. Sign-off of revision A failed ``slack`` and
+``clocks``, and the run was stopped there:
+
+.. code-block:: text
+
+   fail hold/func/slow_1p08V_125C: -0.8685 ns (at least 0), u_fft.search$_DFF_PN0_/Q to u_power.peak_enable$_DFF_PN1_/D; 260 of 11487 endpoints miss, by 72.8 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.30617 ns (at least 0), u_fft.search$_DFF_PN0_/Q to u_power.peak_enable$_DFF_PN1_/D; 280 of 11487 endpoints miss, by 27.55 ns in all
+   fail port_skew/func/slow_1p08V_125C/clk: 1.2148 ns (at most 0.5), u_replay.req_start[8]$_DFF_P_/CLK at 5.307, mean 4.092; 235 of 309 port registers over
+
+The replay request registers arrived 0.92 ns later than in route-11's
+revision A, behind the nine-cell chain that two ``sg13g2_dlygate4sd1_1``
+and one ``sg13g2_dlygate4sd3_1`` replaced (1.226 ns slow by the chain's
+own arrivals, 1.22 ns by the table). The delay cells take far longer in
+place than their table values, and the stage's own timing did not show it
+because it reads the source database's parasitics, which have none for
+the new clock nets. The option stays off. A working form needs the delay of
+each replacement measured on extracted wires, as the SRAM branches' delay
+cells are, before the stage repairs timing.
