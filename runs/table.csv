@@ -56,4 +56,4 @@ route-11,global route,8.333,-0.099,,0.016,0,,,,,2287.68 x 1428.84,RTL 3840411 wi
 route-11,detailed route,8.333,0.187,0.000,0.007,0,,,,,2287.68 x 1428.84,rounds: 229 cells 423 nets (109.5%); 14 cells 26 nets (82.1%)
 route-11a,timing ECO reva,8.68,0.378,,0.051,,0,47598,746586,51.0,2287.68 x 1428.84,24 added 1 removed (delaybuf_0_clk above 44 late port registers); SIGNOFF PASS; port skew 0.346 ns; 10.20 mW; idle 15.7% (FAIL)
 route-11b,timing ECO revb,8.333,0.360,,0.051,,0,47598,746615,51.0,2287.68 x 1428.84,9 resized (sign-off 9 resized 5 moved; eco_changed_pct 0.029); SIGNOFF PASS; 10.64 mW; idle 15.6% (FAIL)
-idle-1,timing ECO revi (not signed off),8.68,,,,,,,,,2287.68 x 1428.84,13 balancing chains of 85 delaybuf cells replaced by delay cells (ECO_CHAIN_CELLS); idle 15.7% to 14.9% and waiting 15.6% to 14.8%
+idle-1,timing ECO revi (not signed off),8.68,,,,,,,,,2287.68 x 1428.84,13 balancing chains of 85 delaybuf cells replaced by delay cells (ECO_CHAIN_CELLS); idle 15.7% to 14.9% and waiting 15.6% to 14.8%; with the option, sign-off of revision A failed hold -0.869 ns and port skew 1.215 ns (delay cells slower in place than their tables)
