@@ -25,7 +25,7 @@ The stage ran with an earlier form of the step, whose choices held at most
 three delay cells. The longest chain, 18 cells of 2.486 ns slow and
 0.970 ns fast, therefore got three ``sg13g2_dlygate4sd3_1`` cells, 0.5 ns
 short at the slow corner by the table. The step now chooses among all sets
-of up to four cells, which was not run. The other twelve chains came within
+of up to four cells, as the sign-off attempt below did. The other twelve chains came within
 0.02 to 0.10 ns of their table delays. The stage's own repair then read
 +0.305 ns setup and +0.052 ns fast hold at 8.68 ns before routing.
 
