@@ -19,6 +19,7 @@ report_sram_offsets $offsets $report
 estimate_parasitics -placement
 global_route -start_incremental
 tune_sram_branches grt $offsets 1
+place_antenna_diodes grt
 global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_sram.rpt
@@ -28,6 +29,9 @@ repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/5_grt_antennas.log
+set diodes [open $::env(REPORTS_DIR)/5_grt_diodes.txt w]
+report_antenna_diodes $diodes 30.0
+close $diodes
 
 estimate_parasitics -global_routing
 timing_summary $::env(REPORTS_DIR)/5_grt_timing.txt "global route"

@@ -173,3 +173,132 @@ proc report_port_offsets {offsets channel title} {
     puts $channel [format "  %-5s largest offset from the mean %+.3f ns (%s, + is early)" $corner {*}$entry]
   }
 }
+
+# Antenna diodes at the srams. The abstract of a hardened block carries
+# neither its inner wires nor the gates behind its pins, so check_antennas
+# and repair_antennas judge a net into an sram without the metal that the
+# sram's own wire adds (up to 41% of the limit on an input pin), and a net
+# from an sram output without knowing on which metal the sram's driver
+# joins it. An sg13g2_antennanp is therefore placed beside every input pin
+# of every sram and beside every input pin that an sram output drives;
+# legalization puts it in the nearest free site and the router joins it
+# on the lowest metals. Each diode names its pin in the property
+# antenna_pin, so the proc can run again after a repair adds cells and
+# gives only new pins a diode.
+
+# input pins of the srams and the input pins that sram outputs drive, each
+# as {pin_name net x y}: the point is beside the pin, one row beyond the
+# rows cut round the sram, or the driven cell's origin
+proc sram_antenna_pins {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set row_height [expr {round(3.78 * $dbu)}]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set sig [$net getSigType]
+      if {$sig eq "POWER" || $sig eq "GROUND"} continue
+      if {[$iterm isInputSignal]} {
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        if {[$pin_box yMin] - [$box yMin] < [$box yMax] - [$pin_box yMax]} {
+          set y [expr {[$box yMin] - 2 * $row_height}]
+        } else {
+          set y [expr {[$box yMax] + $row_height}]
+        }
+        lappend pins [list "[$inst getName]/[[$iterm getMTerm] getName]" $net $x $y]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set load_inst [$load getInst]
+          if {![$load isInputSignal] || [[$load_inst getMaster] isBlock]} continue
+          if {[[$load_inst getMaster] getName] eq "sg13g2_antennanp"} continue
+          lassign [$load_inst getLocation] x y
+          lappend pins [list "[$load_inst getName]/[[$load getMTerm] getName]" $net $x $y]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# the diodes by the pin that they serve: {pin_name {inst ...}}
+proc sram_diodes {} {
+  set diodes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+    set property [odb::dbStringProperty_find $inst antenna_pin]
+    if {$property eq "NULL"} continue
+    dict lappend diodes [$property getValue] $inst
+  }
+  return $diodes
+}
+
+# adds the missing diodes, placed at their points; returns the count
+proc place_antenna_diodes {tag} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diodes [sram_diodes]
+  set pins [sram_antenna_pins]
+  set added 0
+  foreach pin $pins {
+    lassign $pin name net x y
+    set served 0
+    if {[dict exists $diodes $name]} {
+      foreach diode [dict get $diodes $name] {
+        if {[[$diode findITerm A] getNet] eq $net} {
+          set served 1
+        }
+      }
+    }
+    if {$served} continue
+    set inst [odb::dbInst_create $block $master "sram_diode_${tag}_$added"]
+    [$inst findITerm A] connect $net
+    odb::dbStringProperty_create $inst antenna_pin $name
+    $inst setLocation [expr {max(0, $x - round(0.72 * $dbu))}] [expr {max(0, $y)}]
+    $inst setPlacementStatus PLACED
+    incr added
+  }
+  utl::info FLW 970 "$tag: [llength $pins] sram pins and sram-driven pins, $added antenna diodes added"
+  return $added
+}
+
+# Pins (as sram_antenna_pins finds them) with no diode of their own on
+# their net, or with it further than limit um from the pin, written one to
+# a line with the distance; returns the count.
+proc report_antenna_diodes {channel limit} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set diodes [sram_diodes]
+  set pins [sram_antenna_pins]
+  set missing 0
+  set far 0.0
+  foreach pin $pins {
+    lassign $pin name net x y
+    set distance ""
+    if {[dict exists $diodes $name]} {
+      foreach diode [dict get $diodes $name] {
+        if {[[$diode findITerm A] getNet] ne $net} continue
+        lassign [$diode getLocation] dx dy
+        set d [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+        if {$distance eq "" || $d < $distance} {
+          set distance $d
+        }
+      }
+    }
+    if {$distance ne "" && $distance > $far} {
+      set far $distance
+    }
+    if {$distance eq "" || $distance > $limit} {
+      puts $channel [format "%-60s %-24s %s" $name [$net getName] \
+        [expr {$distance eq "" ? "no diode" : [format "%.1f um" $distance]}]]
+      incr missing
+    }
+  }
+  puts $channel [format "%d pins, %d without a diode of their own within %.1f um; furthest diode %.1f um" \
+    [llength $pins] $missing $limit $far]
+  return $missing
+}

@@ -10,6 +10,7 @@
 # again.
 source $::env(FLOW_DIR)/timing_summary.tcl
 source $::env(FLOW_DIR)/margin.tcl
+source $::env(FLOW_DIR)/procs.tcl
 
 # extraction of a copy in a session of its own (flow/extract.tcl), since it
 # would strip the router's minimum-area patches from this database
@@ -100,6 +101,9 @@ proc repair_round {round} {
   if {[sta::worst_slack -min] < 0} {
     repair_timing_helper -hold
   }
+  # cells that repair put between an sram output and its loads get their
+  # antenna diodes too (flow/procs.tcl, place_antenna_diodes)
+  place_antenna_diodes route_$round
 
   # Every cell that repair left as it was stays locked while the new and
   # resized ones are legalized, as in the ECO stages. Free, they moved: in
@@ -181,3 +185,6 @@ for {set round 1} {$round <= 3} {incr round} {
 
 timing_summary $::env(REPORTS_DIR)/5_route_timing.txt "detailed route, after repair"
 report_check_types -max_slew -max_capacitance -verbose > $::env(REPORTS_DIR)/5_route_electrical.txt
+set diodes [open $::env(REPORTS_DIR)/5_route_diodes.txt w]
+report_antenna_diodes $diodes 30.0
+close $diodes
