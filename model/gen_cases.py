@@ -389,9 +389,27 @@ def case_power_reset():
     return case
 
 
+def case_freq_near_zero():
+    # A carrier at the IF: the channel samples stand nearly still, so the discriminator's
+    # frequency sits within a few units of 0, and the sign that the DSSS correlator takes and
+    # the sign and magnitude of each lane's filter sum follow its lowest bits. With DSSS
+    # threshold 0 and lanes at 63 errors allowed, a record leaves at every hold-off with its
+    # match or error count, so the records carry the signs of the whole stretch.
+    case = Case("freq_near_zero", seed=1020, noise=8.0)
+    case.gap(400)
+    case.add(tone(16000, 0.0), 300, resume=True)
+    case.gap(200)
+    case.regs = (common_regs(1024, dsss_threshold=0)
+                 + lane_regs(0, 100e3, False, 0, SYNC_WORDS[0], 0, maxerr=63)
+                 + lane_regs(1, 50e3, True, 8, SYNC_WORDS[1], SYNC_MAGS[1], maxerr=63)
+                 + [(model.ADDR_CTRL, model.ctrl_word(lanes=0x3, dsss_enable=True))])
+    return case
+
+
 CASES = [case_workload, case_agc, case_fsk_only, case_dsss_only, case_dsss_slow, case_chirp_sf7,
          case_chirp_d1, case_chirp_tail, case_chirp_full_d1, case_chirp_full_d2, case_chirp_full_d4,
-         case_chirp_std_d2, case_power_sf_d2, case_power_sf_d4, case_power_reset]
+         case_chirp_std_d2, case_power_sf_d2, case_power_sf_d4, case_power_reset,
+         case_freq_near_zero]
 
 
 # output

@@ -97,7 +97,8 @@ plusargs = ["+test=full +case=chirp_full_d1", "+test=full +case=chirp_full_d2", 
 
 # unit gates that follow their own work: late SF enables, waiting streams, long idle, gate edges, idle resets, stream timing
 # port-level rules: apb answers across a core reset, the manual agc code
-# with the front end idle, a chirp record discarded at its source
+# with the front end idle, a chirp record discarded at its source, and the
+# discriminator held near 0, where the records follow its lowest bits
 [[extra_bench]]
 top = "pdet_port_tb"
 files = ["tests/pdet_port_tb.sv"]
@@ -105,7 +106,7 @@ inc = ["tb"]
 plusargs = ["+test=read_across_reset +apb_ns=25", "+test=read_across_reset +apb_ns=34",
             "+test=read_across_reset +apb_ns=56", "+test=read_across_reset +apb_ns=82",
             "+test=read_across_reset +apb_ns=95", "+test=agc_manual_idle",
-            "+test=chirp_disable_waiting"]
+            "+test=chirp_disable_waiting", "+test=case +case=freq_near_zero"]
 
 [[extra_bench]]
 top = "pdet_power_tb"

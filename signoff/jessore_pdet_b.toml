@@ -106,7 +106,8 @@ plusargs = ["+test=full +case=chirp_full_d1", "+test=full +case=chirp_full_d2", 
             "+test=reset_in_load +load=1 +stall=40", "+test=reset_in_load +load=2 +stall=40"]
 
 # port-level rules: apb answers across a core reset, the manual agc code
-# with the front end idle, a chirp record discarded at its source
+# with the front end idle, a chirp record discarded at its source, and the
+# discriminator held near 0, where the records follow its lowest bits
 [[extra_bench]]
 top = "pdet_port_tb"
 files = ["tests/pdet_port_tb.sv"]
@@ -114,7 +115,7 @@ inc = ["tb"]
 plusargs = ["+test=read_across_reset +apb_ns=25", "+test=read_across_reset +apb_ns=34",
             "+test=read_across_reset +apb_ns=56", "+test=read_across_reset +apb_ns=82",
             "+test=read_across_reset +apb_ns=95", "+test=agc_manual_idle",
-            "+test=chirp_disable_waiting"]
+            "+test=chirp_disable_waiting", "+test=case +case=freq_near_zero"]
 
 # the ECO only resizes cells and adds buffers: RTL, SRAM placement, pins,
 # power grid and clock gates stay as revision A has them

@@ -507,6 +507,19 @@ module pdet_port_tb;
     chirp_waiting(1'b0);
   endtask
 
+  // A whole case from tests/cases (+case=NAME) against the model's records and
+  // channel samples, with random ready on the event port. freq_near_zero holds
+  // the discriminator's frequency within a few units of 0, where the records'
+  // match and error counts follow its lowest bits.
+  task automatic test_case();
+    string name;
+    if (!$value$plusargs("case=%s", name)) name = "freq_near_zero";
+    power_on();
+    evt_ready_mode = READY_RANDOM;
+    rpl_ready_mode = READY_BURSTS;
+    run_case(name, 0, 1'b1);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "read_across_reset";
@@ -516,6 +529,7 @@ module pdet_port_tb;
       "read_across_reset":     test_read_across_reset();
       "agc_manual_idle":       test_agc_manual_idle();
       "chirp_disable_waiting": test_chirp_disable_waiting();
+      "case":                  test_case();
       default:                 fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
