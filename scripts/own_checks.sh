@@ -32,6 +32,15 @@ if [ ! -f "$db" ]; then
 fi
 spef=${db%.odb}.spef
 
+# strict antenna check of the GDS beside the database, with the srams'
+# metal and gates, in the background (it can take over half an hour)
+gds=${db%.odb}.gds
+antenna_out=$out/antenna_strict
+rm -f "$antenna_out.rc"
+( ANTENNA_THREADS=$threads sh scripts/antenna_strict/run.sh "$gds" "$antenna_out" "$db" > "$antenna_out.log" 2>&1
+  echo $? > "$antenna_out.rc" ) &
+antenna_job=$!
+
 # floorplan, pins, orientation and keep-outs on the routed database, and
 # pins, outline, srams, rows and grid against the committed tables
 if PLACED_DB=$db CHECK_STAGE=routed FLOW_SETTINGS=flow/config.mk PIN_TABLE=flow/pins.csv \
@@ -136,6 +145,19 @@ if DFT_THREADS=$threads sh scripts/netlist_benches/run.sh "$db" "$out/netlist_be
   verdict netlist-benches-selftest PASS "$(tail -1 "$out/netlist_benches_selftest.log")"
 else
   verdict netlist-benches-selftest FAIL "$(tail -1 "$out/netlist_benches_selftest.log")"
+fi
+
+# the strict antenna check and its self-test
+wait $antenna_job
+if [ "$(cat "$antenna_out.rc" 2>/dev/null)" = 0 ]; then
+  verdict antenna-strict PASS "$(tail -1 "$antenna_out.log")"
+else
+  verdict antenna-strict FAIL "$(tail -1 "$antenna_out.log" 2>/dev/null)"
+fi
+if sh scripts/antenna_strict/run.sh selftest "$out/antenna_strict_selftest" > "$out/antenna_strict_selftest.log" 2>&1; then
+  verdict antenna-strict-selftest PASS "$(tail -1 "$out/antenna_strict_selftest.log")"
+else
+  verdict antenna-strict-selftest FAIL "$(tail -1 "$out/antenna_strict_selftest.log")"
 fi
 
 cat "$verdicts"

@@ -44,8 +44,8 @@ for revision in a b; do
     continue
   fi
   count=$(wc -l < "$verdicts")
-  expected=12
-  [ "$revision" = a ] && expected=13
+  expected=14
+  [ "$revision" = a ] && expected=15
   if [ "$count" -ne "$expected" ]; then
     echo "$revision own checks FAIL: $count verdicts of $expected"
     status=1
