@@ -208,6 +208,7 @@ EXPECTED = {
     "power_sf_d2": {"fsk": set(), "dsss": 0, "chirp": {7, 8, 9}},
     "power_sf_d4": {"fsk": set(), "dsss": 0, "chirp": {7, 8, 9}},
     "power_reset": {"fsk": set(), "dsss": 0, "chirp": set()},
+    "freq_near_zero": {"fsk": {0, 1}, "dsss": 16, "chirp": set()},
 }
 
 
@@ -235,6 +236,13 @@ def check_cases():
         if case.name == "chirp_tail":
             # the record's window closes with the last channel sample of the case
             assert model.record_index(result["events"][-1]) == len(result["chan"]) - 1
+        if case.name == "freq_near_zero":
+            # during the carrier over two in five frequencies lie within 9 units of 0
+            # (1,015 of 1,980), and every hold-off of the correlator gives a record
+            tone = result["freq"][60:2040]
+            near = sum(1 for value in tone if abs(value) <= 9)
+            assert 5 * near >= 2 * len(tone), (case.name, near, len(tone))
+            assert dsss == expected["dsss"], (case.name, dsss)
         lines.append(gen_cases.summary(case.name, adc, result))
     return lines
 
