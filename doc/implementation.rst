@@ -377,7 +377,7 @@ In run route-6 the routed base run read -0.167 ns at 8.333 ns before repair, tim
 Routing
 -------
 
-Global routing keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 in reserve, which moves long wires up to Metal4 and Metal5 and leaves the detailed router room at the pins. These adjustments are set for global routing only, because the placer would read them as congestion. Antennas are repaired after global routing with a 30% ratio margin. Fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) go in after detailed routing, without decap cells, which break the Metal1 spacing rules on IHP.
+Global routing keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 in reserve, which moves long wires up to Metal4 and Metal5 and leaves the detailed router room at the pins. These adjustments are set for global routing only, because the placer would read them as congestion. Antennas are repaired after global routing with a 30% ratio margin. That repair, and sign-off's ``antenna`` check, read ``check_antennas``, which sees neither the wires nor the gates inside an SRAM: its abstract has no inner metal, and the gate behind an input pin already carries up to 41% of the limit in the SRAM's own wire. An output is no better known, since the SRAM's driver may join the net only on a higher metal. Release 2.1's layouts therefore broke the rule at two address pins of the chirp table (``u_dechirp.u_table.u_macro/A_ADDR[5]`` at 268 and ``A_ADDR[0]`` at 237 on Metal3, against 200), which no check of the project showed. Since then the global-route stage places an ``sg13g2_antennanp`` beside every SRAM input pin, one row beyond the rows cut round the SRAM, and beside every input pin that an SRAM output drives, and legalizes them with the SRAM branches' delay cells (``place_antenna_diodes`` in ``flow/procs.tcl``): 2,670 diodes. Each diode names its pin in the property ``antenna_pin``, and each repair round after detailed routing adds diodes for the pins that its new cells bring (an SRAM output buffer, for one). ``5_grt_diodes.txt`` and ``5_route_diodes.txt`` list every pin without a diode within 30 um; the furthest diode lies 41.7 um from its point, at the last data pins of ``u_replay.u_bank3`` (run route-12). The own check ``antenna-strict`` judges the GDS with the SRAMs inside (:doc:`verification`, Strict antenna check). Fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) go in after detailed routing, without decap cells, which break the Metal1 spacing rules on IHP.
 
 Timing ECOs
 -----------
