@@ -20,6 +20,29 @@ set block [ord::get_db_block]
 # constraints at the variant's period, with the tree built
 set ::CORE_PERIOD $::env(CORE_PERIOD)
 read_extracted $::env(ECO_SPEF_STEM)
+
+# Nets whose extracted wires do not join all of their pins. In run route-12
+# the tie net net832 (a sg13g2_tielo, eight sram pins and their eight
+# antenna diodes) was routed and joined, as LVS showed, but the extraction
+# of its wire came out in two parts, and sign-off's parasitics check failed
+# on it. Such nets are routed again with the ECO's changes.
+proc partial_nets {} {
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  set nets {}
+  set partial 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+      set partial 1
+    } elseif {[regexp {^Found} $line]} {
+      set partial 0
+    } elseif {$partial && [regexp {^ (\S+)$} $line -> pin]} {
+      dict set nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+    }
+  }
+  return [dict keys $nets]
+}
+set partial [partial_nets]
+utl::info FLW 984 "source database: [llength $partial] nets with partial parasitics: $partial"
 timing_summary $::env(REPORTS_DIR)/eco_timing_before.txt "source database, extracted, before the ECO"
 
 
@@ -342,7 +365,8 @@ foreach net [$block getNets] {
     }
   }
   set name [$net getName]
-  if {$touched || ![dict exists $before_pins $name] || [dict get $before_pins $name] ne [lsort $names]} {
+  if {$touched || ![dict exists $before_pins $name] || [dict get $before_pins $name] ne [lsort $names]
+      || $name in $partial} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -362,6 +386,38 @@ while {[check_antennas] && $rounds < 3} {
   incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# The routed wires are extracted from a copy, as sign-off extracts them, and
+# a net whose parasitics still do not join all of its pins is routed again,
+# up to twice.
+proc extract_copy {} {
+  set copy $::env(OBJECTS_DIR)/5_eco_extract.odb
+  set spef $::env(OBJECTS_DIR)/5_eco_check.spef
+  write_db $copy
+  exec env EXTRACT_DB=$copy EXTRACT_SPEF=$spef EXTRACT_CORNERS=[list slow:1.12 fast:0.88] \
+    $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(FLOW_DIR)/extract.tcl \
+    >@ stdout 2>@ stderr
+  file delete $copy
+  read_extracted [file rootname $spef]
+}
+for {set round 1} {$round <= 3} {incr round} {
+  extract_copy
+  set partial [partial_nets]
+  utl::info FLW 985 "routed ECO, check $round: [llength $partial] nets with partial parasitics: $partial"
+  if {[llength $partial] == 0 || $round == 3} break
+  global_route -start_incremental
+  foreach name $partial {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_partial_$round.rpt
+  detailed_route {*}$route_args
+}
+if {[llength $partial] > 0} {
+  utl::warn FLW 986 "[llength $partial] nets keep partial parasitics after the ECO: $partial"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

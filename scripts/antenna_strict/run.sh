@@ -26,6 +26,7 @@ fi
 command -v klayout > /dev/null || { echo "ANTENNA STRICT FAIL: no klayout"; exit 1; }
 [ -f "$deck_dir/antenna.drc" ] || { echo "ANTENNA STRICT FAIL: no deck $deck_dir/antenna.drc"; exit 1; }
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
 
 # the strict copy; each of its three edits must have taken
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
