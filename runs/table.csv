@@ -57,3 +57,5 @@ route-11,detailed route,8.333,0.187,0.000,0.007,0,,,,,2287.68 x 1428.84,rounds: 
 route-11a,timing ECO reva,8.68,0.378,,0.051,,0,47598,746586,51.0,2287.68 x 1428.84,24 added 1 removed (delaybuf_0_clk above 44 late port registers); SIGNOFF PASS; port skew 0.346 ns; 10.20 mW; idle 15.7% (FAIL)
 route-11b,timing ECO revb,8.333,0.360,,0.051,,0,47598,746615,51.0,2287.68 x 1428.84,9 resized (sign-off 9 resized 5 moved; eco_changed_pct 0.029); SIGNOFF PASS; 10.64 mW; idle 15.6% (FAIL)
 idle-1,timing ECO revi (not signed off),8.68,,,,,,,,,2287.68 x 1428.84,13 balancing chains of 85 delaybuf cells replaced by delay cells (ECO_CHAIN_CELLS); idle 15.7% to 14.9% and waiting 15.6% to 14.8%; with the option, sign-off of revision A failed hold -0.869 ns and port skew 1.215 ns (delay cells slower in place than their tables)
+route-12,detailed route,8.333,0.255,0.000,0.004,0,,,,,2287.68 x 1428.84,2670 antenna diodes at grt (24 and 4 more in the rounds); rounds: 269 cells 459 nets (105.9%); 27 cells 46 nets (83.9%); strict antenna on the base GDS worst 200.1 (no sram gate at or over 200)
+route-12a1,timing ECO reva (first attempt),8.68,0.420,,0.042,,0,50277,,51.5,2287.68 x 1428.84,18 added 1 removed; SIGNOFF FAIL on parasitics alone (net832 extracted in two parts); own routed timing shown

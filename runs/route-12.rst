@@ -1,0 +1,114 @@
+Route-12: release 2.1 with antenna diodes at the srams
+======================================================
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` ran in a fresh clone with
+an empty ``build/`` and the lock beside it, from commit ``1974bcd``. It was
+stopped once before global routing had written anything, when the antenna
+diodes (``95e2333``) were ready, and went on from global routing at
+``8d2b44a``; synthesis, floorplan, placement and the tree are ``1974bcd``'s,
+whose inputs to those stages ``8d2b44a`` does not change. The first sign-off
+of both revisions failed on one net (below); the ECO stages were mended
+(``2c6b13e``) and the run went on from revision A's ECO stage.
+
+.. image:: route-12.png
+
+The picture is the base run's routed database.
+
+Antennas
+--------
+
+The strict antenna check (``scripts/antenna_strict``, ``doc/verification.rst``,
+Strict antenna check) was run by hand on two base runs' GDS, 4 threads each:
+
+.. list-table:: Strict antenna check on the base run's GDS
+   :header-rows: 1
+
+   * - layout
+     - diodes at the srams
+     - gates at or over 200
+     - over 220
+     - worst
+   * - the flow at ``1974bcd``, placed and routed again at 4 threads
+     - none
+     - 16
+     - 4 (2 nets)
+     - ``u_dechirp.u_table.u_macro``, 267.6 and 235.7 on Metal3 (two gates each)
+   * - route-12
+     - 2,670 at global route, 24 and 4 in the repair rounds
+     - 2
+     - 0
+     - ``_59427_`` (``sg13g2_a21oi_1``), 200.1 on Metal3
+
+The layout without diodes shows the two faults that the kit's deck passes,
+at the chirp table's address pins, and five more SRAM gates between 201.5
+and 212.1. With the diodes, no SRAM gate is at or over the limit, and one
+standard-cell gate stands at 200.1, inside the allowed 220.
+
+.. code-block:: text
+
+   [INFO FLW-0970] grt: 2670 sram pins and sram-driven pins, 2670 antenna diodes added
+   [INFO FLW-0970] route_1: 2670 sram pins and sram-driven pins, 24 antenna diodes added
+   [INFO FLW-0970] route_2: 2670 sram pins and sram-driven pins, 4 antenna diodes added
+   2670 pins, 4 without a diode of their own within 30.0 um; furthest diode 41.7 um
+
+Base run
+--------
+
+.. list-table:: Base run at the flow period, 8.333 ns
+   :header-rows: 1
+
+   * - stage
+     - slow setup / hold (ns)
+     - fast hold (ns)
+     - note
+   * - global route
+     - -0.099 / +0.115
+     - +0.015
+     - route-11: -0.099 / +0.115, +0.016
+   * - detailed route, after the rounds
+     - +0.255 / +0.083
+     - +0.004
+     - round 1: 269 cells, 459 nets, worst slew 105.9%; round 2: 27 cells, 46 nets, 83.9% (``u_replay.u_bank2.u_macro/A_ADDR[3]``)
+
+Sign-off's layout checks on the base run (``make base-drc``): ``drc`` PASS,
+3 of 3 items, 1,850 s.
+
+First sign-off: one net with partial parasitics
+-----------------------------------------------
+
+Revision A's ECO stage added 18 hold buffers and took out one chain cell
+(19 of 50,277 instances). Both sign-offs then failed one check:
+
+.. code-block:: text
+
+   SIGNOFF FAIL jessore_pdet (not signed off): 28 passed; failed: parasitics; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL jessore_pdet_b (not signed off): 29 passed; failed: parasitics; not applicable: rebuilt, levels, faults, record
+   fail slow_1p08V_125C: 1 of 47555 loaded nets have no or partial parasitics (unrouted or open?): net832
+
+``net832`` is a tie net: one ``sg13g2_tielo``, eight input pins of
+``u_fft.u_store3.u_macro`` (bits 4 and 5 of ``A_DIN``, ``A_BIST_DIN``,
+``B_BIST_DIN`` and ``B_BIST_BM``) and their eight diodes. Its wire joins
+every pin in the DEF, and sign-off's ``lvs`` passed, but the extraction
+gave two trees, one from the tie cell with the bit-4 pins and one from a
+diode with the bit-5 pins. The same net failed the own check
+``electrical-margin`` and the SPEF views in both revisions. In that
+attempt the own checks ``antenna-strict`` and its self-test also failed,
+because the deck writes a relative report path beside its input.
+
+``2c6b13e`` mends both: the ECO stages route again every net of the source
+database whose parasitics are partial, and extract the routed result from
+a copy to route again any net still partial; the antenna script makes its
+folder absolute. In the second attempt revision A's stage read:
+
+.. code-block:: text
+
+   [INFO FLW-0984] source database: 1 nets with partial parasitics: net832
+   [INFO FLW-0982] ECO: 38 nets to route again
+   [INFO FLW-0985] routed ECO, check 1: 0 nets with partial parasitics:
+
+Second sign-off
+---------------
+
+Revision A's ECO stage, its fill, report and GDS, and the sign-off of both
+revisions were still running when this record was written; their figures
+are not in it.
