@@ -109,6 +109,43 @@ folder absolute. In the second attempt revision A's stage read:
 Second sign-off
 ---------------
 
-Revision A's ECO stage, its fill, report and GDS, and the sign-off of both
-revisions were still running when this record was written; their figures
-are not in it.
+Revision A's stage again added 18 hold buffers and took out one chain cell
+(19 of 50,277 instances).
+
+.. code-block:: text
+
+   SIGNOFF PASS jessore_pdet: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   setup_slack_ns 0.419889    hold_slack_ns 0.042219 (fast)    port_skew_ns 0.358    power_mw 10.201
+   mutants all 29 of 30 caught, control 19 of 20    parasitics 0 of 47555 nets partial, each corner
+   placed_cells 50283    drc 3 of 3 items, 1742 s
+
+Revision A passed with ``--record``, which renewed its rows of
+``runs/signoff.csv``.
+
+Revision B's stage found no net with partial parasitics, added 1 cell and
+resized 6 (7 of 50,294 instances, 0.014%).
+
+.. code-block:: text
+
+   SIGNOFF PASS jessore_pdet_b: 30 passed; not applicable: rebuilt, levels, faults, record
+   setup_slack_ns 0.312739    hold_slack_ns 0.042852 (fast)    port_skew_ns 0.356    power_mw 10.639
+   frozen: logic, pins, pin_order, outline, clock_tree 0 changes each    eco_changed_pct 0.0179
+   mutants all 29 of 30 caught, control 17 of 20
+
+Both sign-offs ran with ``--record``; ``runs/signoff.csv`` is this run's.
+The strict antenna check on revision A's GDS, run by hand while revision
+B's sign-off ran, passed with the same two gates of ``_59427_`` at 200.1 as
+the base run and no SRAM gate at or over 200.
+
+The own checks and views of the second attempt were still running when
+this record was written. On the first attempt's databases (the same base
+run, before the ECO stages' second routing of ``net832``) the own checks
+read: routed timing passed in both modes at every corner (revision A slow
+setup +0.420 ns, fast hold +0.042 ns; revision B +0.313 ns and +0.043 ns),
+floorplan and SRAM leads passed (utilization 51.5%, leads 0.28 to 0.92 ns),
+scan shift passed (5,477 flops in 9 chains), the chirp and port benches
+passed 13 of 13 runs on the synthesized and both routed netlists, and
+``idle-power`` failed at 15.7% idle and 15.6% waiting on both revisions,
+against 15%. ``electrical-margin`` and the views failed there on
+``net832``, and ``antenna-strict`` on its relative report path. ``make
+signoff`` therefore still ends RELEASE CHECKS FAIL on idle power.

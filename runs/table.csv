@@ -59,3 +59,5 @@ route-11b,timing ECO revb,8.333,0.360,,0.051,,0,47598,746615,51.0,2287.68 x 1428
 idle-1,timing ECO revi (not signed off),8.68,,,,,,,,,2287.68 x 1428.84,13 balancing chains of 85 delaybuf cells replaced by delay cells (ECO_CHAIN_CELLS); idle 15.7% to 14.9% and waiting 15.6% to 14.8%; with the option, sign-off of revision A failed hold -0.869 ns and port skew 1.215 ns (delay cells slower in place than their tables)
 route-12,detailed route,8.333,0.255,0.000,0.004,0,,,,,2287.68 x 1428.84,2670 antenna diodes at grt (24 and 4 more in the rounds); rounds: 269 cells 459 nets (105.9%); 27 cells 46 nets (83.9%); strict antenna on the base GDS worst 200.1 (no sram gate at or over 200)
 route-12a1,timing ECO reva (first attempt),8.68,0.420,,0.042,,0,50277,,51.5,2287.68 x 1428.84,18 added 1 removed; SIGNOFF FAIL on parasitics alone (net832 extracted in two parts); own routed timing shown
+route-12a,timing ECO reva,8.68,0.420,,0.042,,0,50283,,51.5,2287.68 x 1428.84,18 added 1 removed; net832 routed again; SIGNOFF PASS; port skew 0.358 ns; 10.20 mW
+route-12b,timing ECO revb,8.333,0.313,,0.043,,0,50284,,51.5,2287.68 x 1428.84,1 added 6 resized (eco_changed_pct 0.018); SIGNOFF PASS; 10.64 mW
