@@ -16,7 +16,7 @@ Revision A is the base run with its ECO stage at 8.68 ns (`make reva`: 6 hold bu
 
 Release 2.0 has three faults at its pins, which the port bench (`tests/pdet_port_tb.sv`) shows: an APB read whose answer meets a core reset can end normally with read data 0 (and a write to `ID` without `apb_pslverr`), the manual AGC code reaches `agc_gain` only at the next `adc_strobe` while the front end is idle, and a chirp record waiting at its source is still delivered after its SF is disabled. Release 2.1's RTL mends all three.
 
-Release 2.1, the power recovery with the three mends, is built from commit `efb85bc` (RTL frozen at `3840411`, `doc/specification.rst`, RTL freeze) and recorded in `runs/route-11.rst`. It keeps release 2.0's function, outline, SRAM places, pins and grid, and cuts power in four ways (`doc/implementation.rst`, Power by unit): a buffer list for the clock tree, whose `sg13g2_buf_16` drew 34 of release 2.0's 61 mW; unit gates that follow each unit's own work; leaf gates in the front end; and gates of their own for the wide always-clocked registers. In run route-11 (`make signoff` in a fresh clone, stopped and continued four times as the record lists, with `SIGNOFF_ARGS=--record`), both revisions ended SIGNOFF PASS: revision A with 29 checks passed at 8.68 ns (setup +0.378 ns, hold +0.051 ns, port skew 0.346 ns, 10.20 mW against release 2.0's 58.20 mW), and revision B with 30 checks passed at 8.333 ns (setup +0.360 ns, 10.64 mW against 60.61 mW; 9 cells resized, `eco_changed_pct` 0.029 of revision A's 47,598 cells, `frozen` 0 changes). `runs/signoff.csv` holds that run's figures. The chirp and port benches pass on the synthesized netlist and on both routed netlists (own checks). Release 2.1 is still not signed off as a release, and release 2.0 stays the signed-off design:
+Release 2.1, the power recovery with the three mends, is built from commit `efb85bc` (RTL frozen at `3840411`, `doc/specification.rst`, RTL freeze) and recorded in `runs/route-11.rst`. It keeps release 2.0's function, outline, SRAM places, pins and grid, and cuts power in four ways (`doc/implementation.rst`, Power by unit): a buffer list for the clock tree, whose `sg13g2_buf_16` drew 34 of release 2.0's 61 mW; unit gates that follow each unit's own work; leaf gates in the front end; and gates of their own for the wide always-clocked registers. In run route-11 (`make signoff` in a fresh clone, stopped and continued four times as the record lists, with `SIGNOFF_ARGS=--record`), both revisions ended SIGNOFF PASS: revision A with 29 checks passed at 8.68 ns (setup +0.378 ns, hold +0.051 ns, port skew 0.346 ns, 10.20 mW against release 2.0's 58.20 mW), and revision B with 30 checks passed at 8.333 ns (setup +0.360 ns, 10.64 mW against 60.61 mW; 9 cells resized, `eco_changed_pct` 0.029 of revision A's 47,598 cells, `frozen` 0 changes). `runs/signoff.csv` held that run's figures until route-12 renewed it. The chirp and port benches pass on the synthesized netlist and on both routed netlists (own checks). Release 2.1 is still not signed off as a release, and release 2.0 stays the signed-off design:
 
 - Idle is 15.7% of the workload on revision A and 15.6% while a stream waits, the same on revision B, over the 15% limit (own check `idle-power`, so `make signoff` ends RELEASE CHECKS FAIL). The idle floor of 1.69 mW is mostly clock: 90 balancing buffers (0.32 mW), the always-on register tree (0.32 mW) and far-sink buffers (0.13 mW). Release 2.0 drew 4.46 mW idle, but its workload was 60.5 mW. Replacing the balancing chains with delay cells in revision A's ECO stage (`ECO_CHAIN_CELLS`, off by default) took a variant of route-11's revision A to 14.9% and 14.8% (`runs/idle-1.rst`), under the limit by 0.1 points, but sign-off of revision A with the option failed hold by 0.87 ns and port skew by 0.71 ns, because the delay cells took far longer in place than their table values, so the option stays off.
 - No release run of 2.1 has been made: route-11 was continued after flow mends rather than run once from start to end.
