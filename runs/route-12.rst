@@ -137,15 +137,33 @@ The strict antenna check on revision A's GDS, run by hand while revision
 B's sign-off ran, passed with the same two gates of ``_59427_`` at 200.1 as
 the base run and no SRAM gate at or over 200.
 
-The own checks and views of the second attempt were still running when
-this record was written. On the first attempt's databases (the same base
-run, before the ECO stages' second routing of ``net832``) the own checks
-read: routed timing passed in both modes at every corner (revision A slow
-setup +0.420 ns, fast hold +0.042 ns; revision B +0.313 ns and +0.043 ns),
-floorplan and SRAM leads passed (utilization 51.5%, leads 0.28 to 0.92 ns),
-scan shift passed (5,477 flops in 9 chains), the chirp and port benches
-passed 13 of 13 runs on the synthesized and both routed netlists, and
-``idle-power`` failed at 15.7% idle and 15.6% waiting on both revisions,
-against 15%. ``electrical-margin`` and the views failed there on
-``net832``, and ``antenna-strict`` on its relative report path. ``make
-signoff`` therefore still ends RELEASE CHECKS FAIL on idle power.
+Own checks of the second attempt (``scripts/own_checks.sh``), as far as
+they had run when this record was written:
+
+.. code-block:: text
+
+   b floorplan PASS utilization 51.5% (52% +- 2, 50.0 to 54.0%)
+   b sram-offset PASS 22 leads, 0.28 to 0.92 ns
+   b timing-func PASS 8.333 ns: slow setup 0.313 hold 0.116 typ setup 1.707 hold 0.086 fast setup 2.481 hold 0.043
+   b timing-shift PASS 20.0 ns: slow setup 6.146 hold 0.116 typ setup 7.540 hold 0.086 fast setup 8.315 hold 0.043
+   b timing-selftest PASS fails at 6 ns, as it must: slow setup -1.866 hold 0.116
+   b electrical-margin PASS worst slew 83.9% (u_replay.u_bank2.u_macro/A_ADDR[3], slow), worst cap 73.6% (u_peak.u_hist0.u_macro/A_DOUT[12], slow)
+   b electrical-margin-selftest PASS electrical margin selftest: the check failed on both, as it must
+   b scan-shift PASS 9 chains, scan flops 5477, in chains 5477
+   b scan-shift-selftest PASS scan shift selftest: the check failed on chain 4 alone, as it must
+   b idle-power FAIL idle over workload, standard cells: 15.7% (limit 15%) waiting over workload, standard cells: 15.6% (limit 15%)
+   b netlist-benches-routed PASS NETLIST BENCHES PASS: 13 of 13 runs on .../revb/6_final.odb
+   b netlist-benches-selftest PASS
+   b antenna-strict PASS ANTENNA STRICT PASS: 2 gates at or over a limit (10 items), 0 over 110% of it, 0 items of other rules
+   b antenna-strict-selftest PASS ANTENNA STRICT SELFTEST PASS: a bare wire and a diode joined above Metal3 fail, a diode joined by Metal1 passes
+   a floorplan, sram-offset, timing-func (slow setup 0.420, fast hold 0.042), timing-shift, timing-selftest,
+     electrical-margin (83.9%, 73.6%) and its self-test, scan-shift and its self-test: PASS
+   a idle-power FAIL idle 15.7%, waiting 15.6% (limit 15%)
+   a netlist-benches-routed PASS 13 of 13 runs
+
+Revision A's benches on the synthesized netlist passed 13 of 13 runs. Its
+remaining own checks (the benches' self-test,
+``antenna-strict`` and its self-test) and the views of both
+revisions were still running. Revision A's GDS passed the strict antenna
+check when run by hand (above). Idle power is over the 15% limit on both
+revisions, so ``make signoff`` ends RELEASE CHECKS FAIL, as in route-11.

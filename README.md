@@ -21,7 +21,7 @@ Release 2.1, the power recovery with the three mends, is built from commit `efb8
 - Idle is 15.7% of the workload on revision A and 15.6% while a stream waits, the same on revision B, over the 15% limit (own check `idle-power`, so `make signoff` ends RELEASE CHECKS FAIL). The idle floor of 1.69 mW is mostly clock: 90 balancing buffers (0.32 mW), the always-on register tree (0.32 mW) and far-sink buffers (0.13 mW). Release 2.0 drew 4.46 mW idle, but its workload was 60.5 mW. Replacing the balancing chains with delay cells in revision A's ECO stage (`ECO_CHAIN_CELLS`, off by default) took a variant of route-11's revision A to 14.9% and 14.8% (`runs/idle-1.rst`), under the limit by 0.1 points, but sign-off of revision A with the option failed hold by 0.87 ns and port skew by 0.71 ns, because the delay cells took far longer in place than their table values, so the option stays off.
 - No release run of 2.1 has been made: route-11 was continued after flow mends rather than run once from start to end.
 - Route-11's layouts of both revisions break the antenna rule at two address pins of the chirp table (`u_dechirp.u_table.u_macro/A_ADDR[5]` at 268 and `A_ADDR[0]` at 237 on Metal3, against 200), which sign-off's `antenna` check cannot see: it reads `check_antennas`, which knows neither the SRAMs' inner metal nor which metal joins their drivers. Since commit `95e2333` the flow places an antenna diode beside every SRAM input and every pin that an SRAM output drives (2,670 at global route), and the own check `antenna-strict` judges each revision's GDS with a strict copy of the kit's deck (`doc/verification.rst`, Strict antenna check). On a base run of the flow without diodes it finds those two faults (267.6 and 235.7); on run route-12's base run, with the diodes, no SRAM gate reaches the limit and one standard-cell gate reads 200.1, inside the allowed 220 (`runs/route-12.rst`).
-- Run route-12 (`make signoff SIGNOFF_ARGS=--record` from `1974bcd`, continued at global route with the diodes at `8d2b44a` and from revision A's ECO stage at `2c6b13e`, `runs/route-12.rst`) is the layout with the diodes. Its first sign-off failed both revisions on `parasitics` alone: the tie net `net832` (eight SRAM pins and their eight diodes) passed LVS but was extracted in two parts. The ECO stages now route such nets again (`2c6b13e`), and the second sign-off ended SIGNOFF PASS for both revisions: revision A with 29 checks at 8.68 ns (setup +0.420 ns, hold +0.042 ns, port skew 0.358 ns, 10.20 mW), revision B with 30 checks at 8.333 ns (setup +0.313 ns, hold +0.043 ns, 10.64 mW; 1 cell added and 6 resized, `eco_changed_pct` 0.018, `frozen` 0 changes). `runs/signoff.csv` now holds route-12's figures. Its own checks and views were still running at this commit; on the first attempt's databases idle power read 15.7% and 15.6% on both revisions, so release 2.1 stays over the idle limit.
+- Run route-12 (`make signoff SIGNOFF_ARGS=--record` from `1974bcd`, continued at global route with the diodes at `8d2b44a` and from revision A's ECO stage at `2c6b13e`, `runs/route-12.rst`) is the layout with the diodes. Its first sign-off failed both revisions on `parasitics` alone: the tie net `net832` (eight SRAM pins and their eight diodes) passed LVS but was extracted in two parts. The ECO stages now route such nets again (`2c6b13e`), and the second sign-off ended SIGNOFF PASS for both revisions: revision A with 29 checks at 8.68 ns (setup +0.420 ns, hold +0.042 ns, port skew 0.358 ns, 10.20 mW), revision B with 30 checks at 8.333 ns (setup +0.313 ns, hold +0.043 ns, 10.64 mW; 1 cell added and 6 resized, `eco_changed_pct` 0.018, `frozen` 0 changes). `runs/signoff.csv` now holds route-12's figures. Its own checks passed on revision B except `idle-power` (15.7% idle, 15.6% waiting, both revisions), including `antenna-strict` and its self-test; revision A's had passed all but `idle-power` as far as they had run, and the strict antenna check of its GDS passed by hand. The views were still running at this commit. Release 2.1 therefore stays over the idle limit.
 
 The run table and `runs/` name each step.
 
