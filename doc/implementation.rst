@@ -377,7 +377,7 @@ In run route-6 the routed base run read -0.167 ns at 8.333 ns before repair, tim
 Routing
 -------
 
-Global routing keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 in reserve, which moves long wires up to Metal4 and Metal5 and leaves the detailed router room at the pins. These adjustments are set for global routing only, because the placer would read them as congestion. Antennas are repaired after global routing with a 30% ratio margin. That repair, and sign-off's ``antenna`` check, read ``check_antennas``, which sees neither the wires nor the gates inside an SRAM: its abstract has no inner metal, and the gate behind an input pin already carries up to 41% of the limit in the SRAM's own wire. An output is no better known, since the SRAM's driver may join the net only on a higher metal. Release 2.1's layouts therefore broke the rule at two address pins of the chirp table (``u_dechirp.u_table.u_macro/A_ADDR[5]`` at 268 and ``A_ADDR[0]`` at 237 on Metal3, against 200), which no check of the project showed. Since then the global-route stage places an ``sg13g2_antennanp`` beside every SRAM input pin, one row beyond the rows cut round the SRAM, and beside every input pin that an SRAM output drives, and legalizes them with the SRAM branches' delay cells (``place_antenna_diodes`` in ``flow/procs.tcl``): 2,670 diodes. Each diode names its pin in the property ``antenna_pin``, and each repair round after detailed routing adds diodes for the pins that its new cells bring (an SRAM output buffer, for one). ``5_grt_diodes.txt`` and ``5_route_diodes.txt`` list every pin without a diode within 30 um; the furthest diode lies 41.7 um from its point, at the last data pins of ``u_replay.u_bank3`` (run route-12). The own check ``antenna-strict`` judges the GDS with the SRAMs inside (:doc:`verification`, Strict antenna check). Fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) go in after detailed routing, without decap cells, which break the Metal1 spacing rules on IHP.
+Global routing keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 in reserve, which moves long wires up to Metal4 and Metal5 and leaves the detailed router room at the pins. These adjustments are set for global routing only, because the placer would read them as congestion. Antennas are repaired after global routing with a 30% ratio margin. That repair, and sign-off's ``antenna`` check, read ``check_antennas``, which sees neither the wires nor the gates inside an SRAM: its abstract has no inner metal, and the gate behind an input pin already carries up to 41% of the limit in the SRAM's own wire. An output is no better known, since the SRAM's driver may join the net only on a higher metal. The global-route stage therefore places an ``sg13g2_antennanp`` beside every SRAM input pin, one row beyond the rows cut round the SRAM, and beside every input pin that an SRAM output drives, and legalizes them with the SRAM branches' delay cells (``place_antenna_diodes`` in ``flow/procs.tcl``): 2,670 diodes. Each diode names its pin in the property ``antenna_pin``, and each repair round after detailed routing adds diodes for the pins that its new cells bring (an SRAM output buffer, for one). ``5_grt_diodes.txt`` and ``5_route_diodes.txt`` list every pin without a diode within 30 um; the furthest diode lies 41.7 um from its point, at the last data pins of ``u_replay.u_bank3`` (run route-12). The own check ``antenna-strict`` judges the GDS with the SRAMs inside (:doc:`verification`, Strict antenna check). Fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) go in after detailed routing, without decap cells, which break the Metal1 spacing rules on IHP.
 
 Timing ECOs
 -----------
@@ -386,7 +386,7 @@ Two timing ECOs run on routed databases, each in a flow variant of its own with 
 
 With the flow timed as sign-off times it, the base run closes revision A on its own figures, and the revision A stage only keeps the margins below: in run route-6 it added 8 hold buffers to raise hold from +9 ps to its 0.05 ns margin, and the revision B stage found nothing to repair, since revision A already met 8.333 ns with +0.212 ns. Before, the flow closed at 8.333 ns on its nominal extraction while sign-off timed the slow corner with 1.12 times that capacitance, and an input path behind a long net missed at sign-off even at 8.68 ns (``rpl_ready`` to ``u_replay.rpl_data[20]`` by 0.8 ps in the base run of route-5), which the revision A stage then mended.
 
-The ECO reads the parasitics of the source database, extracted in a session of its own and scaled per corner as in the flow, and then the constraints at the variant's period with the tree built. Fill is removed and every cell is locked. Slew and capacitance are repaired with a 15% margin, with a buffer beside the driver of any net still above 85% of its slew limit. Setup is repaired with a 0.15 ns margin (0.05 ns left one input path 3 ps short at sign-off, run eco-1) by resizing, pin swaps and buffer removal (no gate cloning), then hold with a 0.05 ns margin and buffers limited to 1% of the instances. Setup repair builds no new buffers: rebuffering builds its trees from the global routes kept in the database, and on revision A of run route-8 it stopped the stage with ``RSZ-0074`` on a net whose guides no longer reached a pin that the repair rounds had moved. New and resized cells are legalized while the rest stay locked, and the wires of every net whose pins changed are removed and routed again incrementally, with antenna repair. The resizer's own view after repair is optimistic for the nets that it changes: +0.079 ns where sign-off read +0.023 ns in run eco-1, and +0.155 ns where sign-off read -0.020 ns on revision B of run route-8, where the repair resized one cell and swapped 13 pin pairs on a path that a chain of 21 ``sg13g2_buf_1`` cells made 3.0 ns long (``runs/route-9.rst``). Repair rounds that end on routed and extracted wires were tried on that database (run route-9): the first round reproduced -0.020 ns, and the second stopped with ``RSZ-0074`` on global-route parasitics and with a crash (signal 11) on placement parasitics, so the stage stays one pass. Revision B's stage therefore repairs setup with a 0.5 ns margin and without buffer removal, which crashed (signal 11) at that margin: on route-9's revision A it resized 25 cells of that path (0.05% of the instances), and sign-off read +0.063 ns at 8.333 ns (``runs/route-9.rst``). Fill is placed again. The script counts the added, resized, moved and removed cells against the 2% budget of the source database's instances (fill aside) after legalization, and again on the database that it writes, because the router and the antenna repair can still move neighbours, and stops if either count exceeds it (``eco_changes.txt``). For revision B, sign-off's ``frozen`` check counts them again, and the goal ``eco_changed_pct`` divides them by revision A's instances, which it takes from the database under sign-off (its placed cells less those added plus those removed).
+The ECO reads the parasitics of the source database, extracted in a session of its own and scaled per corner as in the flow, and then the constraints at the variant's period with the tree built. Fill is removed and every cell is locked. Slew and capacitance are repaired with a 15% margin, with a buffer beside the driver of any net still above 85% of its slew limit. Setup is repaired with a 0.15 ns margin (0.05 ns left one input path 3 ps short at sign-off, run eco-1) by resizing, pin swaps and buffer removal (no gate cloning), then hold with a 0.05 ns margin and buffers limited to 1% of the instances. Setup repair builds no new buffers: rebuffering builds its trees from the global routes kept in the database, and on revision A of run route-8 it stopped the stage with ``RSZ-0074`` on a net whose guides no longer reached a pin that the repair rounds had moved. New and resized cells are legalized while the rest stay locked, and the wires of every net whose pins changed are removed and routed again incrementally, with antenna repair. A net of the source database whose parasitics are partial (its extraction gives more than one tree, although its wire joins every pin in the database) is routed again with them. The stage then extracts the routed result from a copy of its database, as sign-off extracts it, and routes again any net that is still partial, up to twice (``FLW-0985`` in the stage's log), and warns on any net left partial. The resizer's own view after repair is optimistic for the nets that it changes: +0.079 ns where sign-off read +0.023 ns in run eco-1, and +0.155 ns where sign-off read -0.020 ns on revision B of run route-8, where the repair resized one cell and swapped 13 pin pairs on a path that a chain of 21 ``sg13g2_buf_1`` cells made 3.0 ns long (``runs/route-9.rst``). Repair rounds that end on routed and extracted wires were tried on that database (run route-9): the first round reproduced -0.020 ns, and the second stopped with ``RSZ-0074`` on global-route parasitics and with a crash (signal 11) on placement parasitics, so the stage stays one pass. Revision B's stage therefore repairs setup with a 0.5 ns margin and without buffer removal, which crashed (signal 11) at that margin: on route-9's revision A it resized 25 cells of that path (0.05% of the instances), and sign-off read +0.063 ns at 8.333 ns (``runs/route-9.rst``). Fill is placed again. The script counts the added, resized, moved and removed cells against the 2% budget of the source database's instances (fill aside) after legalization, and again on the database that it writes, because the router and the antenna repair can still move neighbours, and stops if either count exceeds it (``eco_changes.txt``). For revision B, sign-off's ``frozen`` check counts them again, and the goal ``eco_changed_pct`` divides them by revision A's instances, which it takes from the database under sign-off (its placed cells less those added plus those removed).
 
 Revision B has its own sign-off configuration, ``signoff/jessore_pdet_b.toml``: the same limits, the functional mode at 8.333 ns, the workload for power at 8.333 ns, and ``[frozen]`` against revision A's database, keeping logic, pins, pin order, outline and clock tree.
 

@@ -137,8 +137,9 @@ The strict antenna check on revision A's GDS, run by hand while revision
 B's sign-off ran, passed with the same two gates of ``_59427_`` at 200.1 as
 the base run and no SRAM gate at or over 200.
 
-Own checks of the second attempt (``scripts/own_checks.sh``), as far as
-they had run when this record was written:
+Own checks of the second attempt (``scripts/own_checks.sh``), both
+revisions, from ``build/own_checks/a/verdicts.txt`` and
+``build/own_checks/b/verdicts.txt`` of the run:
 
 .. code-block:: text
 
@@ -156,14 +157,31 @@ they had run when this record was written:
    b netlist-benches-selftest PASS
    b antenna-strict PASS ANTENNA STRICT PASS: 2 gates at or over a limit (10 items), 0 over 110% of it, 0 items of other rules
    b antenna-strict-selftest PASS ANTENNA STRICT SELFTEST PASS: a bare wire and a diode joined above Metal3 fail, a diode joined by Metal1 passes
-   a floorplan, sram-offset, timing-func (slow setup 0.420, fast hold 0.042), timing-shift, timing-selftest,
-     electrical-margin (83.9%, 73.6%) and its self-test, scan-shift and its self-test: PASS
-   a idle-power FAIL idle 15.7%, waiting 15.6% (limit 15%)
-   a netlist-benches-routed PASS 13 of 13 runs
+   a floorplan PASS utilization 51.5% (52% +- 2, 50.0 to 54.0%)
+   a sram-offset PASS 22 leads, 0.28 to 0.92 ns
+   a timing-func PASS 8.68 ns: slow setup 0.420 hold 0.116 typ setup 1.846 hold 0.084 fast setup 2.635 hold 0.042
+   a timing-shift PASS 20.0 ns: slow setup 6.080 hold 0.116 typ setup 7.506 hold 0.084 fast setup 8.295 hold 0.042
+   a timing-selftest PASS fails at 6 ns, as it must: slow setup -2.053 hold 0.116
+   a electrical-margin PASS worst slew 83.9% (u_replay.u_bank2.u_macro/A_ADDR[3], slow), worst cap 73.6% (u_peak.u_hist0.u_macro/A_DOUT[12], slow)
+   a electrical-margin-selftest PASS electrical margin selftest: the check failed on both, as it must
+   a scan-shift PASS 9 chains, scan flops 5477, in chains 5477
+   a scan-shift-selftest PASS scan shift selftest: the check failed on chain 4 alone, as it must
+   a idle-power FAIL idle over workload, standard cells: 15.7% (limit 15%) waiting over workload, standard cells: 15.6% (limit 15%)
+   a netlist-benches-routed PASS NETLIST BENCHES PASS: 13 of 13 runs on .../reva/6_final.odb
+   a netlist-benches-synthesized PASS NETLIST BENCHES PASS: 13 of 13 runs on .../base/1_2_yosys.v
+   a netlist-benches-selftest PASS NETLIST BENCHES SELFTEST PASS: the port bench fails on the netlist with agc_gain[0] and [3] swapped, as it must
+   a antenna-strict PASS ANTENNA STRICT PASS: 2 gates at or over a limit (10 items), 0 over 110% of it, 0 items of other rules
+   a antenna-strict-selftest PASS ANTENNA STRICT SELFTEST PASS: a bare wire and a diode joined above Metal3 fail, a diode joined by Metal1 passes
 
-Revision A's benches on the synthesized netlist passed 13 of 13 runs. Its
-remaining own checks (the benches' self-test,
-``antenna-strict`` and its self-test) and the views of both
-revisions were still running. Revision A's GDS passed the strict antenna
-check when run by hand (above). Idle power is over the 15% limit on both
-revisions, so ``make signoff`` ends RELEASE CHECKS FAIL, as in route-11.
+Every own check passed on both revisions except ``idle-power``. In both
+revisions the two gates at or over 200 are the two gates of ``_59427_``
+(``sg13g2_a21oi_1``) at 200.1 on Metal3 to TopMetal2, the same as on the
+base run; no SRAM gate is at or over 200. Idle power is over the 15% limit
+on both revisions, so the run's summary would end RELEASE CHECKS FAIL, as
+in route-11.
+
+The hand-off views were not completed. Both revisions' view builds
+(``make -j2 views``) had written their GDS and were writing the LEF
+abstract when the run was stopped; no view was read back, and the views'
+self-test did not run in this attempt. No summary of the verdicts was
+written.

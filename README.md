@@ -16,12 +16,11 @@ Revision A is the base run with its ECO stage at 8.68 ns (`make reva`: 6 hold bu
 
 Release 2.0 has three faults at its pins, which the port bench (`tests/pdet_port_tb.sv`) shows: an APB read whose answer meets a core reset can end normally with read data 0 (and a write to `ID` without `apb_pslverr`), the manual AGC code reaches `agc_gain` only at the next `adc_strobe` while the front end is idle, and a chirp record waiting at its source is still delivered after its SF is disabled. Release 2.1's RTL mends all three.
 
-Release 2.1, the power recovery with the three mends, is built from commit `efb85bc` (RTL frozen at `3840411`, `doc/specification.rst`, RTL freeze) and recorded in `runs/route-11.rst`. It keeps release 2.0's function, outline, SRAM places, pins and grid, and cuts power in four ways (`doc/implementation.rst`, Power by unit): a buffer list for the clock tree, whose `sg13g2_buf_16` drew 34 of release 2.0's 61 mW; unit gates that follow each unit's own work; leaf gates in the front end; and gates of their own for the wide always-clocked registers. In run route-11 (`make signoff` in a fresh clone, stopped and continued four times as the record lists, with `SIGNOFF_ARGS=--record`), both revisions ended SIGNOFF PASS: revision A with 29 checks passed at 8.68 ns (setup +0.378 ns, hold +0.051 ns, port skew 0.346 ns, 10.20 mW against release 2.0's 58.20 mW), and revision B with 30 checks passed at 8.333 ns (setup +0.360 ns, 10.64 mW against 60.61 mW; 9 cells resized, `eco_changed_pct` 0.029 of revision A's 47,598 cells, `frozen` 0 changes). `runs/signoff.csv` held that run's figures until route-12 renewed it. The chirp and port benches pass on the synthesized netlist and on both routed netlists (own checks). Release 2.1 is still not signed off as a release, and release 2.0 stays the signed-off design:
+Release 2.1, the power recovery with the three mends, is built by commit `2c6b13e` (RTL frozen at `3840411`, `doc/specification.rst`, RTL freeze; the commits after `2c6b13e` change only documents and run records), and its figures are those of run route-12 (`runs/route-12.rst`). It keeps release 2.0's function, outline, SRAM places, pins and grid, and cuts power in four ways (`doc/implementation.rst`, Power by unit): a buffer list for the clock tree, whose `sg13g2_buf_16` drew 34 of release 2.0's 61 mW; unit gates that follow each unit's own work; leaf gates in the front end; and gates of their own for the wide always-clocked registers. The flow's antenna repair and sign-off's `antenna` check read `check_antennas`, which sees neither an SRAM's inner metal nor the metal that joins an SRAM's driver, so the flow places an antenna diode beside every SRAM input and every pin that an SRAM output drives (2,670 at global route in route-12, `doc/implementation.rst`, Routing), and the own check `antenna-strict` judges each revision's GDS with the SRAMs' metal and gates (`doc/verification.rst`, Strict antenna check). The ECO stages route again any net whose parasitics are extracted in parts. In route-12 both revisions ended SIGNOFF PASS with `--record`: revision A with 29 checks passed at 8.68 ns (setup +0.420 ns, hold +0.042 ns, port skew 0.358 ns, 10.20 mW against release 2.0's 58.20 mW), and revision B with 30 checks passed at 8.333 ns (setup +0.313 ns, hold +0.043 ns, 10.64 mW against 60.61 mW; 1 cell added and 6 resized, `eco_changed_pct` 0.018, `frozen` 0 changes). `runs/signoff.csv` holds route-12's figures. Every own check passed on both revisions except `idle-power`, among them `antenna-strict` and its self-test (worst gate 200.1, a standard cell, inside the allowed 220; no SRAM gate at or over 200) and the chirp and port benches on the synthesized netlist and on both routed netlists with their self-test. Release 2.1 is not signed off as a release, and release 2.0 stays the signed-off design:
 
 - Idle is 15.7% of the workload on revision A and 15.6% while a stream waits, the same on revision B, over the 15% limit (own check `idle-power`, so `make signoff` ends RELEASE CHECKS FAIL). The idle floor of 1.69 mW is mostly clock: 90 balancing buffers (0.32 mW), the always-on register tree (0.32 mW) and far-sink buffers (0.13 mW). Release 2.0 drew 4.46 mW idle, but its workload was 60.5 mW. Replacing the balancing chains with delay cells in revision A's ECO stage (`ECO_CHAIN_CELLS`, off by default) took a variant of route-11's revision A to 14.9% and 14.8% (`runs/idle-1.rst`), under the limit by 0.1 points, but sign-off of revision A with the option failed hold by 0.87 ns and port skew by 0.71 ns, because the delay cells took far longer in place than their table values, so the option stays off.
-- No release run of 2.1 has been made: route-11 was continued after flow mends rather than run once from start to end.
-- Route-11's layouts of both revisions break the antenna rule at two address pins of the chirp table (`u_dechirp.u_table.u_macro/A_ADDR[5]` at 268 and `A_ADDR[0]` at 237 on Metal3, against 200), which sign-off's `antenna` check cannot see: it reads `check_antennas`, which knows neither the SRAMs' inner metal nor which metal joins their drivers. Since commit `95e2333` the flow places an antenna diode beside every SRAM input and every pin that an SRAM output drives (2,670 at global route), and the own check `antenna-strict` judges each revision's GDS with a strict copy of the kit's deck (`doc/verification.rst`, Strict antenna check). On a base run of the flow without diodes it finds those two faults (267.6 and 235.7); on run route-12's base run, with the diodes, no SRAM gate reaches the limit and one standard-cell gate reads 200.1, inside the allowed 220 (`runs/route-12.rst`).
-- Run route-12 (`make signoff SIGNOFF_ARGS=--record` from `1974bcd`, continued at global route with the diodes at `8d2b44a` and from revision A's ECO stage at `2c6b13e`, `runs/route-12.rst`) is the layout with the diodes. Its first sign-off failed both revisions on `parasitics` alone: the tie net `net832` (eight SRAM pins and their eight diodes) passed LVS but was extracted in two parts. The ECO stages now route such nets again (`2c6b13e`), and the second sign-off ended SIGNOFF PASS for both revisions: revision A with 29 checks at 8.68 ns (setup +0.420 ns, hold +0.042 ns, port skew 0.358 ns, 10.20 mW), revision B with 30 checks at 8.333 ns (setup +0.313 ns, hold +0.043 ns, 10.64 mW; 1 cell added and 6 resized, `eco_changed_pct` 0.018, `frozen` 0 changes). `runs/signoff.csv` now holds route-12's figures. Its own checks passed on revision B except `idle-power` (15.7% idle, 15.6% waiting, both revisions), including `antenna-strict` and its self-test; revision A's had passed all but `idle-power` as far as they had run, and the strict antenna check of its GDS passed by hand. The views were still running at this commit. Release 2.1 therefore stays over the idle limit.
+- No release run of 2.1 has been made: route-12 was not one run from start to end (`runs/route-12.rst` says how it was run), and it stopped while it built the hand-off views. No view of release 2.1 has been built and read back, and the views' self-test has not run on its layout.
+- Release 2.0, the signed-off design, was laid out without the antenna diodes, with the same SRAM places and pins as release 2.1. The strict antenna check has not been run on release 2.0's GDS of either revision, so whether it has the fault that the check finds at the chirp table's address pins on the flow without diodes (267.6 and 235.7 against 200) is not known.
 
 The run table and `runs/` name each step.
 
@@ -37,7 +36,7 @@ Release 1.1 (commit `8962be1`, `runs/release-1.1.rst`, RTL frozen at `3d7266f`) 
 | testbench on RTL and both netlists | every run passes | 12 of 12 items on RTL, gatesim 16 of 16 | release-2.0 |
 | line and branch coverage | 90% | 98.9% of lines, 98.6% of branches by the locked bench alone; 99.4% and 99.0% with the chirp bench | release-2.0, revision A |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 17 of 20; four survivors, each reasoned in `doc/verification.rst` | release-2.0 |
-| discriminator's low bits at the pins | a one-unit error in a frequency changes a record | port bench run `+test=case +case=freq_near_zero`: passes on the RTL, fails with 19 errors when CORDIC angle 10 reads 1 instead of 10 (`rtl/pdet_freq_disc.sv` line 27), which no earlier test caught | commit `8d2b44a`, Verilator on the RTL |
+| discriminator's low bits at the pins | a one-unit error in a frequency changes a record | port bench run `+test=case +case=freq_near_zero`: passes on the RTL, fails with 19 errors when CORDIC angle 10 reads 1 instead of 10 (`rtl/pdet_freq_disc.sv` line 27) | commit `8d2b44a`, Verilator on the RTL |
 | netlist against RTL (`rtl`) and synthesized netlist (`equiv`) | proved | both pass; 3 of 18,872 points rest on random runs | release-2.0 |
 | cells | about 31,000 (29,000 to 35,000) | 48,375 routed, 37,179 without buffers and ties (sign-off's `size`); 61,333 routed in release 1.1; at `LANES` = 3 (open, see below) | release-2.0 |
 | utilization | 52% | 52.9% routed | own checks, release-2.0 |
@@ -47,8 +46,8 @@ Release 1.1 (commit `8962be1`, `runs/release-1.1.rst`, RTL frozen at `3d7266f`) 
 | flow's routed timing against sign-off's | within 20 ps, or the difference explained | within 1 ps in setup and hold at every corner, both modes, both revisions (`scripts/timing_compare.py`) | release-2.0 |
 | slew and capacitance margin | no pin above 90% of its limit at any corner, both revisions | worst slew 83.1% (`u_fft.u_store2.u_macro/B_DIN[5]`, 0.495 of 0.595 ns, slow), worst capacitance 74.7% (`u_replay.u_bank0.u_macro/A_DOUT[15]`, 47.8 of 64 fF, slow), the same in both revisions; fanout 8 of 8 | release-2.0, own check `electrical-margin` |
 | DRC (KLayout) and LVS | no marker, clean | 0 markers (862 KLayout rules), LVS clean, both revisions | release-2.0 |
-| router violations and antennas | none | 0 and 0, both revisions | release-2.0 |
-| antennas with the SRAMs' metal and gates (own check `antenna-strict`) | no gate over the limit of 200 (220 allowed) | route-12's base run and revision A: worst 200.1 (`_59427_`, a standard cell), no SRAM gate at or over 200; release 2.1 without diodes: 267.6 and 235.7 at `u_dechirp.u_table.u_macro` (a base run of the flow at `1974bcd`) | route-12 (by hand; revision B not yet judged) |
+| router violations, and antennas as `check_antennas` counts them (sign-off's `antenna`; it sees neither an SRAM's inner metal nor the metal that joins an SRAM's driver) | none | 0 and 0, both revisions | release-2.0 |
+| antennas with the SRAMs' metal and gates (own check `antenna-strict`) | no gate over the limit of 200 (220 allowed) | release 2.1: revision A and revision B pass, worst gate 200.1 on Metal3 (`_59427_`, `sg13g2_a21oi_1`), no SRAM gate at or over 200; release 2.0: not judged, either revision; the flow without diodes (a base run at `1974bcd`): fails, 267.6 and 235.7 at `u_dechirp.u_table.u_macro` | route-12, own check of each revision in `make signoff`; the flow without diodes by hand |
 | core power grid | Metal1 rails, Metal5 and TopMetal1 straps | Metal5 straps over every eighth rail pair, rail stacks with Metal3 pads of 0.70 x 0.21 um from the floorplan step | `doc/implementation.rst`, Power grid; release-2.0 |
 | static IR drop | within 3% per rail | A 0.120% on VDD, 0.116% on VSS; B 0.125% and 0.121% (570 feed points each) | release-2.0 |
 | power, sustained workload (typical corner) | | A 58.20 mW, B 60.61 mW | release-2.0 |
@@ -57,7 +56,7 @@ Release 1.1 (commit `8962be1`, `runs/release-1.1.rst`, RTL frozen at `3d7266f`) 
 | SRAM clock lead (finding R8) | about 0.8 ns slow, 0.4 ns fast | 0.73 to 0.88 ns slow, 0.31 to 0.39 ns fast, all 22 inside the window, both revisions | own checks, release-2.0 |
 | hand-off views | every view of both revisions reads back, pins reachable | all 13 views of each revision read back; `pin_access` routes all 284 nets and feeds all 64 straps with 0 violations; the self-test rejects the abstract of release 1.0's kind, one without supply pins and a truncated Liberty model | `make views`, release-2.0 |
 
-Closed: specification, reference model, full RTL with all units and all 11 SRAMs (release 2.0 frozen at `1210c99`), the testbench with coverage and mutants in CI and the chirp bench for the shared multiplier, constraints for `func` and `shift` with the test controller's rule for the flow mode's multicycle (`doc/specification.rst`, Scan), the flow from RTL to GDS with scan, the Metal5 core grid with legal rail stacks from the floorplan step, clock tree, repair after routing timed as sign-off times it and with slew and capacitance margin, the timing ECO stages of revision A and revision B, the whole sign-off of both revisions of release 2.0 in one release run, the hand-off views with pin access in the abstract and the integration tables from release 2.0's database, and the project's own scripts for the floorplan, four-state reset, scan shift, idle power, routed timing per corner, slew and capacitance margin and SRAM clock lead. For release 2.1: the RTL freeze at `3840411` with the three port mends, the port bench (`tests/pdet_port_tb.sv`), the chirp and port benches on the synthesized and routed netlists, revision B's ECO budget against revision A's own instance count, and SIGNOFF PASS for both revisions in run route-11. Since route-11: antenna diodes at every SRAM pin and every pin that an SRAM output drives, the own check `antenna-strict` with its self-test, the port bench's run on `freq_near_zero`, which catches a wrong CORDIC angle, and the ECO stages' second routing of nets extracted in parts.
+Closed: specification, reference model, full RTL with all units and all 11 SRAMs (release 2.0 frozen at `1210c99`), the testbench with coverage and mutants in CI and the chirp bench for the shared multiplier, constraints for `func` and `shift` with the test controller's rule for the flow mode's multicycle (`doc/specification.rst`, Scan), the flow from RTL to GDS with scan, the Metal5 core grid with legal rail stacks from the floorplan step, clock tree, repair after routing timed as sign-off times it and with slew and capacitance margin, the timing ECO stages of revision A and revision B, the whole sign-off of both revisions of release 2.0 in one release run, the hand-off views with pin access in the abstract and the integration tables from release 2.0's database, and the project's own scripts for the floorplan, four-state reset, scan shift, idle power, routed timing per corner, slew and capacitance margin and SRAM clock lead. For release 2.1: the RTL freeze at `3840411` with the three port mends, the port bench (`tests/pdet_port_tb.sv`), the chirp and port benches on the synthesized and routed netlists, revision B's ECO budget against revision A's own instance count, antenna diodes at every SRAM pin and every pin that an SRAM output drives, the own check `antenna-strict` with its self-test, the port bench's run on `freq_near_zero`, which catches a wrong CORDIC angle, the ECO stages' second routing of nets extracted in parts, and SIGNOFF PASS for both revisions in run route-12.
 
 Open:
 
